@@ -1,0 +1,405 @@
+Matale-LEA interface
+====================
+
+This reference gives what is seen at the ports and registers of ``lea_tile``
+and ``lea_cluster``. The function behind them is in the Matale-LEA
+specification. Cycle numbers count from the cycle in which a bundle is
+presented at the tile's south port (cycle 0).
+
+Tile ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - function
+   * - core_clk
+     - in
+     - 1
+     - south, centre
+     - core clock; the shift clock in shift mode
+   * - core_rst_n
+     - in
+     - 1
+     - south
+     - synchronous reset, active low, from the cluster's synchronizer
+   * - scan_en
+     - in
+     - 1
+     - south
+     - scan shift enable and clock gate test enable
+   * - scan_in, scan_out
+     - in, out
+     - 4 each
+     - south
+     - four scan chains
+   * - bundle_valid
+     - in
+     - 1
+     - south
+     - bundle_data holds a bundle in this cycle
+   * - bundle_data
+     - in
+     - 128
+     - south
+     - the bundle (see the specification, Bundle)
+   * - bnd_word
+     - in
+     - 64
+     - west, southern half
+     - boundary word, one cycle after its bundle
+   * - exp_valid
+     - out
+     - 1
+     - east, southern half
+     - the bundle of six cycles earlier had exp_en set
+   * - exp_fwd
+     - out
+     - 1
+     - east, southern half
+     - exp_valid and the bundle's exp_fwd
+   * - exp_write
+     - out
+     - 1
+     - east, southern half
+     - the bundle's vs_op was write
+   * - exp_addr
+     - out
+     - 8
+     - east, southern half
+     - the bundle's vs_addr; holds through bubbles
+   * - exp_word
+     - out
+     - 64
+     - east, southern half
+     - merged result of lane exp_lane; holds through bubbles
+   * - flag_unknown, flag_changed
+     - out
+     - 4 each
+     - east, southern half
+     - lane flags, bit *k* for lane *k*
+
+All outputs are registers. They change only at core_clk's rising edge. A
+bundle presented in cycle 0 gives its outputs in cycle 6, and its boundary
+word is sampled at the end of cycle 1.
+
+Tile reset
+~~~~~~~~~~
+
+While core_rst_n is 0 at a rising edge, every pipeline stage is emptied and
+every register entry's written bit is cleared. The strobes exp_valid, exp_fwd
+and exp_write and all flags are 0 from the first edge in reset until the
+first bundle presented after reset reaches cycle 6. A bundle presented in the
+cycle in which core_rst_n is 0 is discarded. The first bundle may be presented
+in the first cycle after core_rst_n returns to 1. exp_word and exp_addr keep
+their values through reset. The minimum length is one edge.
+
+Outcomes in the tile where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two to four valid lanes with one dst
+     - one merged word is written, every lane of the group reports it and its flags
+   * - a write in cycle 4 and a read of that entry in cycle 2 of a bundle two cycles later
+     - the read gives the old content
+   * - a read of an unwritten or out-of-range entry
+     - the all-X word
+   * - a lane dst at or above RF_DEPTH
+     - merged with equal dst fields, nothing written, flag_changed 0
+
+Cluster ports
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+   * - core_clk, fabric_clk
+     - in
+     - 1 each
+     -
+     - north, centre
+   * - fabric_rst_n
+     - in
+     - 1
+     - asynchronous
+     - north
+   * - ahb_hsel, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hready
+     - in
+     - 1, 2, 1, 3, 1
+     - fabric
+     - north
+   * - ahb_haddr, ahb_hwdata
+     - in
+     - 16, 32
+     - fabric
+     - north
+   * - ahb_hrdata, ahb_hreadyout, ahb_hresp, irq
+     - out
+     - 32, 1, 1, 1
+     - fabric
+     - north
+   * - xin_valid, xin_data, xin_ready
+     - in, in, out
+     - 1, 64, 1
+     - core
+     - west, spine height
+   * - xout_valid, xout_data, xout_ready
+     - out, out, in
+     - 1, 64, 1
+     - core
+     - east, spine height
+   * - core_rst_n
+     - in
+     - 1
+     - asynchronous
+     - south
+   * - scan_en, test_mode
+     - in
+     - 1 each
+     - static
+     - south
+   * - scan_in, scan_out
+     - in, out
+     - 17 each
+     - shift
+     - south
+
+Scan chain *4c+i* (*c* = 0 to 3, *i* = 0 to 3) runs from scan_in[4c+i] through
+chain *i* of tile (0, *c*), chain *i* of tile (1, *c*) and the spine segment of
+column *c* to scan_out[4c+i]. Chain 16 is the fabric chain. scan_en and
+test_mode are 0 in functional operation.
+
+AHB-Lite transfers
+~~~~~~~~~~~~~~~~~~
+
+A transfer is taken in a cycle with ahb_hsel, ahb_hready and ahb_htrans[1]
+all 1. IDLE and BUSY transfers get a zero-wait OKAY response. Every accepted
+transfer is completed with wait states while the bridge carries it to the core
+domain and back, then with an OKAY or an error response. An error response is
+two cycles with ahb_hresp at 1, ahb_hreadyout at 0 in the first and 1 in the
+second. A transfer that gets an error has no effect.
+
+A transfer gets an error response when any of these holds:
+
+* ahb_hsize is not 2 (word), or ahb_haddr[1:0] is not 0;
+* the address is not mapped;
+* the address is in an SRAM window while the sequencer is not stopped or MBIST
+  is busy;
+* it is a write to CTRL, PROG or STEPS that the register table refuses;
+* the core domain is in reset.
+
+Address map
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - contents
+   * - 0x0000 to 0x0027
+     - control and status registers
+   * - 0x4000 to 0x5FFF
+     - value stores: haddr[12:11] column, haddr[10:3] entry, haddr[2] plane (0 value, 1 unknown)
+   * - 0x8000 to 0xFFFF
+     - programs: haddr[14:12] tile index 4r+c, haddr[11:4] entry, haddr[3:2] word (word 0 is bundle bits 31:0)
+   * - anything else
+     - not mapped
+
+A write to a program word changes only that word. The core side reads the
+entry, merges the word and writes it back.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - CTRL
+     - W
+     - 0
+     - [0] START, [1] STOP, [2] MBIST_START; reads as 0
+   * - 0x04
+     - PROG
+     - RW
+     - 0x0000_0002
+     - [8:0] PROG_LEN, [19:16] IN_COUNT, [27:24] OUT_COUNT
+   * - 0x08
+     - STEPS
+     - RW
+     - 0
+     - [15:0] steps in a run; 0 runs until STOP
+   * - 0x0C
+     - STATUS
+     - R, W1C
+     - 0
+     - [0] RUNNING, [1] MBIST_BUSY, [2] DONE, [3] MBIST_DONE, [4] MBIST_FAIL, [5] UNDERFLOW, [6] OVERFLOW, [7] COUNT_ERROR, [8] COLLISION
+   * - 0x10
+     - STEP_COUNT
+     - R
+     - 0
+     - [15:0] steps completed since the last START
+   * - 0x14
+     - STEP_FLAGS
+     - R
+     - 0
+     - [7:0] unknown, [15:8] changed, bit *t* for tile index *t*, over the last completed step
+   * - 0x18
+     - IRQ_EN
+     - RW
+     - 0
+     - [0] DONE, [1] MBIST_DONE, [2] errors (STATUS bits 5 to 8)
+   * - 0x1C
+     - MBIST_RESULT
+     - R
+     - 0
+     - [15:0] bit *k* set when SRAM *k* failed the last MBIST
+   * - 0x20
+     - FIFO_LEVEL
+     - R
+     - 0
+     - [4:0] input FIFO words, [12:8] output FIFO words
+   * - 0x24
+     - ID
+     - R
+     - 0x0008_0010
+     - [7:0] RF_DEPTH, [15:8] reserved 0, [23:16] tiles (8)
+
+Unlisted bits read as 0 and writes to them are ignored.
+
+RUNNING is 1 from a START until the sequencer is stopped. MBIST_BUSY is 1
+from MBIST_START until MBIST ends. DONE, MBIST_DONE, UNDERFLOW, OVERFLOW,
+COUNT_ERROR and COLLISION are sticky and cleared by writing 1. MBIST_FAIL is
+the OR of MBIST_RESULT.
+
+SRAM numbering in MBIST_RESULT: 0 to 7 are the program SRAMs of tiles 0 to 7,
+8 to 11 the value plane SRAMs of columns 0 to 3, and 12 to 15 their unknown
+plane SRAMs.
+
+.. list-table:: Commands and refused writes
+   :header-rows: 1
+
+   * - write
+     - state
+     - outcome
+   * - START
+     - stopped, MBIST idle
+     - STEP_COUNT cleared, a run starts
+   * - START
+     - running or MBIST busy
+     - error response
+   * - STOP
+     - running
+     - the run ends after the step in progress; a run waiting in a gap ends at once
+   * - STOP
+     - stopped
+     - no effect, OKAY
+   * - MBIST_START
+     - stopped, MBIST idle
+     - MBIST starts, MBIST_RESULT cleared
+   * - MBIST_START
+     - running or MBIST busy
+     - error response
+   * - START with MBIST_START
+     - any
+     - error response
+   * - PROG or STEPS
+     - running
+     - error response
+   * - PROG
+     - PROG_LEN odd, below 2 or above 256, or a count above 8
+     - error response
+
+irq is 1 while any IRQ_EN bit is 1 together with its STATUS bits. It is a
+fabric-clock register, and follows STATUS within four fabric cycles.
+
+Exchange streams
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - xin_valid and xin_ready both 1
+     - xin_data is taken
+   * - xin_ready
+     - a register; 0 in reset and while the input FIFO could not hold every word that may still arrive before it updates
+   * - xout_valid and xout_ready both 1
+     - the word is taken, and the next FIFO word, if any, is in xout_data in the next cycle
+   * - xout_valid 1, xout_ready 0
+     - xout_valid and xout_data hold
+   * - both column 0 tiles select the west neighbour in one cycle
+     - row 0 takes the head, row 1 the next word, two pops
+   * - both column 3 tiles forward in one cycle
+     - row 0's word is pushed ahead of row 1's
+
+Outcomes where requests meet in the cluster
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - value store read and write in one cycle
+     - the write is done, the read gives the all-X word, COLLISION is set
+   * - non-owner tile's vs_op
+     - ignored
+   * - bnd_src value store in a cycle with no read of that store
+     - the all-X word
+   * - pop of an empty input FIFO
+     - the all-X word, UNDERFLOW
+   * - push into a full output FIFO
+     - the word is dropped, OVERFLOW
+   * - AHB access to an SRAM window while running or in MBIST
+     - error response, no effect
+   * - AHB access to a control register while running
+     - carried out; writes to PROG and STEPS refused
+   * - two AHB transfers
+     - taken in order, one at a time
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect at the ports
+   * - core_rst_n at 0
+     - xin_ready 0, xout_valid 0; every AHB transfer gets an error response until the core domain has left reset; irq 0; a run in progress is abandoned; SRAMs keep their contents
+   * - fabric_rst_n at 0
+     - ahb_hreadyout 1, ahb_hresp 0, transfers ignored; irq 0; a transfer in flight is dropped, and the core side of the bridge finishes any access it has begun and returns to idle; the sequencer and the streams run on
+   * - both
+     - as each alone
+
+Each reset must be held for at least 20 ns. The core domain leaves reset two
+core_clk edges after core_rst_n rises, so an xin word offered in the first
+cycle after the rise is not taken (xin_ready is still 0), and an AHB transfer
+in that window gets an error response.
+
+The fabric side leaves reset at the second fabric_clk edge after fabric_rst_n
+rises. Until then ahb_hreadyout is 1 and ahb_hresp 0, as AHB-Lite asks of a
+slave in reset, and a transfer offered is ignored: a write has no effect and
+a read returns 0. A master on the same reset must therefore hold IDLE for two
+cycles after the rise. A transfer offered in the first cycle after the slave
+has left reset is taken normally.

@@ -1,0 +1,623 @@
+Matale-LEA specification
+========================
+
+Matale-LEA is one four-state logic evaluation cluster of a hardware simulation
+accelerator. It evaluates gate-level netlists for 32 simulation instances at
+once, in ASAP7 at a core clock of 1.06 GHz (943 ps). The cluster contains eight
+copies of one hardened tile, ``lea_tile``, and a top level, ``lea_cluster``,
+whose spine feeds the tiles from sixteen SRAMs. An accelerator carries sixteen
+clusters, which exchange signal words over the chip's inter-cluster network.
+
+Ports, registers and the outcome of every access are given in the interface
+reference (Matale-LEA interface, all sections). This document gives the
+function, the timing of the pipelines, the clocks, the floorplan and the
+budgets.
+
+Signal word
+-----------
+
+A signal word is 64 bits. Bits 31:0 are the value plane and bits 63:32 the
+unknown plane, one bit of each for each simulation instance. Instance *i* is
+carried by the pair (bit 32+i, bit i).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unknown, value
+     - state
+   * - 0, 0
+     - 0
+   * - 0, 1
+     - 1
+   * - 1, 0
+     - Z
+   * - 1, 1
+     - X
+
+The all-X word is ``64'hFFFF_FFFF_FFFF_FFFF`` and the all-Z word is
+``64'hFFFF_FFFF_0000_0000``.
+
+Bundle
+------
+
+A bundle is 128 bits: four gate slots in bits 111:0 (slot *k* at bits
+28k+27:28k) and a header in bits 127:112. Slot *k* is evaluated by lane *k*.
+
+.. list-table:: Slot fields
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - valid
+     - 0
+     - the lane issues
+   * - opcode
+     - 4:1
+     - gate function, from the opcode table
+   * - src_a
+     - 10:5
+     - operand A
+   * - src_b
+     - 16:11
+     - operand B
+   * - src_c
+     - 22:17
+     - operand C
+   * - dst
+     - 27:23
+     - destination register
+
+An operand field whose bit 5 is 1 selects the boundary word, and bits 4:0 are
+then ignored. Otherwise bits 4:0 address a register. A register address at or
+above ``RF_DEPTH`` reads as the all-X word, and so does an entry that has not
+been written since reset. Operand fields that the opcode does not use are
+ignored.
+
+.. list-table:: Header fields
+   :header-rows: 1
+
+   * - field
+     - bits
+     - codes
+   * - bnd_src
+     - 113:112
+     - 0 none (all-Z word), 1 value store, 2 west neighbour, 3 reserved (all-X word)
+   * - vs_op
+     - 115:114
+     - 0 none, 1 read, 2 write, 3 reserved (no access)
+   * - vs_addr
+     - 123:116
+     - value store address
+   * - exp_lane
+     - 125:124
+     - lane whose result is exported
+   * - exp_en
+     - 126
+     - the bundle exports a word
+   * - exp_fwd
+     - 127
+     - the export is forwarded east; ignored when exp_en is 0
+
+Gate functions
+--------------
+
+Each lane evaluates its gate for all 32 instances independently. At the
+logic inputs of a gate Z is read as X. The output of every gate but the four
+tristate buffers and PASS is 0, 1 or X.
+
+.. list-table:: Opcodes
+   :header-rows: 1
+
+   * - code
+     - name
+     - inputs
+     - result
+   * - 0
+     - BUF
+     - A
+     - A
+   * - 1
+     - NOT
+     - A
+     - not A
+   * - 2
+     - AND3
+     - A, B, C
+     - A and B and C
+   * - 3
+     - NAND3
+     - A, B, C
+     - not (A and B and C)
+   * - 4
+     - OR3
+     - A, B, C
+     - A or B or C
+   * - 5
+     - NOR3
+     - A, B, C
+     - not (A or B or C)
+   * - 6
+     - XOR2
+     - A, B
+     - A xor B
+   * - 7
+     - XNOR2
+     - A, B
+     - not (A xor B)
+   * - 8
+     - XOR3
+     - A, B, C
+     - A xor B xor C
+   * - 9
+     - MAJ3
+     - A, B, C
+     - majority of A, B, C
+   * - 10
+     - MUX2
+     - A, B, C
+     - B when C is 1, A when C is 0
+   * - 11
+     - BUFIF0
+     - A data, B enable
+     - A when B is 0, Z when B is 1
+   * - 12
+     - BUFIF1
+     - A data, B enable
+     - A when B is 1, Z when B is 0
+   * - 13
+     - NOTIF0
+     - A data, B enable
+     - not A when B is 0, Z when B is 1
+   * - 14
+     - NOTIF1
+     - A data, B enable
+     - not A when B is 1, Z when B is 0
+   * - 15
+     - PASS
+     - A
+     - A unchanged, Z kept
+
+The logic functions follow the Verilog primitive tables. A 0 at any input of
+AND3 or NAND3 decides the output, as a 1 does for OR3 and NOR3. Otherwise an
+unknown input gives X. XOR2, XNOR2 and XOR3 give X when any input is unknown.
+MAJ3 gives 1 when two inputs are 1 and 0 when two inputs are 0, whatever the
+third, and X otherwise. These truth tables for MUX2 and MAJ3 are the
+specification's own, since Verilog has no primitive for either.
+
+.. list-table:: MUX2, select C
+   :header-rows: 1
+
+   * - C
+     - result
+   * - 0
+     - A (Z read as X)
+   * - 1
+     - B (Z read as X)
+   * - X or Z
+     - A when A and B are both 0 or both 1, X otherwise
+
+.. list-table:: Tristate buffers, enable B
+   :header-rows: 1
+
+   * - enable
+     - BUFIF1, NOTIF1
+     - BUFIF0, NOTIF0
+   * - 1
+     - A or not A (Z read as X)
+     - Z
+   * - 0
+     - Z
+     - A or not A (Z read as X)
+   * - X or Z
+     - X
+     - X
+
+An unknown enable gives X, where the Verilog tables would give L or H, because
+the signal word has no code for a weak or partial value.
+
+Tile
+----
+
+The tile accepts one bundle per cycle on its south edge and the boundary word
+one cycle later on its west edge. It presents the export word and the lane
+flags on its east edge. A bundle presented in cycle 0 moves through the stages
+below. Stage *n* registers its results at the clock edge that ends cycle *n*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - port
+     - bundle and valid registered at the south port
+   * - 1
+     - decode
+     - slots decoded, register addresses and selects registered; boundary word registered at the west port
+   * - 2
+     - operand
+     - twelve register file reads, boundary select, operand registers
+   * - 3
+     - evaluate
+     - each lane evaluates its gate over 32 instances
+   * - 4
+     - resolve
+     - lanes with equal dst merged, flags computed, results written to the register file
+   * - 5
+     - export
+     - export lane selected, east port registers loaded
+   * - 6
+     - east port
+     - export word and flags visible
+
+The latency is 6 cycles from the south port and 5 from the west port. The
+register file is written at the end of cycle 4, so the bundle presented three
+cycles later reads the new value in its cycle 2, and the two bundles between
+read the old value. The reuse distance is therefore exactly 3, and there is no
+bypass. The loop from operand read through evaluate and resolve back to the
+register file is three stages and cannot take a fourth.
+
+A bundle with bundle_valid at 0 is a bubble. It issues no lane, writes no
+register, and leaves exp_valid, exp_fwd, exp_write and every flag at 0 in its
+cycle 6. The export word and address hold their last values through a bubble.
+
+Resolve
+~~~~~~~
+
+Valid lanes whose dst fields are equal drive one net. Resolve merges their
+results per instance as a Verilog wire does: Z yields to the other driver,
+equal values stand, and a conflict of 0 and 1, or any X, gives X. The merge is
+associative and commutative, so every lane of a group carries the same merged
+word, and the destination is written once with it. A lane that does not issue
+joins no group and its result is the all-Z word.
+
+A lane whose dst is at or above ``RF_DEPTH`` merges in the same way, but
+nothing is written and its changed flag is 0.
+
+Flags
+~~~~~
+
+For each lane the tile presents two flags with the export of its bundle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flag
+     - set when
+   * - flag_unknown[k]
+     - lane *k* issues and any instance of its merged result is X or Z
+   * - flag_changed[k]
+     - lane *k* issues, dst is below ``RF_DEPTH``, and either the entry has not been written since reset or the merged result differs in any bit from the entry's content before this write
+
+Both flags are 0 for a lane that does not issue. The comparison is made at
+each register entry against its own flops, so it needs no extra read port.
+
+Register file
+~~~~~~~~~~~~~
+
+The register file holds ``RF_DEPTH`` entries of 64 flip-flops, with twelve read
+ports (three for each lane) and four write ports. ``RF_DEPTH`` is 16, chosen
+within the permitted 12 to 20 from the cell count at first synthesis (see the
+run records). Each entry has its own clock gate, enabled by a write to it,
+and a written bit that reset clears. The contents are not reset. A read of an
+entry whose written bit is 0 gives the all-X word, so that no result or flag
+depends on the power-up state.
+
+Export
+~~~~~~
+
+For a valid bundle, exp_word carries the merged result of lane exp_lane (the
+all-Z word if that lane does not issue), and exp_addr carries vs_addr.
+exp_valid is exp_en, exp_fwd is exp_en and exp_fwd together, and exp_write is
+1 when vs_op is write. The value store write therefore stores the result of
+lane exp_lane whether or not the bundle exports it to the network.
+
+Cluster
+-------
+
+The cluster holds eight tiles in two rows of four, with the spine between
+them. Tile (*r*, *c*) is row *r*, column *c*, with column 0 at the west, and its
+index is 4r + c. Row 0 lies north of the spine and row 1 south of it, mirrored,
+so that every tile's south edge faces the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``lea_ahb_slave``
+     - fabric
+     - AHB-Lite slave, word accesses only
+   * - ``lea_ahb_bridge``
+     - both
+     - request and response handshake between fabric and core
+   * - ``lea_regs``
+     - core
+     - control and status registers, SRAM window access
+   * - ``lea_sequencer``
+     - core
+     - steps, bundle issue, value store arbitration, step status and flags
+   * - ``lea_imem`` (8)
+     - core
+     - one 256 x 128 program per tile (fakeram_256x128)
+   * - ``lea_vstore`` (4)
+     - core
+     - committed state of column *c*, 256 words, value and unknown planes (two fakeram7_256x32)
+   * - ``lea_boundary`` (8)
+     - core
+     - boundary select and forward register of one tile
+   * - ``lea_xin_fifo``, ``lea_xout_fifo``
+     - core
+     - exchange stream buffers, 16 words each
+   * - ``lea_mbist``
+     - core
+     - March C- on all sixteen SRAMs
+
+Steps
+~~~~~
+
+The sequencer runs steps. A step issues bundles 0 to PROG_LEN-1 to all eight
+tiles in lock step, one per cycle, with the same pc in every tile. PROG_LEN is
+even, from 2 to 256. Each tile's bundle at pc *p* is entry *p* of its own
+program SRAM. The SRAM is read at the edge that starts cycle 0, and its output
+is the tile's bundle_data in cycle 0.
+
+A step starts only when both of these hold:
+
+* the exchange input FIFO holds IN_COUNT words beyond those still owed to
+  bundles already issued, and
+* the exchange output FIFO has OUT_COUNT free entries that no earlier step has
+  reserved.
+
+IN_COUNT and OUT_COUNT are at most 8. A step that holds the conditions in the
+cycle after its predecessor's last bundle issues follows back to back, with
+no gap. Otherwise issue pauses for at least seven cycles, and the step starts
+in the first cycle after those seven in which the conditions hold. Every gap
+in issue, whether a step that cannot follow back to back, a stop or a
+restart, therefore lasts at least seven cycles, and the tiles have drained
+before the next bundle. No stall occurs inside a step.
+
+A step completes when the exports of its last bundle are visible, six cycles
+after that bundle issues. The step counter, the step flags and the count check
+are updated then. The sequencer delays its step marker by the tile latency,
+so that flags and exchange words count to the step of their bundle.
+
+A run starts with the START command and ends after STEPS steps, or after the
+step in progress when STOP is written. The sequencer is stopped when no run
+is in progress and the last bundle's writes and exports have all landed.
+
+Program rules at step boundaries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A program sees one of two timings across a step boundary: back to back, or
+after a gap of at least seven cycles. Results are the same under both only if
+the program keeps to the rules below, which the compiler must enforce. Let
+bundle *j* of a step be *d* = PROG_LEN - j + *i* bundles ahead of bundle *i* of
+the next step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - the earlier bundle
+     - the later bundle must not, for these *d*
+   * - writes register *n*
+     - read register *n*, for *d* = 1 or 2
+   * - forwards an export into tile (*r*, *c*+1)
+     - read the west neighbour in tile (*r*, *c*+1), for *d* = 1 to 5
+   * - writes the value store
+     - read the same value store, any address, for *d* = 1 to 6
+
+Inside a step the timing is fixed, and a program may rely on the old value of
+a register for the two bundles after a write, and on a collision's outcome.
+
+Value store
+~~~~~~~~~~~
+
+Column *c*'s value store holds 256 words for its two tiles. The bundle's pc
+parity names the owner of every access: row 0 for an even pc and row 1 for an
+odd pc. The owner's vs_op is carried out and the other tile's is ignored.
+
+A read is launched in cycle 0 of the owner's bundle, at vs_addr. The word
+reaches the west port of each tile of the column whose bnd_src is value store
+in cycle 1. A tile whose bnd_src is value store in a cycle with no read of its
+column's store receives the all-X word.
+
+A write is made with the owner tile's exp_write, exp_addr and exp_word in
+cycle 6 of its bundle. Because the latency is even and every gap is a full
+drain, a read and a write in one cycle always belong to the same tile. When
+both occur, the write is carried out, the read returns the all-X word, and the
+COLLISION status bit is set.
+
+Boundary word and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lea_boundary`` selects each tile's boundary word in cycle 1 from the
+bnd_src field that the spine registered in cycle 0.
+
+A forwarded export of tile (*r*, *c*) loads the forward register of tile
+(*r*, *c*+1) in cycle 6 of its bundle. bnd_src = west neighbour then gives the
+forward register's content. A forward register that has not been loaded since
+reset gives the all-X word.
+
+Column 0 takes its west neighbour word from the exchange input FIFO. When both
+column 0 tiles select the west neighbour in one cycle, row 0 takes the head
+word and row 1 the next, and the FIFO pops twice. When one tile selects it,
+that tile takes the head and the FIFO pops once. IN_COUNT counts popped words.
+A pop from an empty FIFO gives the all-X word and sets UNDERFLOW.
+
+Column 3's forwarded exports enter the exchange output FIFO, row 0's ahead of
+row 1's when both arrive in one cycle. OUT_COUNT counts pushed words. A push
+into a full FIFO drops the word and sets OVERFLOW.
+
+A step whose bundles pop or push a number of words other than IN_COUNT or
+OUT_COUNT sets COUNT_ERROR when it completes.
+
+Exchange streams
+~~~~~~~~~~~~~~~~
+
+Both streams move one 64-bit word in each cycle in which valid and ready are
+both 1. xin_valid, xin_data and xin_ready are registers at the pins, so a word
+accepted in cycle *t* is in the input FIFO in cycle *t*+2 at the latest. xin_ready
+is 1 only when the FIFO has room for every word that it may accept before the
+next update of xin_ready. xout_valid and xout_data are registers at the pins.
+xout_ready drives the output register's load and the FIFO read directly, so
+that a new word follows in the cycle after each transfer and the stream runs
+at one word per cycle.
+
+Throughput
+~~~~~~~~~~
+
+In a sustained run every tile issues one bundle per cycle, which is 4 lanes
+times 32 instances, or 128 instance-gate evaluations per tile per cycle.
+
+Control access and MBIST
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AHB-Lite port reaches the control registers at any time. The SRAM windows
+can be read and written only while the sequencer is stopped and MBIST is idle.
+MBIST can be started only while the sequencer is stopped, and a run only while
+MBIST is idle. A refused access gets an error response and has no effect.
+
+MBIST runs March C- on all sixteen SRAMs at once, with the all-zero and the
+all-one word as backgrounds:
+up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0).
+Each read is compared one cycle later, and a miscompare sets the SRAM's bit in
+MBIST_RESULT. A pass leaves every SRAM holding zeros, so programs and value
+stores must be loaded again after MBIST.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - reaches
+   * - core_clk
+     - 943 ps
+     - 10 ns
+     - tiles, SRAMs, the spine's core logic, the core side of the bridge
+   * - fabric_clk
+     - 2.5 ns
+     - 10 ns
+     - AHB slave and the fabric side of the bridge
+
+The two clocks are asynchronous. The only crossings are the bridge's request
+and response toggles, each through ``lea_sync``, the held data that those
+toggles qualify, the reset of each domain into the other, and the step
+status that drives irq. Setup uncertainty is 30 ps on core_clk, 75 ps on
+fabric_clk and 300 ps in shift. Hold uncertainty is 8 ps. Timing is met at
+SS, 0.63 V, 100 C, and hold also at FF.
+
+Resets
+------
+
+core_rst_n and fabric_rst_n are active low and asynchronous at the pins. Each is
+synchronized in its domain by ``lea_reset_sync``, which asserts at once and
+releases after two edges of its clock, and is used synchronously everywhere
+else, because no ASAP7 scan flop has an asynchronous reset. Each domain also
+receives the other's reset through a second ``lea_reset_sync``, which clears
+its side of the bridge. In test_mode the synchronizers are bypassed from the
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - core_rst_n
+     - 20 ns
+     - sequencer, registers, FIFOs, MBIST, boundary registers, tiles, the core side of the bridge; through synchronization also the fabric side
+   * - fabric_rst_n
+     - 20 ns
+     - AHB slave and the fabric side of the bridge; through synchronization also the core side
+
+20 ns covers the two-edge release of every synchronizer in both domains at
+the 2.5 ns fabric period, with margin for the tester's clocks. SRAM contents
+survive both resets. The effect of each reset on the ports is given in the
+interface reference.
+
+Test
+----
+
+Every flip-flop except those of the synchronizers is a scan flop. In shift
+mode the tester drives both clock pins at 100 MHz with scan_en and test_mode
+at 1. The tile has four chains. The cluster has sixteen core chains, chain *i*
+of column *c* running through chain *i* of tile (0, *c*), chain *i* of tile
+(1, *c*) and a segment of the spine, and one fabric chain. No chain mixes
+clocks. Clock gates are ``lea_clock_gate`` (ICGx1) with their test enable on
+scan_en.
+
+Floorplan
+---------
+
+The tile is a rectangle of about 97 x 65 um (3:2), so that the routed cell
+area, with taps, clock tree and repair buffers but no fill, is 52% of the
+core. Data flows west to east. The bundle pins sit on the south edge under
+the program SRAMs' read pins, the register file in the middle, the lanes and
+resolve east of it, and the export pins on the east edge's southern half.
+Signals route on M1 to M6.
+
+The cluster is about 446 x 230 um. Columns are on a 109 um pitch with channels
+of at most 12 um, and 10 um margins lie at the west and east edges. The spine
+is 90 um tall. Each column's segment holds, from west to east, its value store
+pair stacked with pins facing west toward the channel, the two program SRAMs
+face to face across a routing gap under the tiles' bundle pins (row 0's in S,
+row 1's in N), and a logic strip. The exchange FIFOs sit at the spine's west
+and east ends and the AHB slave at its centre. Top signals route to M7, over
+the tiles too, and M8 and M9 carry only supply. Exchange input pins are on
+the west edge, exchange output pins on the east, AHB on the north.
+
+Power grid
+----------
+
+Supply enters through a 50 um bump array over the whole cluster, VDD and VSS
+alternating in a checkerboard. The cluster grid joins the tiles' and the
+spine's M6 with M7 straps, and M8 and M9 form a mesh up to bump landing areas
+of 16 x 16 um. The tile grid uses M1 and M2 rails and M5 and M6 straps, with
+its pins on the M6 straps, and leaves M3 and M4 to the register file's read
+buses.
+
+The static drop limit is 3% per rail at 1.25 times the peak workload's power,
+shared between the levels because their drops add: 2.25% for the cluster grid
+and 0.75% for the tile's own grid at 1.25 times peak, which is 1.8% and 0.6%
+at the peak power that sign-off analyses. SRAMs count 4.0 mW for each
+256 x 128 and 1.5 mW for each 256 x 32. Their Liberty views give about 3.0 mW
+each at 1.06 GHz, so 1.0 mW is added to each 256 x 128, and the 256 x 32 is
+analysed at its Liberty figure, which exceeds the requirement. The report of
+static drop gives each tile instance and rail: the cluster's drop at that
+instance's pins plus the tile's own drop, scaled by 1.25.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - tile cells at RF_DEPTH 16
+     - about 24,000, of which 2,600 flops (1,024 in the register file)
+   * - cluster's own cells
+     - about 14,000
+   * - SLVT share
+     - at most 25% of cells at each level
+   * - bundle path, SRAM clock to tile south flop
+     - SRAM 218 ps (240 ps with 10% derate), spine wire, then the tile's input budget
+   * - boundary path, value store clock to tile west flop
+     - one cycle with the same SRAM delay
+   * - export path, tile east flop to value store and forward register
+     - one cycle, up to 160 um of channel and spine wire
+   * - exchange ports
+     - 470 ps input, 510 ps output
+   * - AHB ports
+     - 1.0 ns input, 1.1 ns output on the 2.5 ns fabric clock
+
+The tile's port budgets are derived in the flow reference (Matale-LEA flow,
+port budgets) and checked by flat timing across the hierarchy.
