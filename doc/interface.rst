@@ -280,7 +280,7 @@ Registers
    * - 0x24
      - ID
      - R
-     - 0x0008_0010
+     - 0x0008_0014
      - [7:0] RF_DEPTH, [15:8] reserved 0, [23:16] tiles (8)
 
 Unlisted bits read as 0 and writes to them are ignored.

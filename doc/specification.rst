@@ -298,12 +298,13 @@ Register file
 ~~~~~~~~~~~~~
 
 The register file holds ``RF_DEPTH`` entries of 64 flip-flops, with twelve read
-ports (three for each lane) and four write ports. ``RF_DEPTH`` is 16, chosen
-within the permitted 12 to 20 from the cell count at first synthesis (see the
-run records). Each entry has its own clock gate, enabled by a write to it,
-and a written bit that reset clears. The contents are not reset. A read of an
-entry whose written bit is 0 gives the all-X word, so that no result or flag
-depends on the power-up state.
+ports (three for each lane) and four write ports. ``RF_DEPTH`` is 20. The
+permitted range is 12 to 20, and 20 comes nearest the tile's estimate of
+24,000 cells at first synthesis (22,609 cells; see the run records). Each
+entry has its own clock gate, enabled by a write to it, and a written bit
+that reset clears. The contents are not reset. A read of an entry whose
+written bit is 0 gives the all-X word, so that no result or flag depends on
+the power-up state.
 
 Export
 ~~~~~~
@@ -602,8 +603,8 @@ Budgets
 
    * - item
      - figure
-   * - tile cells at RF_DEPTH 16
-     - about 24,000, of which 2,600 flops (1,024 in the register file)
+   * - tile cells
+     - estimated at about 24,000; 22,609 at first synthesis with RF_DEPTH 20, of which 3,316 flops (1,280 in the register file)
    * - cluster's own cells
      - about 14,000
    * - SLVT share

@@ -51,7 +51,7 @@ module lea_regs (
 );
 
   // rf_depth must follow the tile's parameter
-  localparam logic [7:0] RF_DEPTH = 8'd16;
+  localparam logic [7:0] RF_DEPTH = 8'd20;
   localparam logic [7:0] TILES = 8'd8;
   localparam logic [31:0] ID_VALUE = {8'd0, TILES, 8'd0, RF_DEPTH};
 

@@ -1,7 +1,7 @@
 module lea_regfile
   import lea_tile_pkg::*;
 #(
-  parameter int RF_DEPTH = 16
+  parameter int RF_DEPTH = 20
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,

@@ -1,7 +1,7 @@
 module lea_tile
   import lea_tile_pkg::*;
 #(
-  parameter int RF_DEPTH = 16
+  parameter int RF_DEPTH = 20
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
