@@ -1,0 +1,189 @@
+THREADS ?= 4
+
+include tools/tools.mk
+
+# kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
+VT_ORDER = RVT LVT SLVT
+VT_TAGS = R L SL
+SLOW_LIBS = $(foreach vt,$(VT_ORDER), \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach tag,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+# tile
+TILE_BUILD ?= build/tile
+TILE_FILELIST ?= rtl/tile/files.f
+TILE_PARAMS ?= RF_DEPTH=20
+TILE_SDC_FUNC = constraints/lea_tile.func.sdc
+TILE_SDC_SHIFT = constraints/lea_tile.shift.sdc
+TILE_RTL = $(shell cat $(TILE_FILELIST) 2>/dev/null)
+TILE_STAGE_SCRIPTS = flow/tile/settings.tcl
+
+export THREADS PLATFORM_DIR TECH_LEF
+export LIB_FILES = $(SLOW_LIBS)
+export CELL_LEFS
+export BUILD_DIR = $(TILE_BUILD)
+export SYNTH_NETLIST = $(TILE_BUILD)/synth/synth.v
+export SDC_FUNC = $(TILE_SDC_FUNC)
+
+# Each stage runs when the hash of its inputs changes, not when their dates
+# do, so that a fresh checkout does not redo a stage that is up to date.
+# $(call input_hash,STAMP,FILES,WORDS)
+define input_hash
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE all synth-tile floorplan-tile place-tile check-floorplan check-floorplan-bad early-tile
+all: place-tile
+FORCE:
+
+$(TILE_BUILD)/stamps/synth.hash: FORCE
+	$(call input_hash,$@,$(TILE_FILELIST) $(TILE_RTL) $(SYNTH_SCRIPT) $(TILE_SDC_FUNC) $(TILE_STAGE_SCRIPTS),$(TILE_PARAMS) $(SLOW_LIBS))
+
+$(TILE_BUILD)/stamps/floorplan.hash: $(TILE_BUILD)/synth/synth.v FORCE
+	$(call input_hash,$@,$< flow/tile/floorplan.tcl flow/tile/scan_swap.tcl flow/tile/pdn.tcl $(TILE_STAGE_SCRIPTS),$(CELL_LEFS))
+
+$(TILE_BUILD)/stamps/place.hash: $(TILE_BUILD)/pdn.odb FORCE
+	$(call input_hash,$@,$< flow/tile/place.tcl flow/tile/scan_stitch.tcl $(TILE_STAGE_SCRIPTS) $(TILE_SDC_FUNC),$(SLOW_LIBS))
+
+# synthesis
+synth-tile: $(TILE_BUILD)/synth/synth.v
+$(TILE_BUILD)/synth/synth.v: $(TILE_BUILD)/stamps/synth.hash
+	@test -f $(TILE_FILELIST) || { echo "$(TILE_FILELIST) is missing"; exit 1; }
+	@mkdir -p $(TILE_BUILD)/logs
+	@echo "synthesis of lea_tile ($(TILE_PARAMS))"
+	@SYNTH_TOP=lea_tile SYNTH_OUT=$(TILE_BUILD)/synth SYNTH_FILES=$(TILE_FILELIST) \
+	SYNTH_PARAMS="$(TILE_PARAMS)" SYNTH_SDC=$(TILE_SDC_FUNC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_SETTINGS=flow/tile/settings.tcl \
+	$(SYNTH_RUN) > $(TILE_BUILD)/logs/synth.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/synth.log; exit 1; }
+	@grep -v "^#" $(TILE_BUILD)/synth/reports/synth_results.txt | head -5
+	@cat $(TILE_BUILD)/synth/reports/synth_vt.txt
+
+# floorplan, scan flops and power grid
+floorplan-tile: $(TILE_BUILD)/pdn.odb
+$(TILE_BUILD)/pdn.odb: $(TILE_BUILD)/stamps/floorplan.hash
+	@mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/reports
+	$(PNR_RUN) -log $(TILE_BUILD)/logs/floorplan.log flow/tile/floorplan.tcl > /dev/null
+	$(PNR_RUN) -log $(TILE_BUILD)/logs/scan_swap.log flow/tile/scan_swap.tcl > /dev/null
+	$(PNR_RUN) -log $(TILE_BUILD)/logs/pdn.log flow/tile/pdn.tcl > /dev/null
+	@grep -h "scan netlist\|scan swap" $(TILE_BUILD)/logs/floorplan.log $(TILE_BUILD)/logs/scan_swap.log
+
+# placement
+place-tile: $(TILE_BUILD)/placed.def
+$(TILE_BUILD)/placed.def: $(TILE_BUILD)/stamps/place.hash
+	@mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/reports
+	$(PNR_RUN) -log $(TILE_BUILD)/logs/place.log flow/tile/place.tcl > /dev/null
+	@cat $(TILE_BUILD)/reports/place_wns.rpt $(TILE_BUILD)/reports/place_tns.rpt
+
+# checks
+check-floorplan: $(TILE_BUILD)/placed.def
+	@tclsh scripts/check_tile_floorplan.tcl $< $(TILE_BUILD)/reports/scan_chains.tsv $(CELL_LEFS)
+
+check-floorplan-bad: $(TILE_BUILD)/placed.def
+	@mkdir -p $(TILE_BUILD)/cases
+	sed -f tests/cases/west_pin_on_south_edge.sed $< > $(TILE_BUILD)/cases/west_pin_on_south_edge.def
+	@if tclsh scripts/check_tile_floorplan.tcl $(TILE_BUILD)/cases/west_pin_on_south_edge.def \
+		$(TILE_BUILD)/reports/scan_chains.tsv $(CELL_LEFS) > $(TILE_BUILD)/cases/west_pin_on_south_edge.log; \
+	then echo "the check passed a pin on the wrong edge"; exit 1; fi
+	grep "FAIL: pin bnd_word\[0\] is on the south edge" $(TILE_BUILD)/cases/west_pin_on_south_edge.log
+
+early-tile: $(TILE_BUILD)/placed.def
+	signoff run signoff/lea_tile.toml --early $< --out $(TILE_BUILD)/signoff/early -j $(THREADS)
+
+# later stages
+cts-tile route-tile gds-tile views-tile:
+	@echo "$@: not written yet"; exit 1
+
+cts-cluster route-cluster gds-cluster views-cluster:
+	@echo "$@: not written yet"; exit 1
+
+# cluster
+# lea_tile enters as a hardened block: its Liberty view takes the place of its RTL in
+# synthesis, and its LEF abstract is placed eight times.
+CLUSTER_BUILD ?= build/cluster
+CLUSTER_FILELIST ?= rtl/cluster/files.f
+CLUSTER_SDC_FUNC = constraints/lea_cluster.func.sdc
+CLUSTER_SDC_SHIFT = constraints/lea_cluster.shift.sdc
+CLUSTER_RTL = $(shell cat $(CLUSTER_FILELIST) 2>/dev/null)
+CLUSTER_STAGE_SCRIPTS = flow/cluster/settings.tcl
+TILE_VIEWS ?= build/tile/views
+SRAM_CELLS = fakeram_256x128 fakeram7_256x32
+CLUSTER_MACRO_LEFS = $(foreach cell,$(SRAM_CELLS),$(LEF_DIR)/$(cell).lef) $(TILE_VIEWS)/lea_tile.lef
+CLUSTER_MACRO_LIBS = $(TILE_VIEWS)/lea_tile_slow.lib $(foreach cell,$(SRAM_CELLS),$(LIB_DIR)/$(cell).lib)
+CLUSTER_ENV = BUILD_DIR=$(CLUSTER_BUILD) SYNTH_NETLIST=$(CLUSTER_BUILD)/synth/synth.v \
+	SDC_FUNC=$(CLUSTER_SDC_FUNC) MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" MACRO_LIBS="$(CLUSTER_MACRO_LIBS)"
+
+.PHONY: synth-cluster floorplan-cluster place-cluster picture-cluster early-cluster \
+	check-cluster-floorplan check-cluster-floorplan-bad
+
+$(CLUSTER_BUILD)/stamps/synth.hash: FORCE
+	$(call input_hash,$@,$(CLUSTER_FILELIST) $(CLUSTER_RTL) $(SYNTH_SCRIPT) $(CLUSTER_SDC_FUNC) $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_MACRO_LIBS),$(SLOW_LIBS))
+
+$(CLUSTER_BUILD)/stamps/floorplan.hash: $(CLUSTER_BUILD)/synth/synth.v FORCE
+	$(call input_hash,$@,$< flow/cluster/floorplan.tcl flow/cluster/pdn.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_MACRO_LEFS),$(CELL_LEFS))
+
+$(CLUSTER_BUILD)/stamps/place.hash: $(CLUSTER_BUILD)/pdn.odb FORCE
+	$(call input_hash,$@,$< flow/cluster/place.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC_FUNC) $(CLUSTER_MACRO_LIBS),$(SLOW_LIBS))
+
+# synthesis
+synth-cluster: $(CLUSTER_BUILD)/synth/synth.v
+	@:
+$(CLUSTER_BUILD)/synth/synth.v: $(CLUSTER_BUILD)/stamps/synth.hash
+	@test -f $(CLUSTER_FILELIST) || { echo "$(CLUSTER_FILELIST) is missing"; exit 1; }
+	@test -f $(TILE_VIEWS)/lea_tile_slow.lib || { echo "$(TILE_VIEWS)/lea_tile_slow.lib is missing"; exit 1; }
+	@mkdir -p $(CLUSTER_BUILD)/logs
+	@echo "synthesis of lea_cluster"
+	@SYNTH_TOP=lea_cluster SYNTH_OUT=$(CLUSTER_BUILD)/synth SYNTH_FILES=$(CLUSTER_FILELIST) \
+	SYNTH_PARAMS="" SYNTH_SDC=$(CLUSTER_SDC_FUNC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_LIBS="$(SLOW_LIBS) $(CLUSTER_MACRO_LIBS)" SYNTH_SETTINGS=flow/cluster/settings.tcl \
+	$(SYNTH_RUN) > $(CLUSTER_BUILD)/logs/synth.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/logs/synth.log; exit 1; }
+	@grep -v "^#" $(CLUSTER_BUILD)/synth/reports/synth_results.txt | head -5
+	@cat $(CLUSTER_BUILD)/synth/reports/synth_vt.txt
+
+# floorplan and power grid
+floorplan-cluster: $(CLUSTER_BUILD)/pdn.odb
+	@:
+$(CLUSTER_BUILD)/pdn.odb: $(CLUSTER_BUILD)/stamps/floorplan.hash
+	@mkdir -p $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/reports
+	$(CLUSTER_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/floorplan.log flow/cluster/floorplan.tcl > /dev/null
+	$(CLUSTER_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/pdn.log flow/cluster/pdn.tcl > /dev/null
+	@cat $(CLUSTER_BUILD)/reports/floorplan.rpt | head -1
+	@cmp -s $(CLUSTER_BUILD)/landings.toml signoff/lea_cluster.landings.toml || \
+		echo "the bump landings differ from signoff/lea_cluster.landings.toml: copy the new file there"
+
+# placement
+place-cluster: $(CLUSTER_BUILD)/placed.def
+	@:
+$(CLUSTER_BUILD)/placed.def: $(CLUSTER_BUILD)/stamps/place.hash
+	@mkdir -p $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/reports
+	$(CLUSTER_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/place.log flow/cluster/place.tcl > /dev/null
+	@cat $(CLUSTER_BUILD)/reports/place_wns.rpt $(CLUSTER_BUILD)/reports/place_tns.rpt
+
+picture-cluster: $(CLUSTER_BUILD)/placed.def
+	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$(CLUSTER_BUILD)/reports/placed.png \
+	MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" openroad -exit -no_init -no_splash flow/cluster/picture.tcl > $(CLUSTER_BUILD)/logs/picture.log
+
+# checks
+check-cluster-floorplan: $(CLUSTER_BUILD)/placed.def
+	python3 scripts/check_cluster_floorplan.py $< flow/cluster/settings.tcl
+
+check-cluster-floorplan-bad: $(CLUSTER_BUILD)/placed.def
+	@mkdir -p $(CLUSTER_BUILD)/cases
+	sed -f tests/cases/cluster_tile_unmirrored.sed $< > $(CLUSTER_BUILD)/cases/cluster_tile_unmirrored.def
+	@if python3 scripts/check_cluster_floorplan.py $(CLUSTER_BUILD)/cases/cluster_tile_unmirrored.def \
+		flow/cluster/settings.tcl > $(CLUSTER_BUILD)/cases/cluster_tile_unmirrored.log; \
+	then echo "the check passed a tile in the wrong orientation"; exit 1; fi
+	grep "FAIL: tile .* is N, not FS" $(CLUSTER_BUILD)/cases/cluster_tile_unmirrored.log
+
+early-cluster: $(CLUSTER_BUILD)/placed.def
+	signoff run signoff/lea_cluster.toml --early $< --out $(CLUSTER_BUILD)/signoff/early -j $(THREADS)

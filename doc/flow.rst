@@ -1,0 +1,310 @@
+Matale-LEA flow
+===============
+
+The tile ``lea_tile`` is hardened once and placed eight times in
+``lea_cluster``. Its flow takes the RTL through synthesis, floorplan, scan
+insertion, power grid and placement, and each stage saves a database and a
+DEF of its own under ``build/tile/``. The tool that runs each stage is named
+in the tools reference (Tools, flow steps). Every figure of the layout is set
+in ``flow/tile/settings.tcl``, and the stage scripts read it.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - script
+     - result
+   * - ``synth-tile``
+     - ``tools/synth.tcl``
+     - ``synth/synth.v``, ``synth/stages/``, ``synth/reports/``
+   * - ``floorplan-tile``
+     - ``flow/tile/floorplan.tcl``
+     - ``floorplan.odb``, ``floorplan.def``
+   * -
+     - ``flow/tile/scan_swap.tcl``
+     - ``scan.odb``, ``scan.def``
+   * -
+     - ``flow/tile/pdn.tcl``
+     - ``pdn.odb``, ``pdn.def``
+   * - ``place-tile``
+     - ``flow/tile/place.tcl``, ``flow/tile/scan_stitch.tcl``
+     - ``placed.odb``, ``placed.def``, ``reports/``
+   * - ``check-floorplan``
+     - ``scripts/check_tile_floorplan.tcl``
+     - pass or a list of faults
+   * - ``early-tile``
+     - ``signoff/lea_tile.toml``
+     - ``signoff/early/``
+
+A stage runs again only when the hash of its inputs changes: the scripts, the
+settings, the constraints, the RTL and the previous stage's result. Dates are
+not compared, so a fresh checkout with an existing build does not redo a
+stage. ``THREADS`` (4 by default) sets the thread count of every tool.
+
+Synthesis reads the slow corner (SS, 0.63 V, 100 C) in the order RVT, LVT,
+SLVT, so that the flops and the clock buffers are RVT. It keeps every
+register under its RTL name and polarity, keeps every instantiated clock gate
+(``lea_clock_gate``, ICGx1), and fails if SLVT cells exceed the
+specification's 25%. Flops are mapped to DFFHQN cells, since DFFHQx4 has no
+scan twin. Scan cells, latches, flops with an asynchronous reset and the
+platform's congested cells (``*x1p*``, ``*xp*``) are barred.
+
+Tile floorplan
+--------------
+
+The outline is set from the scan netlist: the synthesized cells with every
+flop counted at the area of its scan twin. That netlist fills 45% of the
+core, so that the growth from scan netlist to routing (taps, clock tree,
+hold and timing repair, 8 to 24% on ASAP7) brings the routed cells to the
+specification's 52%. The core has a width to height ratio of 1.5 and a
+margin of 1.08 um (4 rows) to the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - synthesized cells (RF_DEPTH 16)
+     - 19,727, of which 2,972 flops, 2,946 um2
+   * - scan netlist
+     - 3,162 um2
+   * - core
+     - 1,905 sites x 254 rows, 102.87 x 68.58 um
+   * - die
+     - 105.03 x 70.74 um
+   * - taps and endcaps
+     - 1,020, at most 25 um apart
+   * - cells at placement
+     - 48.6% of the core
+   * - routed target
+     - 52% of the core
+
+The specification's outline of about 97 x 65 um (Matale-LEA specification,
+Floorplan) holds a scan netlist of about 2,680 um2 at 45%. The first
+synthesis gives 3,162 um2, 18% more, so the tile is 105 x 71 um, and the
+cluster's column pitch must follow it. At RF_DEPTH 12 the scan netlist is
+about 2,740 um2, close to the specification's outline.
+
+Signals route on M2 to M6. M1 carries only the cells' own pins and the
+rails, and nothing routes above M6, which the cluster uses.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - place
+   * - core_clk
+     - south
+     - M5
+     - middle of the edge
+   * - bundle_data[63:0]
+     - south
+     - M5
+     - west of core_clk, 0.192 um pitch, bit 0 westmost
+   * - bundle_data[127:64], bundle_valid
+     - south
+     - M5
+     - east of core_clk, 0.192 um pitch
+   * - scan_in[3:0], scan_en, core_rst_n
+     - south
+     - M5
+     - 4.8 um west of the bundle pins
+   * - scan_out[3:0]
+     - south
+     - M5
+     - 4.8 um east of the bundle pins
+   * - bnd_word[63:0]
+     - west
+     - M4
+     - southern half, evenly spread, bit 0 southmost
+   * - exp_fwd, exp_valid, exp_write, exp_addr, exp_word, flag_unknown, flag_changed
+     - east
+     - M4
+     - southern half, evenly spread, in this order from the south
+
+The bundle pins are centred on the south edge, under the program SRAMs'
+read pins, and the clock splits them in two halves of 64 and 65 pins. Every
+pin lies on a routing track of its layer.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails of 18 nm on every row edge, M5 straps of
+0.12 um at a pitch of 5.472 um for each net, and M6 straps of 0.544 um at a
+pitch of 5.504 um for each net, with the supply pins on the M6 straps. VDD
+and VSS straps alternate evenly. M3 and M4 carry only the via stacks from the
+rails to the M5 straps, and no strap, because the register file's read buses
+need those layers.
+
+The grid is sized for the current density of the register file at 1.25
+times the peak workload's power. No power figure of the workload exists yet,
+so the peak power is estimated from the placed netlist at the typical corner
+(TT, 0.7 V) with every net toggling 0.5 times a cycle: 22.4 mW for the tile,
+of which 0.30 mW falls on an average 100 um2 and 0.50 mW on 100 um2 of the
+register file. With 20% added for the clock tree and repair, the register
+file draws 6.0 uW/um2, which is 8.6 uA/um2 at 0.7 V and 10.7 uA/um2 (J) at
+1.25 times peak.
+
+Sheet resistances are taken from the platform's layer figures: the rails
+together 27.9 ohm/um, M5 0.463 ohm per square and M6 0.380 ohm per square.
+The grid is fed where the cluster's M7 straps land on the M6 straps, and
+the landings of each net must lie at most 20 um apart along every M6 strap.
+Each level of the grid collects current over its pitch and carries it
+between two feeds of the level above, so its drop at the middle is
+J x band x R x length squared / 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - band
+     - resistance
+     - length
+     - drop at 1.25 x peak
+   * - M6 straps
+     - 5.504 um
+     - 0.699 ohm/um
+     - 20 um between M7 landings
+     - 2.06 mV
+   * - M5 straps
+     - 5.472 um
+     - 3.86 ohm/um
+     - 5.504 um between M6 straps
+     - 0.86 mV
+   * - M1 and M2 rails
+     - 0.54 um
+     - 27.9 ohm/um
+     - 5.472 um between M5 straps
+     - 0.60 mV
+   * - via stack M2 to M5
+     -
+     - 20 ohm
+     - 32 uA for each stack
+     - 0.64 mV
+   * - sum
+     -
+     -
+     -
+     - 4.16 mV
+
+The sum is 0.59% of 0.7 V against the tile's share of 0.75% at 1.25 times
+peak (0.6% at peak), which leaves about 1 mV for the vias between M5 and M6
+and for hot spots inside the register file. The M6 term binds: with
+landings 40 um apart it alone would be 8.2 mV. The straps take about 23% of
+the M6 tracks and 7% of the M5 tracks.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the tile's registers
+(``at_mean_arrival``), in ps. The spine clocks its SRAMs and registers at
+the tiles' pin arrival plus the tile's insertion delay, so an SRAM edge and
+the tile's mean register edge coincide, and each budget is the cluster's
+part of one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input max
+     - output max
+     - min
+   * - bundle_valid, bundle_data, core_rst_n
+     - func
+     - 600
+     -
+     - 0
+   * - bnd_word
+     - func
+     - 550
+     -
+     - 0
+   * - exp_*, flag_*
+     - func
+     -
+     - 600
+     - 0
+   * - scan_in, scan_out
+     - func
+     - 283 (30%)
+     - 283 (30%)
+     - 0
+   * - every port but core_clk and scan_en
+     - shift
+     - 3,000 (30%)
+     - 3,000 (30%)
+     - 0
+
+The bundle leaves the program SRAM (fakeram_256x128) 218 ps after its clock,
+240 ps with the 10% derate of a view that has a typical corner only, and
+reaches the tile's south pins through the spine. A budget of 600 ps gives the
+spine 360 ps for that wire, its repeaters and the clock skew between the SRAM
+and the tile, and leaves the tile 313 ps after the 30 ps of uncertainty,
+which the buffer tree of core_rst_n across the tile needs most. core_rst_n
+comes from the cluster's reset synchronizer and takes the same budget. The
+boundary word leaves the value store (fakeram7_256x32) at 240 ps, passes the
+boundary select and up to 100 um of channel, and gets 550 ps, so the west
+port register keeps 363 ps. The exports leave flops at the east pins and
+cross up to 160 um of channel and spine wire to the value store's write pins
+(setup 50 ps, 55 ps derated) and the forward registers, for which 600 ps
+leaves the tile 313 ps for its clock to output and output buffer. The minimum
+delays are 0, the fastest that the outside can be. In shift mode the tester
+drives and samples every port at 30% of the 10 ns period.
+
+The sign-off configuration holds the same budgets as port entries, and flat
+timing across the hierarchy checks them against the cluster.
+
+Scan
+----
+
+After the floorplan, every flop but a synchronizer stage (``*sync_stage*``)
+is replaced by its scan twin of the same drive and Vt (DFFHQNx1 by SDFHx1,
+x2 by x2, x3 by x3), with SE on scan_en. The tile has no synchronizer, so all
+2,972 flops are swapped. SDFH has only QN, as DFFHQN has, so the function is
+kept pin for pin. A flop with Q (DFFHQx4, which synthesis does not use) would
+get an inverter behind its twin's QN.
+
+After global placement the scan flops are stitched into four chains of 743
+flops by location. The core is cut into four bands of equal flop count from
+west to east, and chain i runs up the western half of band i and down its
+eastern half, snaking across groups of four rows, from scan_in[i] to
+scan_out[i]. SI of each flop is driven by QN of the one before, so every
+flop inverts the shifted value: a bit at scan_in[i] reaches flop k inverted
+k + 1 times and scan_out[i] inverted 743 times. The RTL ties scan_out low
+through a tie cell and a port buffer. The stitch removes the tie cell and
+feeds the port buffer from the chain's last flop. The chains are listed in
+``build/tile/reports/scan_chains.tsv``, in shift order, with their places.
+
+Clock gates have their test enable on scan_en, so shift mode opens every
+gate. Functional mode holds scan_en at 0 and shift mode at 1 by case
+analysis.
+
+Placement
+---------
+
+Global placement is timing driven at a target density of 0.60, with the
+clock ideal. The scan chains are stitched next, then ``repair_design`` fixes
+slew, capacitance and fan-out, and detailed placement legalizes every cell.
+Timing at placement is reported at the slow corner with the 5% derates of the
+constraints and ideal clocks, in ``build/tile/reports/`` (``place_setup.rpt``,
+``place_hold.rpt``, ``place_wns.rpt``, ``place_tns.rpt`` and
+``place_worst_paths.txt``, which gives the ten worst endpoints with their
+logic depth).
+
+The floorplan check reads the placed DEF, the chain list and the settings,
+and fails unless the utilization lies between the scan netlist's share and
+the routed target, the outline is about 3:2, every pin is on its planned
+edge and layer (and the west and east pins on the southern half), no supply
+wire lies on M3 or M4 beyond a via landing, the routing layers are within M1
+to M6, and the four chains hold every scan flop once with lengths within 2%.
+``make check-floorplan-bad`` runs it on a copy of the placed DEF with
+bnd_word[0] moved to the south edge and expects it to fail there.

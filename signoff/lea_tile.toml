@@ -1,0 +1,54 @@
+include = "signoff/lea_tile.limits.toml"
+design = "designs/lea_tile.json"
+
+[files]
+synth = "build/tile/synth/synth.v"
+def = "build/tile/final.def"
+gds = "build/tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lea_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lea_tile.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# port budgets, derived in the flow reference
+[[timing.port]]
+name = ["bundle_*", "core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["bnd_word*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["exp_*", "flag_*"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
