@@ -17,3 +17,6 @@ SIM_RUN       = $(SIM) $(SIM_FLAGS)
 EQUIV         = eqcheck
 EQUIV_FLAGS   = --threads $(THREADS)
 EQUIV_RUN     = $(EQUIV) $(EQUIV_FLAGS)
+
+# equivalence of a netlist to the RTL
+EQUIV_CHECK   = tools/equiv.sh
