@@ -101,8 +101,98 @@ early-tile: $(TILE_BUILD)/placed.def
 	signoff run signoff/lea_tile.toml --early $< --out $(TILE_BUILD)/signoff/early -j $(THREADS)
 
 # later stages
-cts-tile route-tile gds-tile views-tile:
-	@echo "$@: not written yet"; exit 1
+corner_libs = $(foreach vt,$(VT_ORDER), \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+FAST_LIBS = $(call corner_libs,FF)
+TYPICAL_LIBS = $(call corner_libs,TT)
+export FAST_LIB_FILES = $(FAST_LIBS)
+TILE_SDC_VIEWS = constraints/lea_tile.views.sdc
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+TILE_SIGNOFF = build/signoff/lea_tile
+TILE_SIGNOFF_INPUTS = signoff/lea_tile.toml signoff/lea_tile.limits.toml designs/lea_tile.json \
+	$(TILE_SDC_FUNC) $(TILE_SDC_SHIFT) $(TILE_RTL) $(wildcard tb/tile/*.sv model/*.sv signoff/pending)
+
+.PHONY: cts-tile route-tile eco-tile gds-tile views-tile signoff-tile picture-tile
+
+$(TILE_BUILD)/stamps/cts.hash: $(TILE_BUILD)/placed.def FORCE
+	$(call input_hash,$@,$(TILE_BUILD)/placed.odb flow/tile/cts.tcl $(TILE_STAGE_SCRIPTS) $(TILE_SDC_FUNC),$(SLOW_LIBS) $(FAST_LIBS))
+
+$(TILE_BUILD)/stamps/route.hash: $(TILE_BUILD)/cts.odb FORCE
+	$(call input_hash,$@,$< flow/tile/route.tcl $(TILE_STAGE_SCRIPTS) $(TILE_SDC_FUNC),$(SLOW_LIBS) $(FAST_LIBS))
+
+$(TILE_BUILD)/stamps/eco.hash: $(TILE_BUILD)/final.odb FORCE
+	$(call input_hash,$@,$< flow/tile/eco.tcl $(TILE_STAGE_SCRIPTS) $(TILE_SDC_FUNC),$(SLOW_LIBS) $(FAST_LIBS))
+
+$(TILE_BUILD)/stamps/gds.hash: $(TILE_BUILD)/eco.odb FORCE
+	$(call input_hash,$@,$(TILE_BUILD)/eco.def flow/tile/gds.py $(KLAYOUT_TECH) $(CELL_GDS),$(TECH_LEF) $(CELL_LEFS))
+
+$(TILE_BUILD)/stamps/views.hash: $(TILE_BUILD)/eco.odb FORCE
+	$(call input_hash,$@,$< flow/tile/views.tcl $(TILE_STAGE_SCRIPTS) $(TILE_SDC_VIEWS) $(TILE_SDC_FUNC),$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
+
+$(TILE_BUILD)/stamps/signoff.hash: $(TILE_BUILD)/final.gds FORCE
+	$(call input_hash,$@,$< $(TILE_BUILD)/eco.def $(TILE_BUILD)/synth/synth.v $(TILE_SIGNOFF_INPUTS),)
+
+# clock tree
+cts-tile: $(TILE_BUILD)/cts.odb
+$(TILE_BUILD)/cts.odb: $(TILE_BUILD)/stamps/cts.hash
+	@mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/reports
+	$(PNR_RUN) -log $(TILE_BUILD)/logs/cts.log flow/tile/cts.tcl > /dev/null
+	@cat $(TILE_BUILD)/reports/cts_wns.rpt $(TILE_BUILD)/reports/cts_tns.rpt \
+		$(TILE_BUILD)/reports/cts_hold_wns.rpt $(TILE_BUILD)/reports/cts_area.rpt
+
+# global and detailed routing, fill
+route-tile: $(TILE_BUILD)/final.odb
+$(TILE_BUILD)/final.odb: $(TILE_BUILD)/stamps/route.hash
+	@mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/reports
+	$(PNR_RUN) -log $(TILE_BUILD)/logs/route.log flow/tile/route.tcl > /dev/null
+	@cat $(TILE_BUILD)/reports/groute_overflow.rpt $(TILE_BUILD)/reports/route_wns.rpt \
+		$(TILE_BUILD)/reports/route_tns.rpt $(TILE_BUILD)/reports/route_hold_wns.rpt \
+		$(TILE_BUILD)/reports/route_area.rpt
+
+# repair on the routed tile, or the routed tile unchanged
+eco-tile: $(TILE_BUILD)/eco.odb
+$(TILE_BUILD)/eco.odb: $(TILE_BUILD)/stamps/eco.hash
+	@mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/reports
+	$(PNR_RUN) -log $(TILE_BUILD)/logs/eco.log flow/tile/eco.tcl > /dev/null
+	@cat $(TILE_BUILD)/reports/eco_summary.txt
+
+# layout
+gds-tile: $(TILE_BUILD)/final.gds
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/stamps/gds.hash
+	@mkdir -p $(TILE_BUILD)/logs
+	KLAYOUT_TECH=$(KLAYOUT_TECH) CELL_GDS="$(CELL_GDS)" DEF=$(TILE_BUILD)/eco.def GDS=$@ \
+	klayout -zz -r flow/tile/gds.py > $(TILE_BUILD)/logs/gds.log 2>&1 || { tail -5 $(TILE_BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(TILE_BUILD)/logs/gds.log
+
+# abstract and timing views, one session for each corner
+views-tile: $(TILE_BUILD)/views/lea_tile_slow.lib
+$(TILE_BUILD)/views/lea_tile_slow.lib: $(TILE_BUILD)/stamps/views.hash
+	@mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/views
+	VIEW_CORNER=fast VIEW_LIB_FILES="$(FAST_LIBS)" $(PNR_RUN) -log $(TILE_BUILD)/logs/views_fast.log flow/tile/views.tcl > /dev/null
+	VIEW_CORNER=typical VIEW_LIB_FILES="$(TYPICAL_LIBS)" $(PNR_RUN) -log $(TILE_BUILD)/logs/views_typical.log flow/tile/views.tcl > /dev/null
+	VIEW_CORNER=slow VIEW_LIB_FILES="$(SLOW_LIBS)" $(PNR_RUN) -log $(TILE_BUILD)/logs/views_slow.log flow/tile/views.tcl > /dev/null
+	@ls $(TILE_BUILD)/views
+
+# sign-off
+# A failed run leaves its report, and the verdict is read from its log on
+# every call, so that make fails until the inputs change and the run passes.
+signoff-tile: $(TILE_SIGNOFF)/report.json
+	@tail -1 $(TILE_BUILD)/logs/signoff.log
+	@grep -q "^SIGNOFF \(PASS\|OPEN\)" $(TILE_BUILD)/logs/signoff.log
+$(TILE_SIGNOFF)/report.json: $(TILE_BUILD)/stamps/signoff.hash
+	@mkdir -p $(TILE_BUILD)/logs
+	signoff run signoff/lea_tile.toml --out $(TILE_SIGNOFF) -j $(THREADS) > $(TILE_BUILD)/logs/signoff.log 2>&1 || true
+	@test -f $@
+
+# picture of the routed tile
+picture-tile: $(TILE_BUILD)/eco.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(TILE_BUILD)/eco.def PICTURE=doc/images/lea_tile.png \
+	openroad -exit -no_init -no_splash doc/images/lea_tile.tcl > $(TILE_BUILD)/logs/picture.log
 
 cts-cluster route-cluster gds-cluster views-cluster:
 	@echo "$@: not written yet"; exit 1
@@ -175,15 +265,44 @@ picture-cluster: $(CLUSTER_BUILD)/placed.def
 
 # checks
 check-cluster-floorplan: $(CLUSTER_BUILD)/placed.def
-	python3 scripts/check_cluster_floorplan.py $< flow/cluster/settings.tcl
+	python3 scripts/check_cluster_floorplan.py $< flow/cluster/settings.tcl $(CLUSTER_MACRO_LEFS)
 
 check-cluster-floorplan-bad: $(CLUSTER_BUILD)/placed.def
 	@mkdir -p $(CLUSTER_BUILD)/cases
 	sed -f tests/cases/cluster_tile_unmirrored.sed $< > $(CLUSTER_BUILD)/cases/cluster_tile_unmirrored.def
 	@if python3 scripts/check_cluster_floorplan.py $(CLUSTER_BUILD)/cases/cluster_tile_unmirrored.def \
-		flow/cluster/settings.tcl > $(CLUSTER_BUILD)/cases/cluster_tile_unmirrored.log; \
+		flow/cluster/settings.tcl $(CLUSTER_MACRO_LEFS) > $(CLUSTER_BUILD)/cases/cluster_tile_unmirrored.log; \
 	then echo "the check passed a tile in the wrong orientation"; exit 1; fi
 	grep "FAIL: tile .* is N, not FS" $(CLUSTER_BUILD)/cases/cluster_tile_unmirrored.log
 
 early-cluster: $(CLUSTER_BUILD)/placed.def
 	signoff run signoff/lea_cluster.toml --early $< --out $(CLUSTER_BUILD)/signoff/early -j $(THREADS)
+
+# equivalence of the placed tile to its RTL, and once on a netlist with one gate changed
+.PHONY: equiv-tile equiv-tile-bad
+equiv-tile: $(TILE_BUILD)/placed.def
+	$(EQUIV_CHECK) lea_tile $(TILE_FILELIST) $(TILE_BUILD)/placed.v $(TILE_BUILD)/synth/stages \
+		$(TILE_BUILD)/equiv "$(SLOW_LIBS)"
+
+equiv-tile-bad: $(TILE_BUILD)/placed.def
+	@mkdir -p $(TILE_BUILD)/cases
+	sed '0,/AND2x2_ASAP7_75t_R/s//OR2x2_ASAP7_75t_R/' $(TILE_BUILD)/placed.v > $(TILE_BUILD)/cases/one_gate_changed.v
+	@if $(EQUIV_CHECK) lea_tile $(TILE_FILELIST) $(TILE_BUILD)/cases/one_gate_changed.v \
+		$(TILE_BUILD)/synth/stages $(TILE_BUILD)/equiv_bad "$(SLOW_LIBS)"; then \
+		echo "equivalence passed a netlist with one gate changed"; exit 1; fi
+	@echo "equivalence failed on a netlist with one gate changed, as it must"
+
+# placed tile: constraints, endpoints, macros and supplies, and once on a constraint that matches nothing
+.PHONY: check-placed-tile check-placed-tile-bad
+check-placed-tile: $(TILE_BUILD)/placed.def
+	CHECK_DB=$(TILE_BUILD)/placed.odb CHECK_SDC="$(TILE_SDC_FUNC)" CHECK_OUT=$(TILE_BUILD)/checks/func \
+		$(PNR_RUN) flow/check_placed.tcl
+	CHECK_DB=$(TILE_BUILD)/placed.odb CHECK_SDC="$(TILE_SDC_SHIFT)" CHECK_OUT=$(TILE_BUILD)/checks/shift \
+		$(PNR_RUN) flow/check_placed.tcl
+
+check-placed-tile-bad: $(TILE_BUILD)/placed.def
+	@if CHECK_DB=$(TILE_BUILD)/placed.odb CHECK_SDC="$(TILE_SDC_FUNC) tests/cases/unmatched_constraint.sdc" \
+		CHECK_OUT=$(TILE_BUILD)/checks/bad $(PNR_RUN) flow/check_placed.tcl; then \
+		echo "the placed checks passed a constraint that matches nothing"; exit 1; fi
+	grep -q "bundle_parity" $(TILE_BUILD)/checks/bad/check_placed.txt
+	@echo "the placed checks failed on a constraint that matches nothing, as they must"
