@@ -20,3 +20,6 @@ EQUIV_RUN     = $(EQUIV) $(EQUIV_FLAGS)
 
 # equivalence of a netlist to the RTL
 EQUIV_CHECK   = tools/equiv.sh
+
+# a bench on a netlist, with the kit's cell models
+SIM_NETLIST   = tools/sim_netlist.sh
