@@ -306,3 +306,16 @@ check-placed-tile-bad: $(TILE_BUILD)/placed.def
 		echo "the placed checks passed a constraint that matches nothing"; exit 1; fi
 	grep -q "bundle_parity" $(TILE_BUILD)/checks/bad/check_placed.txt
 	@echo "the placed checks failed on a constraint that matches nothing, as they must"
+
+# scan shift through every chain of the placed tile, and once with a chain length that the stitch did not make
+TILE_CHAIN_LENGTHS = $(shell awk 'NR > 1 { n[$$1]++ } END { for (c in n) printf "+len%d=%d ", c, n[c] }' $(TILE_BUILD)/reports/scan_chains.tsv)
+SCAN_TILE_FILES = $(TILE_BUILD)/placed.v tests/scan/lea_scan_checker.sv tests/scan/lea_tile_scan_tb.sv
+.PHONY: scan-tile scan-tile-bad
+scan-tile: $(TILE_BUILD)/placed.def
+	$(SIM_NETLIST) $(TILE_BUILD)/scan_sim lea_tile_scan_tb "$(SCAN_TILE_FILES)" $(TILE_CHAIN_LENGTHS)
+
+scan-tile-bad: $(TILE_BUILD)/placed.def
+	@if $(SIM_NETLIST) $(TILE_BUILD)/scan_sim_bad lea_tile_scan_tb "$(SCAN_TILE_FILES)" \
+		+len0=$$(( $$(grep -c '^0	' $(TILE_BUILD)/reports/scan_chains.tsv) - 1 )) $(TILE_CHAIN_LENGTHS); then \
+		echo "the scan check passed a chain one flop shorter than stitched"; exit 1; fi
+	@echo "the scan check failed on a wrong chain length, as it must"
