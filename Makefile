@@ -227,7 +227,6 @@ $(CLUSTER_BUILD)/stamps/place.hash: $(CLUSTER_BUILD)/pdn.odb FORCE
 
 # synthesis
 synth-cluster: $(CLUSTER_BUILD)/synth/synth.v
-	@:
 $(CLUSTER_BUILD)/synth/synth.v: $(CLUSTER_BUILD)/stamps/synth.hash
 	@test -f $(CLUSTER_FILELIST) || { echo "$(CLUSTER_FILELIST) is missing"; exit 1; }
 	@test -f $(TILE_VIEWS)/lea_tile_slow.lib || { echo "$(TILE_VIEWS)/lea_tile_slow.lib is missing"; exit 1; }
@@ -242,7 +241,6 @@ $(CLUSTER_BUILD)/synth/synth.v: $(CLUSTER_BUILD)/stamps/synth.hash
 
 # floorplan and power grid
 floorplan-cluster: $(CLUSTER_BUILD)/pdn.odb
-	@:
 $(CLUSTER_BUILD)/pdn.odb: $(CLUSTER_BUILD)/stamps/floorplan.hash
 	@mkdir -p $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/reports
 	$(CLUSTER_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/floorplan.log flow/cluster/floorplan.tcl > /dev/null
@@ -253,7 +251,6 @@ $(CLUSTER_BUILD)/pdn.odb: $(CLUSTER_BUILD)/stamps/floorplan.hash
 
 # placement
 place-cluster: $(CLUSTER_BUILD)/placed.def
-	@:
 $(CLUSTER_BUILD)/placed.def: $(CLUSTER_BUILD)/stamps/place.hash
 	@mkdir -p $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/reports
 	$(CLUSTER_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/place.log flow/cluster/place.tcl > /dev/null

@@ -1,0 +1,274 @@
+source flow/cluster/settings.tcl
+set build $::env(BUILD_DIR)
+
+proc snap {value step} {
+    expr {round($value / $step) * $step}
+}
+
+proc snap_down {value step} {
+    expr {floor($value / $step + 1e-6) * $step}
+}
+
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+proc instances_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc port_names {patterns} {
+    lsort -dictionary [lmap port [get_ports $patterns] {get_name $port}]
+}
+
+# the instance and pin of a macro that a net reaches
+proc macro_pins_on {net master} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [list $inst [[$iterm getMTerm] getName]]
+        }
+    }
+    return $found
+}
+
+# tile pins in the combinational fan-in of a pin, up to a depth
+proc tile_pins_behind {iterm depth} {
+    global tile_cell
+    set found {}
+    set front [list $iterm]
+    for {set level 0} {$level < $depth && [llength $front]} {incr level} {
+        set next {}
+        foreach sink $front {
+            set net [$sink getNet]
+            if {$net eq "NULL"} continue
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set inst [$driver getInst]
+                set master [$inst getMaster]
+                if {[$master getName] eq $tile_cell} {
+                    lappend found [list $inst [[$driver getMTerm] getName]]
+                } elseif {![$master isBlock] && ![get_property [lindex [get_lib_cells */[$master getName]] 0] is_sequential]} {
+                    foreach input [$inst getITerms] {
+                        if {[$input isInputSignal]} {
+                            lappend next $input
+                        }
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
+# design
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+read_verilog $::env(SYNTH_NETLIST)
+link_design lea_cluster
+read_sdc $::env(SDC_FUNC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+foreach lib [[ord::get_db] getLibs] {
+    if {[set site [$lib findSite $site_name]] ne "NULL"} break
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+lassign [master_size $tile_cell] tile_width tile_height
+
+# outline
+# Columns repeat at the tile width plus one channel, rounded down to the site grid so that a
+# channel never grows past its limit.
+set column_pitch [snap_down [expr {$tile_width + $channel_width}] $site_width]
+set column_x {}
+for {set column 0} {$column < 4} {incr column} {
+    lappend column_x [expr {$core_margin + [snap [expr {$west_margin - $core_margin}] $site_width] + $column * $column_pitch}]
+}
+set die_width [expr {[lindex $column_x 3] + $tile_width + [snap $east_margin $site_width]}]
+
+set south_row_y [expr {$core_margin + [snap [expr {$south_margin - $core_margin}] $row_height]}]
+set spine_bottom [expr {$core_margin + ceil(($south_row_y + $tile_height - $core_margin) / $row_height - 1e-6) * $row_height}]
+set spine_top [expr {$spine_bottom + [snap $spine_height $row_height]}]
+set north_row_y $spine_top
+set die_height [expr {$core_margin + [snap [expr {$north_row_y + $tile_height + $north_margin - $core_margin}] $row_height] + $core_margin}]
+
+initialize_floorplan \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+    -site $site_name
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# tiles by their scan chains
+# Chain 4c enters tile (0, c) from scan_in[4c], and that tile's scan_out[0] feeds tile (1, c).
+set tiles [instances_of $tile_cell]
+if {[llength $tiles] != 8} {
+    error "expected 8 $tile_cell instances, found [llength $tiles]"
+}
+for {set column 0} {$column < 4} {incr column} {
+    set port_net [$block findNet "scan_in\[[expr {4 * $column}]\]"]
+    set north [lsearch -inline -exact -index 1 [macro_pins_on $port_net $tile_cell] "scan_in\[0\]"]
+    if {$north eq ""} {
+        error "no tile on scan_in\[[expr {4 * $column}]\]"
+    }
+    set north [lindex $north 0]
+    set link [[$north findITerm "scan_out\[0\]"] getNet]
+    set south [lsearch -inline -exact -index 1 [macro_pins_on $link $tile_cell] "scan_in\[0\]"]
+    if {$south eq ""} {
+        error "no tile follows [$north getName] on its chain"
+    }
+    set south [lindex $south 0]
+    set tile_at(0,$column) $north
+    set tile_at(1,$column) $south
+    set position([$north getName]) [list 0 $column]
+    set position([$south getName]) [list 1 $column]
+}
+
+foreach key [lsort [array names tile_at]] {
+    lassign [split $key ,] row column
+    if {$row == 0} {
+        place_macro -macro_name [$tile_at($key) getName] -location [list [lindex $column_x $column] $north_row_y] -orientation R0
+    } else {
+        place_macro -macro_name [$tile_at($key) getName] -location [list [lindex $column_x $column] $south_row_y] -orientation MX
+    }
+}
+
+# place_macro shifts each tile onto the tracks of its pins, so the columns follow the tiles
+# as placed.
+set column_x [lmap column {0 1 2 3} {ord::dbu_to_microns [lindex [$tile_at(0,$column) getLocation] 0]}]
+set spine_bottom [expr {max($spine_bottom, [ord::dbu_to_microns [[$tile_at(1,0) getBBox] yMax]])}]
+
+# bundle pin centre
+set bundle_x {}
+foreach mterm [[[ord::get_db] findMaster $tile_cell] getMTerms] {
+    if {[string match "bundle_data*" [$mterm getName]]} {
+        set box [$mterm getBBox]
+        lappend bundle_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+}
+set bundle_centre [expr {([tcl::mathfunc::min {*}$bundle_x] + [tcl::mathfunc::max {*}$bundle_x]) / 2}]
+
+# program srams
+# Each drives its tile's bundle pins directly. Row 0's is turned (S) so that its pins face east
+# and its read pins lie at its north end, row 1's stays upright (N), and the two face each other
+# across the routing gap under the bundle pins.
+lassign [master_size $program_cell] program_width program_height
+set program_y [expr {$spine_bottom + [snap [expr {($spine_top - $spine_bottom - $program_height) / 2}] $row_height]}]
+foreach sram [instances_of $program_cell] {
+    set hit [lsearch -inline -exact -index 1 [macro_pins_on [[$sram findITerm "rd_out\[0\]"] getNet] $tile_cell] "bundle_data\[0\]"]
+    if {$hit eq ""} {
+        error "[$sram getName] drives no tile's bundle pins"
+    }
+    lassign $position([[lindex $hit 0] getName]) row column
+    set gap_centre [expr {[lindex $column_x $column] + $bundle_centre}]
+    if {$row == 0} {
+        set x [expr {$gap_centre - $program_gap / 2 - $program_width}]
+        place_macro -macro_name [$sram getName] -location [list [snap $x $site_width] $program_y] -orientation R180
+    } else {
+        set x [expr {$gap_centre + $program_gap / 2}]
+        place_macro -macro_name [$sram getName] -location [list [snap $x $site_width] $program_y] -orientation R0
+    }
+}
+
+# value stores
+# Column c's pair is written from its tiles' exports: the value plane from exp_word[0] and the
+# unknown plane from exp_word[32]. The pair is stacked at the west end of the column with pins
+# facing west, value plane on top.
+lassign [master_size $store_cell] store_width store_height
+set store_y [expr {$spine_bottom + [snap [expr {($spine_top - $spine_bottom - 2 * $store_height) / 2}] $row_height]}]
+foreach sram [instances_of $store_cell] {
+    set hits [tile_pins_behind [$sram findITerm "wd_in\[0\]"] 8]
+    if {![llength $hits]} {
+        error "[$sram getName] is written by no tile"
+    }
+    lassign [lindex $hits 0] writer bit
+    lassign $position([$writer getName]) row column
+    set x [lindex $column_x $column]
+    if {$bit eq "exp_word\[0\]"} {
+        place_macro -macro_name [$sram getName] -location [list $x [expr {$store_y + $store_height}]] -orientation R0
+    } elseif {$bit eq "exp_word\[32\]"} {
+        place_macro -macro_name [$sram getName] -location [list $x $store_y] -orientation R0
+    } else {
+        error "[$sram getName] is written from [$writer getName]/$bit"
+    }
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        if {![$inst isPlaced]} {
+            error "[$inst getName] was not placed"
+        }
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# sram pin fronts
+# Rows stop 2 um short of every macro side, which clears the value stores' pin fronts. The
+# routing gap between each program pair is blocked whole.
+for {set column 0} {$column < 4} {incr column} {
+    set gap_centre [expr {[lindex $column_x $column] + $bundle_centre}]
+    create_blockage -region [list [expr {$gap_centre - $program_gap / 2}] $spine_bottom \
+        [expr {$gap_centre + $program_gap / 2}] $spine_top]
+}
+
+# rows and taps
+# Rows in the channels and in the margins beside the tiles are too short for a tap, so they
+# are dropped, which keeps logic out of them.
+cut_rows -halo_width_x [lindex $row_halo 0] -halo_width_y [lindex $row_halo 1] \
+    -row_min_width $row_min_width -row_min_height $row_min_height
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+    -halo_width_x [lindex $row_halo 0] -halo_width_y [lindex $row_halo 1] \
+    -row_min_width $row_min_width -row_min_height $row_min_height
+
+# pins
+# The clocks sit side by side at the middle of the north edge, over the central channel. AHB
+# pins gather around them, the exchange pins face the spine's ends, and test pins take the
+# south edge.
+set middle [expr {$die_width / 2}]
+place_pin -pin_name core_clk -layer $north_pin_layer \
+    -location [list [expr {$middle - $clock_pin_gap / 2}] $die_height] -force_to_die_boundary
+place_pin -pin_name fabric_clk -layer $north_pin_layer \
+    -location [list [expr {$middle + $clock_pin_gap / 2}] $die_height] -force_to_die_boundary
+
+set north [lsearch -all -inline -not -regexp [port_names [dict get $pin_edges north]] {_clk$}]
+set_io_pin_constraint -pin_names $north \
+    -region top:[expr {$middle - $north_pin_span / 2}]-[expr {$middle + $north_pin_span / 2}]
+set_io_pin_constraint -pin_names [port_names [dict get $pin_edges west]] \
+    -region left:[expr {$spine_bottom + 2}]-[expr {$spine_top - 2}]
+set_io_pin_constraint -pin_names [port_names [dict get $pin_edges east]] \
+    -region right:[expr {$spine_bottom + 2}]-[expr {$spine_top - 2}]
+set_io_pin_constraint -pin_names [port_names [dict get $pin_edges south]] -region bottom:*
+place_pins -hor_layers $side_pin_layer -ver_layers $north_pin_layer -min_distance $pin_min_distance
+
+# outline report
+file mkdir $build/reports
+set report [open $build/reports/floorplan.rpt w]
+puts $report [format "die %.3f x %.3f um, spine %.3f to %.3f um" $die_width $die_height $spine_bottom $spine_top]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        puts $report [format "%-36s %-16s %-5s %9.3f %9.3f %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] \
+            [$inst getOrient] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+            [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+    }
+}
+close $report
+
+write_db $build/floorplan.odb
+write_def $build/floorplan.def
