@@ -114,6 +114,7 @@ module lea_cluster (
   logic        window_vs_we;
   logic [3:0][1:0] vs_ce;
   logic [3:0]  vs_we;
+  logic [3:0]  window_column;
   logic [3:0][7:0] vs_addr;
   logic [3:0][63:0] vs_wdata;
   logic [3:0][63:0] vs_rdata;
@@ -435,10 +436,14 @@ module lea_cluster (
 
   // value store inputs: mbist, then the sequencer, then the window
   for (genvar c = 0; c < 4; c++) begin : g_column
-    assign vs_ce[c] = mbist_active ? {2{mbist_ce}} : (issue_vs_ce[c] ? 2'b11 : window_vs_ce[2*c +: 2]);
-    assign vs_we[c] = mbist_active ? mbist_we : (issue_vs_ce[c] ? issue_vs_we[c] : window_vs_we);
-    assign vs_addr[c] = mbist_active ? mbist_addr : (issue_vs_ce[c] ? issue_vs_addr[c] : window_addr);
-    assign vs_wdata[c] = mbist_active ? {64{mbist_wbit}} : (issue_vs_we[c] ? issue_vs_wdata[c] : window_wdata[63:0]);
+    // the window reaches a store only while the sequencer is stopped, so its
+    // enable can select ahead of the sequencer and keep the program SRAM's
+    // read data off the select
+    assign window_column[c] = |window_vs_ce[2*c +: 2];
+    assign vs_ce[c] = mbist_active ? {2{mbist_ce}} : (window_vs_ce[2*c +: 2] | {2{issue_vs_ce[c]}});
+    assign vs_we[c] = mbist_active ? mbist_we : (window_column[c] ? window_vs_we : issue_vs_we[c]);
+    assign vs_addr[c] = mbist_active ? mbist_addr : (window_column[c] ? window_addr : issue_vs_addr[c]);
+    assign vs_wdata[c] = mbist_active ? {64{mbist_wbit}} : (window_column[c] ? window_wdata[63:0] : issue_vs_wdata[c]);
     assign vs_value_rdata[c] = vs_rdata[c][31:0];
     assign vs_unknown_rdata[c] = vs_rdata[c][63:32];
 
