@@ -115,7 +115,7 @@ KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 TILE_SIGNOFF = build/signoff/lea_tile
 TILE_SIGNOFF_INPUTS = signoff/lea_tile.toml signoff/lea_tile.limits.toml designs/lea_tile.json \
-	$(TILE_SDC_FUNC) $(TILE_SDC_SHIFT) $(TILE_RTL) $(wildcard tb/tile/*.sv model/*.sv signoff/pending)
+	$(TILE_SDC_FUNC) $(TILE_SDC_SHIFT) $(TILE_RTL) model/lea_ref_pkg.sv $(wildcard tb/tile/*.sv signoff/pending)
 
 .PHONY: cts-tile route-tile eco-tile gds-tile views-tile signoff-tile picture-tile
 
@@ -194,9 +194,6 @@ picture-tile: $(TILE_BUILD)/eco.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(TILE_BUILD)/eco.def PICTURE=doc/images/lea_tile.png \
 	openroad -exit -no_init -no_splash doc/images/lea_tile.tcl > $(TILE_BUILD)/logs/picture.log
 
-cts-cluster route-cluster gds-cluster views-cluster:
-	@echo "$@: not written yet"; exit 1
-
 # cluster
 # lea_tile enters as a hardened block: its Liberty view takes the place of its RTL in
 # synthesis, and its LEF abstract is placed eight times.
@@ -213,7 +210,7 @@ CLUSTER_MACRO_LIBS = $(TILE_VIEWS)/lea_tile_slow.lib $(foreach cell,$(SRAM_CELLS
 CLUSTER_ENV = BUILD_DIR=$(CLUSTER_BUILD) SYNTH_NETLIST=$(CLUSTER_BUILD)/synth/synth.v \
 	SDC_FUNC=$(CLUSTER_SDC_FUNC) MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" MACRO_LIBS="$(CLUSTER_MACRO_LIBS)"
 
-.PHONY: synth-cluster floorplan-cluster place-cluster picture-cluster early-cluster \
+.PHONY: synth-cluster floorplan-cluster place-cluster picture-cluster-placed early-cluster \
 	check-cluster-floorplan check-cluster-floorplan-bad
 
 $(CLUSTER_BUILD)/stamps/synth.hash: FORCE
@@ -256,7 +253,7 @@ $(CLUSTER_BUILD)/placed.def: $(CLUSTER_BUILD)/stamps/place.hash
 	$(CLUSTER_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/place.log flow/cluster/place.tcl > /dev/null
 	@cat $(CLUSTER_BUILD)/reports/place_wns.rpt $(CLUSTER_BUILD)/reports/place_tns.rpt
 
-picture-cluster: $(CLUSTER_BUILD)/placed.def
+picture-cluster-placed: $(CLUSTER_BUILD)/placed.def
 	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$(CLUSTER_BUILD)/reports/placed.png \
 	MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" openroad -exit -no_init -no_splash flow/cluster/picture.tcl > $(CLUSTER_BUILD)/logs/picture.log
 
@@ -316,3 +313,136 @@ scan-tile-bad: $(TILE_BUILD)/placed.def
 		+len0=$$(( $$(grep -c '^0	' $(TILE_BUILD)/reports/scan_chains.tsv) - 1 )) $(TILE_CHAIN_LENGTHS); then \
 		echo "the scan check passed a chain one flop shorter than stitched"; exit 1; fi
 	@echo "the scan check failed on a wrong chain length, as it must"
+
+# placed cluster: the same checks as the tile's, macros and SRAM supplies included
+.PHONY: check-placed-cluster
+check-placed-cluster: $(CLUSTER_BUILD)/placed.def
+	CHECK_DB=$(CLUSTER_BUILD)/placed.odb CHECK_SDC="$(CLUSTER_SDC_FUNC)" CHECK_OUT=$(CLUSTER_BUILD)/checks/func \
+		LIB_FILES="$(SLOW_LIBS) $(CLUSTER_MACRO_LIBS)" $(PNR_RUN) flow/check_placed.tcl
+	CHECK_DB=$(CLUSTER_BUILD)/placed.odb CHECK_SDC="$(CLUSTER_SDC_SHIFT)" CHECK_OUT=$(CLUSTER_BUILD)/checks/shift \
+		LIB_FILES="$(SLOW_LIBS) $(CLUSTER_MACRO_LIBS)" $(PNR_RUN) flow/check_placed.tcl
+
+# landing checks: sign-off of sources and benches at both levels, the tile's flow
+# through placement with its own checks, the cluster placed on the tile's views,
+# and the early sign-off of both levels
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+.PHONY: ci signoff-ci-tile signoff-ci-cluster
+signoff-ci-tile:
+	signoff run signoff/lea_tile.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_tile -j $(THREADS)
+
+signoff-ci-cluster:
+	signoff run signoff/lea_cluster.toml --only $(SIGNOFF_CI_CLUSTER_CHECKS) --out build/signoff/ci_cluster -j $(THREADS)
+
+CI_STEPS = signoff-ci-tile signoff-ci-cluster place-tile check-placed-tile check-placed-tile-bad \
+	check-floorplan check-floorplan-bad equiv-tile equiv-tile-bad scan-tile scan-tile-bad early-tile \
+	views-tile place-cluster check-placed-cluster check-cluster-floorplan check-cluster-floorplan-bad \
+	early-cluster xcheck xcheck-bad
+ci:
+	scripts/ci.sh $(CI_STEPS)
+
+# cluster back end: scan, clock tree, routing, eco, layout, views and sign-off
+# The fast corner takes the tile's fast view, and the SRAMs' one typical view
+# stands in at both corners.
+CLUSTER_FAST_MACRO_LIBS = $(TILE_VIEWS)/lea_tile_fast.lib $(foreach cell,$(SRAM_CELLS),$(LIB_DIR)/$(cell).lib)
+CLUSTER_TYPICAL_MACRO_LIBS = $(TILE_VIEWS)/lea_tile_typical.lib $(foreach cell,$(SRAM_CELLS),$(LIB_DIR)/$(cell).lib)
+CLUSTER_BACKEND_ENV = $(CLUSTER_ENV) FAST_MACRO_LIBS="$(CLUSTER_FAST_MACRO_LIBS)" PNR_HOOKS=tools/pnr_hooks.tcl
+CLUSTER_BACKEND_INPUTS = $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC_FUNC) $(CLUSTER_MACRO_LIBS) \
+	$(CLUSTER_FAST_MACRO_LIBS) tools/pnr_hooks.tcl
+CLUSTER_SIGNOFF = build/signoff/lea_cluster
+CLUSTER_SIGNOFF_INPUTS = signoff/lea_cluster.toml signoff/lea_cluster.limits.toml \
+	signoff/lea_cluster.landings.toml design.json $(CLUSTER_SDC_FUNC) $(CLUSTER_SDC_SHIFT) $(CLUSTER_RTL) \
+	$(TILE_VIEWS)/lea_tile.lef $(TILE_VIEWS)/lea_tile_slow.lib $(TILE_VIEWS)/lea_tile_typical.lib \
+	$(TILE_VIEWS)/lea_tile_fast.lib $(TILE_BUILD)/final.gds \
+	$(wildcard tb/cluster/*.sv tb/common/*.sv model/*.sv signoff/pending)
+
+.PHONY: cts-cluster route-cluster eco-cluster gds-cluster views-cluster signoff-cluster picture-cluster
+
+$(CLUSTER_BUILD)/stamps/cts.hash: $(CLUSTER_BUILD)/placed.def FORCE
+	$(call input_hash,$@,$(CLUSTER_BUILD)/placed.odb flow/cluster/scan.tcl flow/cluster/cts.tcl $(CLUSTER_BACKEND_INPUTS),$(SLOW_LIBS) $(FAST_LIBS))
+
+$(CLUSTER_BUILD)/stamps/route.hash: $(CLUSTER_BUILD)/cts.odb FORCE
+	$(call input_hash,$@,$< flow/cluster/route.tcl $(CLUSTER_BACKEND_INPUTS),$(SLOW_LIBS) $(FAST_LIBS))
+
+$(CLUSTER_BUILD)/stamps/eco.hash: $(CLUSTER_BUILD)/final.odb FORCE
+	$(call input_hash,$@,$< flow/cluster/eco.tcl $(CLUSTER_BACKEND_INPUTS),$(SLOW_LIBS) $(FAST_LIBS))
+
+$(CLUSTER_BUILD)/stamps/gds.hash: $(CLUSTER_BUILD)/eco.odb FORCE
+	$(call input_hash,$@,$(CLUSTER_BUILD)/eco.def flow/cluster/gds.py $(KLAYOUT_TECH) $(CELL_GDS) $(TILE_BUILD)/final.gds $(CLUSTER_MACRO_LEFS),$(TECH_LEF) $(CELL_LEFS))
+
+$(CLUSTER_BUILD)/stamps/views.hash: $(CLUSTER_BUILD)/eco.odb FORCE
+	$(call input_hash,$@,$< flow/cluster/views.tcl $(CLUSTER_BACKEND_INPUTS) $(CLUSTER_SDC_SHIFT) $(CLUSTER_TYPICAL_MACRO_LIBS),$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
+
+$(CLUSTER_BUILD)/stamps/signoff.hash: $(CLUSTER_BUILD)/final.gds FORCE
+	$(call input_hash,$@,$< $(CLUSTER_BUILD)/eco.def $(CLUSTER_BUILD)/synth/synth.v $(CLUSTER_SIGNOFF_INPUTS),)
+
+# scan swap and stitching, clock trees
+cts-cluster: $(CLUSTER_BUILD)/cts.odb
+$(CLUSTER_BUILD)/cts.odb: $(CLUSTER_BUILD)/stamps/cts.hash
+	@mkdir -p $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/reports
+	$(CLUSTER_BACKEND_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/scan.log flow/cluster/scan.tcl > /dev/null
+	$(CLUSTER_BACKEND_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/cts.log flow/cluster/cts.tcl > /dev/null
+	@grep -h "^scan " $(CLUSTER_BUILD)/logs/scan.log
+	@cat $(CLUSTER_BUILD)/reports/cts_insertion.rpt $(CLUSTER_BUILD)/reports/cts_wns.rpt \
+		$(CLUSTER_BUILD)/reports/cts_tns.rpt $(CLUSTER_BUILD)/reports/cts_hold_wns.rpt \
+		$(CLUSTER_BUILD)/reports/cts_area.rpt
+
+# global and detailed routing, fill
+route-cluster: $(CLUSTER_BUILD)/final.odb
+$(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/stamps/route.hash
+	@mkdir -p $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/reports
+	$(CLUSTER_BACKEND_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/route.log flow/cluster/route.tcl > /dev/null
+	@cat $(CLUSTER_BUILD)/reports/groute_overflow.rpt $(CLUSTER_BUILD)/reports/route_wns.rpt \
+		$(CLUSTER_BUILD)/reports/route_tns.rpt $(CLUSTER_BUILD)/reports/route_hold_wns.rpt \
+		$(CLUSTER_BUILD)/reports/route_area.rpt
+
+# repair on the routed cluster, or the routed cluster unchanged
+eco-cluster: $(CLUSTER_BUILD)/eco.odb
+$(CLUSTER_BUILD)/eco.odb: $(CLUSTER_BUILD)/stamps/eco.hash
+	@mkdir -p $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/reports
+	$(CLUSTER_BACKEND_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/eco.log flow/cluster/eco.tcl > /dev/null
+	@cat $(CLUSTER_BUILD)/reports/eco_summary.txt
+
+# layout, with the tile's own GDS; the SRAMs stay black boxes
+gds-cluster: $(CLUSTER_BUILD)/final.gds
+$(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/stamps/gds.hash
+	@mkdir -p $(CLUSTER_BUILD)/logs
+	KLAYOUT_TECH=$(KLAYOUT_TECH) CELL_GDS="$(CELL_GDS)" BLOCK_GDS=$(TILE_BUILD)/final.gds \
+	MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" DEF=$(CLUSTER_BUILD)/eco.def GDS=$@ \
+	klayout -zz -r flow/cluster/gds.py > $(CLUSTER_BUILD)/logs/gds.log 2>&1 || { tail -5 $(CLUSTER_BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(CLUSTER_BUILD)/logs/gds.log
+
+# hand-off views, one session for each corner
+views-cluster: $(CLUSTER_BUILD)/views/lea_cluster_slow.lib
+$(CLUSTER_BUILD)/views/lea_cluster_slow.lib: $(CLUSTER_BUILD)/stamps/views.hash
+	@mkdir -p $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/views
+	$(CLUSTER_BACKEND_ENV) VIEW_CORNER=fast VIEW_LIB_FILES="$(FAST_LIBS) $(CLUSTER_FAST_MACRO_LIBS)" \
+		$(PNR_RUN) -log $(CLUSTER_BUILD)/logs/views_fast.log flow/cluster/views.tcl > /dev/null
+	$(CLUSTER_BACKEND_ENV) VIEW_CORNER=typical VIEW_LIB_FILES="$(TYPICAL_LIBS) $(CLUSTER_TYPICAL_MACRO_LIBS)" \
+		$(PNR_RUN) -log $(CLUSTER_BUILD)/logs/views_typical.log flow/cluster/views.tcl > /dev/null
+	$(CLUSTER_BACKEND_ENV) VIEW_CORNER=slow VIEW_LIB_FILES="$(SLOW_LIBS) $(CLUSTER_MACRO_LIBS)" \
+		$(PNR_RUN) -log $(CLUSTER_BUILD)/logs/views_slow.log flow/cluster/views.tcl > /dev/null
+	cp $(CLUSTER_SDC_FUNC) $(CLUSTER_SDC_SHIFT) $(CLUSTER_BUILD)/views/
+	@ls $(CLUSTER_BUILD)/views
+
+# sign-off
+# As for the tile, the verdict is read from the log on every call.
+signoff-cluster: $(CLUSTER_SIGNOFF)/report.json
+	@tail -1 $(CLUSTER_BUILD)/logs/signoff.log
+	@grep -q "^SIGNOFF \(PASS\|OPEN\)" $(CLUSTER_BUILD)/logs/signoff.log
+$(CLUSTER_SIGNOFF)/report.json: $(CLUSTER_BUILD)/stamps/signoff.hash
+	@mkdir -p $(CLUSTER_BUILD)/logs
+	signoff run signoff/lea_cluster.toml --out $(CLUSTER_SIGNOFF) -j $(THREADS) > $(CLUSTER_BUILD)/logs/signoff.log 2>&1 || true
+	@test -f $@
+
+# picture of the routed cluster
+picture-cluster: $(CLUSTER_BUILD)/eco.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(CLUSTER_BUILD)/eco.def PICTURE=doc/images/lea_cluster.png \
+	MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" openroad -exit -no_init -no_splash doc/images/lea_cluster.tcl \
+		> $(CLUSTER_BUILD)/logs/picture.log
+
+# the tile's supply sources: where the cluster's M7 straps cross its M6 straps, on corner tile (0, 0)
+.PHONY: tile-landings
+tile-landings: $(TILE_BUILD)/landings.toml
+$(TILE_BUILD)/landings.toml: $(CLUSTER_BUILD)/placed.def $(TILE_BUILD)/eco.def scripts/tile_landings.py
+	python3 scripts/tile_landings.py $(CLUSTER_BUILD)/placed.def $(TILE_BUILD)/eco.def 'g_tile\[0\].u_tile' $@
+	@cmp -s $@ signoff/lea_tile.landings.toml || echo "signoff/lea_tile.landings.toml differs from $@: copy it and commit"

@@ -308,3 +308,58 @@ wire lies on M3 or M4 beyond a via landing, the routing layers are within M1
 to M6, and the four chains hold every scan flop once with lengths within 2%.
 ``make check-floorplan-bad`` runs it on a copy of the placed DEF with
 bnd_word[0] moved to the south edge and expects it to fail there.
+
+Clock tree
+----------
+
+The tree is built on the placed tile from core_clk at the middle of the
+south edge. Clock wires are estimated on M5 (``set_wire_rc -clock -layer
+M5``), the layer that carries the trunk, because the platform's default
+clock wire has over twice M5's resistance and would size the tree for a
+slower wire. The tree uses RVT buffers (BUFx8, BUFx12 and BUFx16f, with a
+BUFx12 at the root), the flavour of the flops, and its leaves aim at a clock
+slew of 60 ps at the slow corner, so that the typical corner stays well
+under sign-off's limit of 60 ps for ASAP7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+     - routed tile
+   * - insertion delay, mean register arrival at SS
+     - at most 240 ps
+     - 208 ps
+   * - insertion delay at TT and FF
+     -
+     - 147 ps and 112 ps
+   * - skew between registers at SS
+     - at most 30 ps (``-max_skew``)
+     - 22 ps
+   * - register clock slew at TT
+     - at most 60 ps
+     - 38 ps
+
+The skew target keeps every port register well inside sign-off's bound of
+5% of the period (47 ps) from the mean arrival, so that the port budgets
+hold at every register. The insertion delay follows from the tree's depth.
+Each of the twenty register file entries has its own clock gate behind the
+root and one buffer, and two buffer levels lie behind each gate. A register
+of the register file therefore sits five cells behind the pin, at about
+40 ps each at SS, and the tree balances every other register to it. The cluster reads the delay from the tile's timing view and clocks its
+spine registers and SRAMs at the tiles' pin arrival plus that delay.
+
+After the tree the constraints are read again with ``clock_tree_built`` set,
+so that every port budget counts from the mean register arrival
+(``at_mean_arrival``). Setup is then repaired at the slow corner and hold at
+the fast one, in one session with both loaded, each with 10 ps of margin.
+The hold margin covers the few picoseconds by which flat timing at the
+cluster reads hold inside the tile worse than the tile's own run.
+
+scan_en reaches every scan flop and clock gate through a tree of buffers and
+inverters. Both modes hold scan_en constant, and repair leaves constant nets
+alone, so the case analysis is lifted while slew and load are repaired, with
+10% of each slew limit kept in hand for the routed wires. An input port that
+reaches logic other than a register, buffer or inverter gets a BUFx2 at the
+port (bundle_valid, which feeds an AND gate), since sign-off asks for a
+buffer at every switching port.

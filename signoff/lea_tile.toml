@@ -1,9 +1,9 @@
-include = "signoff/lea_tile.limits.toml"
+include = ["signoff/lea_tile.limits.toml", "signoff/lea_tile.landings.toml"]
 design = "designs/lea_tile.json"
 
 [files]
 synth = "build/tile/synth/synth.v"
-def = "build/tile/final.def"
+def = "build/tile/eco.def"
 gds = "build/tile/final.gds"
 
 [[mode]]
@@ -52,3 +52,14 @@ output_pct = [0, 30]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# the cluster's boundary select applies bnd_src before the west port
+[[allow]]
+what = "unread_input"
+names = ["bundle_data[112]", "bundle_data[113]"]
+reason = "bnd_src is decoded in the spine's boundary select, which delivers the chosen word on bnd_word; the tile has no use for it"
+
+# supply landings of the cluster's M7 straps on a corner tile, as the grid script finds them
+[[rebuilt]]
+committed = "signoff/lea_tile.landings.toml"
+built = "build/tile/landings.toml"

@@ -66,18 +66,25 @@ set place_density 0.60
 # clock wires are estimated on M5, where the trunk is routed, and the tree
 # is built of RVT buffers, as synthesis gives the flops
 set cts_wire_layer M5
-set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_buffers {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_max_skew 30
 set cts_max_slew 60
-set cts_insertion_target 200
+set cts_insertion_target 240
+
+# timing repair
+# the clock enters the tree and scan_en has a buffer tree of its own, so
+# neither gets a port buffer
 set setup_margin 10
 set hold_margin 10
+set slew_margin 10
+set unbuffered_inputs {core_clk scan_en}
 
 # routing
 set clock_min_routing_layer M4
 set route_layer_adjustment 0.25
-# every threshold flavour has its own fillers, since implants differ
+
+# every threshold flavour has fillers of its own, since the implants differ
 set fill_cells {}
 foreach flavour {R L SL} {
     foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

@@ -1,0 +1,8 @@
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF)
+
+# Supply straps would hide the cells and signal wires, so they are left out.
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
