@@ -334,7 +334,7 @@ signoff-ci-cluster:
 	signoff run signoff/lea_cluster.toml --only $(SIGNOFF_CI_CLUSTER_CHECKS) --out build/signoff/ci_cluster -j $(THREADS)
 
 CI_STEPS = signoff-ci-tile signoff-ci-cluster place-tile check-placed-tile check-placed-tile-bad \
-	check-floorplan check-floorplan-bad equiv-tile equiv-tile-bad scan-tile scan-tile-bad early-tile \
+	check-floorplan check-floorplan-bad equiv-tile equiv-tile-bad scan-tile scan-tile-bad slvt-tile slvt-tile-bad early-tile \
 	views-tile place-cluster check-placed-cluster check-cluster-floorplan check-cluster-floorplan-bad \
 	early-cluster xcheck xcheck-bad
 ci:
@@ -446,3 +446,18 @@ tile-landings: $(TILE_BUILD)/landings.toml
 $(TILE_BUILD)/landings.toml: $(CLUSTER_BUILD)/placed.def $(TILE_BUILD)/eco.def scripts/tile_landings.py
 	python3 scripts/tile_landings.py $(CLUSTER_BUILD)/placed.def $(TILE_BUILD)/eco.def 'g_tile\[0\].u_tile' $@
 	@cmp -s $@ signoff/lea_tile.landings.toml || echo "signoff/lea_tile.landings.toml differs from $@: copy it and commit"
+
+# SLVT share of each level's netlist, and once on a copy mapped wholly to SLVT
+.PHONY: slvt-tile slvt-tile-bad slvt-cluster
+slvt-tile: $(TILE_BUILD)/placed.def
+	python3 scripts/slvt_share.py $(TILE_BUILD)/placed.v $(wildcard $(TILE_BUILD)/eco.v)
+
+slvt-tile-bad: $(TILE_BUILD)/placed.def
+	@mkdir -p $(TILE_BUILD)/cases
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(TILE_BUILD)/placed.v > $(TILE_BUILD)/cases/all_slvt.v
+	@if python3 scripts/slvt_share.py $(TILE_BUILD)/cases/all_slvt.v; then \
+		echo "the SLVT check passed a netlist of SLVT cells"; exit 1; fi
+	@echo "the SLVT check failed on a netlist of SLVT cells, as it must"
+
+slvt-cluster:
+	python3 scripts/slvt_share.py $(CLUSTER_BUILD)/final.v
