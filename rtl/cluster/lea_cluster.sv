@@ -97,10 +97,12 @@ module lea_cluster (
   logic        window_imem_we;
   logic [7:0]  window_addr;
   logic [127:0] window_wdata;
+  logic [3:0]  window_word_select;
   logic [7:0]  imem_ce;
   logic        imem_we;
   logic [7:0]  imem_addr;
-  logic [127:0] imem_wdata;
+  logic [127:0] imem_word;
+  logic [7:0][127:0] imem_wdata;
   logic [7:0][127:0] imem_rdata;
   logic [7:0][9:0] vs_field;
 
@@ -217,7 +219,6 @@ module lea_cluster (
   lea_regs u_regs (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
-    .scan_en         (scan_en),
     .core_req_valid  (core_req_valid),
     .core_req_write  (core_req_write),
     .core_req_addr   (core_req_addr),
@@ -252,6 +253,7 @@ module lea_cluster (
     .window_vs_we       (window_vs_we),
     .window_addr        (window_addr),
     .window_wdata       (window_wdata),
+    .window_word_select (window_word_select),
     .imem_rdata      (imem_rdata),
     .vs_rdata        (vs_rdata)
   );
@@ -350,7 +352,7 @@ module lea_cluster (
   // program sram inputs: mbist, then issue reads, then the window
   assign imem_we = mbist_active ? mbist_we : (window_imem_we && !issue_imem_ce);
   assign imem_addr = mbist_active ? mbist_addr : (issue_imem_ce ? issue_imem_addr : window_addr);
-  assign imem_wdata = mbist_active ? {128{mbist_wbit}} : window_wdata;
+  assign imem_word = mbist_active ? {128{mbist_wbit}} : window_wdata;
 
   // tiles, program srams and boundary selects
   for (genvar t = 0; t < 8; t++) begin : g_tile
@@ -365,7 +367,7 @@ module lea_cluster (
       .ce    (imem_ce[t]),
       .we    (imem_we),
       .addr  (imem_addr),
-      .wdata (imem_wdata),
+      .wdata (imem_wdata[t]),
       .rdata (imem_rdata[t])
     );
 
@@ -434,16 +436,29 @@ module lea_cluster (
 
   assign scan_out[16] = 1'b0;
 
-  // value store inputs: mbist, then the sequencer, then the window
+  // program sram write data and value store inputs
   for (genvar c = 0; c < 4; c++) begin : g_column
-    // the window reaches a store only while the sequencer is stopped, so its
-    // enable can select ahead of the sequencer and keep the program SRAM's
-    // read data off the select
+    logic [3:0] take;
+
+    // a program word write puts the new word into the entry that the sram
+    // has just read, so that no program sram output has to reach the
+    // registers. take marks the words that come from the bus.
+    assign take = {4{mbist_active}} | window_word_select;
+
+    for (genvar r = 0; r < 2; r++) begin : g_row
+      for (genvar k = 0; k < 4; k++) begin : g_word
+        assign imem_wdata[c+4*r][32*k +: 32] = take[k] ? imem_word[32*k +: 32] : imem_rdata[c+4*r][32*k +: 32];
+      end
+    end
+
+    // mbist and the window reach a store only while the sequencer is stopped,
+    // when all the sequencer's terms are 0, so the three sources are or-ed
+    // and the header decode from the program srams meets no select.
     assign window_column[c] = |window_vs_ce[2*c +: 2];
-    assign vs_ce[c] = mbist_active ? {2{mbist_ce}} : (window_vs_ce[2*c +: 2] | {2{issue_vs_ce[c]}});
-    assign vs_we[c] = mbist_active ? mbist_we : (window_column[c] ? window_vs_we : issue_vs_we[c]);
-    assign vs_addr[c] = mbist_active ? mbist_addr : (window_column[c] ? window_addr : issue_vs_addr[c]);
-    assign vs_wdata[c] = mbist_active ? {64{mbist_wbit}} : (window_column[c] ? window_wdata[63:0] : issue_vs_wdata[c]);
+    assign vs_ce[c] = {2{mbist_ce}} | window_vs_ce[2*c +: 2] | {2{issue_vs_ce[c]}};
+    assign vs_we[c] = mbist_we || (window_column[c] && window_vs_we) || issue_vs_we[c];
+    assign vs_addr[c] = ({8{mbist_active}} & mbist_addr) | ({8{window_column[c]}} & window_addr) | issue_vs_addr[c];
+    assign vs_wdata[c] = {64{mbist_active && mbist_wbit}} | ({64{window_column[c]}} & window_wdata[63:0]) | issue_vs_wdata[c];
     assign vs_value_rdata[c] = vs_rdata[c][31:0];
     assign vs_unknown_rdata[c] = vs_rdata[c][63:32];
 

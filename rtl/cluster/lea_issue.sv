@@ -18,6 +18,8 @@ module lea_issue (
 
   // bundle, cycle 0
   output logic        admit,
+  output logic        bundle_valid_next,
+  output logic        bundle_odd_next,
   output logic        bundle_valid,
   output logic        bundle_first,
   output logic        bundle_last,
@@ -37,7 +39,6 @@ module lea_issue (
   logic        read_active_next;
   logic [7:0]  read_pc_next;
   logic [8:0]  penultimate_pc;
-  logic        bundle_valid_next;
   logic [2:0]  idle_next;
   logic        drained_next;
 
@@ -101,6 +102,8 @@ module lea_issue (
   assign imem_addr = read_pc;
 
   // bundle marker
+  assign bundle_odd_next = read_active && read_pc[0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bundle_valid <= 1'b0;
@@ -111,7 +114,7 @@ module lea_issue (
       bundle_valid <= bundle_valid_next;
       bundle_first <= admit;
       bundle_last <= read_active && read_last;
-      bundle_odd <= read_active && read_pc[0];
+      bundle_odd <= bundle_odd_next;
     end
   end
 

@@ -1,7 +1,6 @@
 module lea_regs (
   input  logic          clk,
   input  logic          rst_n,
-  input  logic          scan_en,
 
   // bridge, core side
   input  logic          core_req_valid,
@@ -46,6 +45,7 @@ module lea_regs (
   output logic          window_vs_we,
   output logic [7:0]    window_addr,
   output logic [127:0]  window_wdata,
+  output logic [3:0]    window_word_select,
   input  logic [1023:0] imem_rdata,
   input  logic [255:0]  vs_rdata
 );
@@ -89,18 +89,19 @@ module lea_regs (
   logic        window_read;
   logic        window_data;
   logic        window_write;
-  logic        sram_enable;
+  logic        window_reply;
+  logic        read_next;
+  logic        store_write_next;
+  logic        program_write_next;
   logic [2:0]  tile;
   logic [1:0]  word;
   logic [1:0]  column;
   logic        plane;
-  logic [127:0] entry;
-  logic [31:0] program_word;
-  logic [31:0] store_word;
+  logic        program_enable_next;
+  logic        store_enable_next;
+  logic [3:0]  word_select;
+  logic [3:0][31:0] column_word;
   logic [31:0] window_word;
-  logic        merge_load;
-  logic        merge_clk;
-  logic [127:0] merged;
   logic [1:0]  unused_byte_offset;
 
   // the slave refuses unaligned transfers
@@ -209,18 +210,25 @@ module lea_regs (
   end
 
   // window access
-  // reads take a read cycle and a data cycle. a program word write reads the
-  // entry, merges the word in the data cycle and writes the entry back. a
+  // a read takes a read cycle, a data cycle and a reply cycle. a program word
+  // write reads the entry and writes it back in the data cycle, and each
+  // program sram merges the new word into its own output on the way back. a
   // value store write has no read, as each plane is its own sram.
+  assign read_next = window_go && (program_space || !core_req_write);
+  assign store_write_next = window_go && store_space && core_req_write;
+  assign program_write_next = window_read && program_space && core_req_write;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_read <= 1'b0;
       window_data <= 1'b0;
       window_write <= 1'b0;
+      window_reply <= 1'b0;
     end else begin
-      window_read <= window_go && (program_space || !core_req_write);
-      window_data <= window_read || (window_go && store_space && core_req_write);
-      window_write <= window_data && core_req_write;
+      window_read <= read_next;
+      window_data <= window_read;
+      window_write <= store_write_next || program_write_next;
+      window_reply <= window_data && !core_req_write;
     end
   end
 
@@ -228,43 +236,92 @@ module lea_regs (
   assign word = core_req_addr[3:2];
   assign column = core_req_addr[12:11];
   assign plane = core_req_addr[2];
-  assign sram_enable = window_read || window_write;
-
-  for (genvar t = 0; t < 8; t++) begin : g_imem_ce
-    assign window_imem_ce[t] = sram_enable && program_space && (tile == 3'(t));
-  end
-
-  for (genvar s = 0; s < 8; s++) begin : g_vs_ce
-    assign window_vs_ce[s] = sram_enable && store_space && ({column, plane} == 3'(s));
-  end
 
   assign window_imem_we = window_write;
   assign window_vs_we = window_write;
   assign window_addr = program_space ? core_req_addr[11:4] : core_req_addr[10:3];
+  assign window_word_select = word_select;
 
-  // read data, merge and write data
-  // window_vs_ce bit 2c+p enables plane p of column c, matching vs_rdata
-  assign entry = imem_rdata[128*tile +: 128];
-  assign program_word = entry[32*word +: 32];
-  assign store_word = vs_rdata[32*{column, plane} +: 32];
-  assign window_word = program_space ? program_word : store_word;
-
-  for (genvar k = 0; k < 4; k++) begin : g_merge
-    assign merged[32*k +: 32] = (store_space || (word == 2'(k))) ? core_req_wdata : entry[32*k +: 32];
+  // write data
+  // a copy for each word of an entry, so that each bit drives a quarter of
+  // the srams' inputs. the bridge holds the data through the access, so it is
+  // taken a cycle early.
+  always_ff @(posedge clk) begin
+    window_wdata <= {4{core_req_wdata}};
   end
 
-  assign merge_load = window_data && core_req_write;
-
-  lea_clock_gate u_merge_gate (
-    .clk         (clk),
-    .enable      (merge_load),
-    .test_enable (scan_en),
-    .gated_clk   (merge_clk)
-  );
-
-  always_ff @(posedge merge_clk) begin
-    window_wdata <= merged;
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      word_select[k] <= (word == 2'(k));
+    end
   end
+
+  // per column: sram enables, read selects and read-back
+  // the enables are registered a cycle ahead, so that no decode lies on the
+  // paths into the srams' pins. the selects are set for the data cycle only,
+  // decoded in the read cycle from the address that the bridge holds. each
+  // column reduces its own srams to the selected word in a register, and the
+  // reply takes that word a cycle later, so that no sram output crosses the
+  // spine within the data cycle. row r is tile c+4r, and plane p is bit 2c+p
+  // of window_vs_ce as of vs_rdata.
+  assign program_enable_next = (read_next || program_write_next) && program_space;
+  assign store_enable_next = (read_next || store_write_next) && store_space;
+
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    logic [1:0]  program_enable;
+    logic [1:0]  store_enable;
+    logic [1:0]  program_select;
+    logic [1:0]  store_select;
+    logic [31:0] found;
+    logic [31:0] read_word;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        program_enable <= 2'd0;
+        store_enable <= 2'd0;
+      end else begin
+        for (int r = 0; r < 2; r++) begin
+          program_enable[r] <= program_enable_next && (tile == 3'(c + 4 * r));
+        end
+        for (int p = 0; p < 2; p++) begin
+          store_enable[p] <= store_enable_next && ({column, plane} == 3'(2 * c + p));
+        end
+      end
+    end
+
+    assign window_imem_ce[c] = program_enable[0];
+    assign window_imem_ce[c+4] = program_enable[1];
+    assign window_vs_ce[2*c +: 2] = store_enable;
+
+    always_ff @(posedge clk) begin
+      for (int r = 0; r < 2; r++) begin
+        program_select[r] <= window_read && program_space && (tile == 3'(c + 4 * r));
+      end
+      for (int p = 0; p < 2; p++) begin
+        store_select[p] <= window_read && store_space && ({column, plane} == 3'(2 * c + p));
+      end
+    end
+
+    always_comb begin
+      found = '0;
+      for (int r = 0; r < 2; r++) begin
+        for (int k = 0; k < 4; k++) begin
+          found = found | ({32{program_select[r] && word_select[k]}} & imem_rdata[128*(c+4*r)+32*k +: 32]);
+        end
+      end
+      for (int p = 0; p < 2; p++) begin
+        found = found | ({32{store_select[p]}} & vs_rdata[32*(2*c+p) +: 32]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      read_word <= found;
+    end
+
+    assign column_word[c] = read_word;
+  end
+
+  assign window_word = column_word[0] | column_word[1] | column_word[2] | column_word[3];
 
   // response
   assign reply_now = core_req_valid && !window_go;
@@ -275,13 +332,13 @@ module lea_regs (
       core_resp_valid <= 1'b0;
       core_resp_error <= 1'b0;
     end else begin
-      core_resp_valid <= reply_now || (window_data && !core_req_write) || window_write;
+      core_resp_valid <= reply_now || window_reply || window_write;
       core_resp_error <= reply_now && error_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    core_resp_rdata <= window_data ? window_word : register_word;
+    core_resp_rdata <= window_reply ? window_word : register_word;
   end
 
 endmodule

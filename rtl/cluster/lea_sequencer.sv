@@ -49,6 +49,8 @@ module lea_sequencer (
   logic       run_active;
   logic       read_active;
   logic       admit;
+  logic       bundle_valid_next;
+  logic       bundle_odd_next;
   logic       in_ready;
   logic       out_ready;
   logic       bundle_first;
@@ -58,37 +60,40 @@ module lea_sequencer (
   logic       pop_first;
   logic       pop_last;
   logic       pop_mismatch;
+  logic       export_valid_next;
+  logic       export_odd_next;
   logic       export_valid;
   logic       export_first;
   logic       export_last;
-  logic       export_odd;
   logic       push_mismatch;
   logic [4:0] in_space;
   logic [4:0] out_space;
   logic [1:0] pops;
   logic [1:0] pushes;
-  logic [1:0] read_owner;
-  logic [1:0] write_owner;
+  logic [1:0] read_owner_next;
+  logic [1:0] write_owner_next;
 
   // issue
   lea_issue u_issue (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .start        (start),
-    .stop         (stop),
-    .prog_len     (prog_len),
-    .steps        (steps),
-    .in_ready     (in_ready),
-    .out_ready    (out_ready),
-    .run_active   (run_active),
-    .imem_ce      (imem_ce),
-    .imem_addr    (imem_addr),
-    .read_active  (read_active),
-    .admit        (admit),
-    .bundle_valid (bundle_valid),
-    .bundle_first (bundle_first),
-    .bundle_last  (bundle_last),
-    .bundle_odd   (bundle_odd)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .start             (start),
+    .stop              (stop),
+    .prog_len          (prog_len),
+    .steps             (steps),
+    .in_ready          (in_ready),
+    .out_ready         (out_ready),
+    .run_active        (run_active),
+    .imem_ce           (imem_ce),
+    .imem_addr         (imem_addr),
+    .read_active       (read_active),
+    .admit             (admit),
+    .bundle_valid_next (bundle_valid_next),
+    .bundle_odd_next   (bundle_odd_next),
+    .bundle_valid      (bundle_valid),
+    .bundle_first      (bundle_first),
+    .bundle_last       (bundle_last),
+    .bundle_odd        (bundle_odd)
   );
 
   // exchange words owed and reserved
@@ -127,52 +132,53 @@ module lea_sequencer (
 
   // steps and flags
   lea_step_status u_step_status (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .start         (start),
-    .run_active    (run_active),
-    .read_active   (read_active),
-    .running       (running),
-    .run_done      (run_done),
-    .bundle_valid  (bundle_valid),
-    .bundle_first  (bundle_first),
-    .bundle_last   (bundle_last),
-    .bundle_odd    (bundle_odd),
-    .pop_valid     (pop_valid),
-    .pop_first     (pop_first),
-    .pop_last      (pop_last),
-    .pop_mismatch  (pop_mismatch),
-    .export_valid  (export_valid),
-    .export_first  (export_first),
-    .export_last   (export_last),
-    .export_odd    (export_odd),
-    .push_mismatch (push_mismatch),
-    .flag_unknown  (flag_unknown),
-    .flag_changed  (flag_changed),
-    .count_error   (count_error),
-    .step_count    (step_count),
-    .step_flags    (step_flags)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .start             (start),
+    .run_active        (run_active),
+    .read_active       (read_active),
+    .running           (running),
+    .run_done          (run_done),
+    .bundle_valid      (bundle_valid),
+    .bundle_first      (bundle_first),
+    .bundle_last       (bundle_last),
+    .bundle_odd        (bundle_odd),
+    .pop_valid         (pop_valid),
+    .pop_first         (pop_first),
+    .pop_last          (pop_last),
+    .pop_mismatch      (pop_mismatch),
+    .export_valid_next (export_valid_next),
+    .export_odd_next   (export_odd_next),
+    .export_valid      (export_valid),
+    .export_first      (export_first),
+    .export_last       (export_last),
+    .push_mismatch     (push_mismatch),
+    .flag_unknown      (flag_unknown),
+    .flag_changed      (flag_changed),
+    .count_error       (count_error),
+    .step_count        (step_count),
+    .step_flags        (step_flags)
   );
 
-  // value store owners
-  assign read_owner = {bundle_valid && bundle_odd, bundle_valid && !bundle_odd};
-  assign write_owner = {export_valid && export_odd, export_valid && !export_odd};
+  // value store owners, a cycle ahead
+  assign read_owner_next = {bundle_valid_next && bundle_odd_next, bundle_valid_next && !bundle_odd_next};
+  assign write_owner_next = {export_valid_next && export_odd_next, export_valid_next && !export_odd_next};
 
   lea_vs_access u_vs_access (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .read_owner  (read_owner),
-    .write_owner (write_owner),
-    .vs_field    (vs_field),
-    .exp_write   (exp_write),
-    .exp_addr    (exp_addr),
-    .exp_word    (exp_word),
-    .vs_ce       (vs_ce),
-    .vs_we       (vs_we),
-    .vs_addr     (vs_addr),
-    .vs_wdata    (vs_wdata),
-    .vs_hit      (vs_hit),
-    .collision   (collision)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .read_owner_next  (read_owner_next),
+    .write_owner_next (write_owner_next),
+    .vs_field         (vs_field),
+    .exp_write        (exp_write),
+    .exp_addr         (exp_addr),
+    .exp_word         (exp_word),
+    .vs_ce            (vs_ce),
+    .vs_we            (vs_we),
+    .vs_addr          (vs_addr),
+    .vs_wdata         (vs_wdata),
+    .vs_hit           (vs_hit),
+    .collision        (collision)
   );
 
 endmodule

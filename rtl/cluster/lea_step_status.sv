@@ -22,10 +22,11 @@ module lea_step_status (
   input  logic        pop_mismatch,
 
   // marker at the exports, cycle 6
+  output logic        export_valid_next,
+  output logic        export_odd_next,
   output logic        export_valid,
   output logic        export_first,
   output logic        export_last,
-  output logic        export_odd,
   input  logic        push_mismatch,
   input  logic [31:0] flag_unknown,
   input  logic [31:0] flag_changed,
@@ -39,7 +40,7 @@ module lea_step_status (
   logic [6:1] stage_valid;
   logic [6:1] stage_first;
   logic [6:1] stage_last;
-  logic [6:1] stage_odd;
+  logic [5:1] stage_odd;
   logic [6:2] pop_error;
   logic       running_before;
 
@@ -61,17 +62,18 @@ module lea_step_status (
   end
 
   always_ff @(posedge clk) begin
-    stage_odd <= {stage_odd[5:1], bundle_odd};
+    stage_odd <= {stage_odd[4:1], bundle_odd};
     pop_error <= {pop_error[5:2], pop_mismatch};
   end
 
   assign pop_valid = stage_valid[1];
   assign pop_first = stage_first[1];
   assign pop_last = stage_last[1];
+  assign export_valid_next = stage_valid[5];
+  assign export_odd_next = stage_odd[5];
   assign export_valid = stage_valid[6];
   assign export_first = stage_first[6];
   assign export_last = stage_last[6];
-  assign export_odd = stage_odd[6];
 
   // running until the last exports land
   assign running = run_active || read_active || bundle_valid || (stage_valid != 6'd0);

@@ -2,9 +2,9 @@ module lea_vs_access (
   input  logic         clk,
   input  logic         rst_n,
 
-  // owner by pc parity, bit r for row r
-  input  logic [1:0]   read_owner,
-  input  logic [1:0]   write_owner,
+  // owner by pc parity, bit r for row r, a cycle ahead of the access
+  input  logic [1:0]   read_owner_next,
+  input  logic [1:0]   write_owner_next,
 
   // bundle bits 123:114 (vs_addr, vs_op), cycle 0, tile t at bits 10t+9:10t
   input  logic [79:0]  vs_field,
@@ -27,13 +27,30 @@ module lea_vs_access (
 
   logic [3:0] read;
   logic [3:0] write;
+  logic [3:0] column_meet;
 
   // per column, row 0 is tile c and row 1 is tile c+4
+  // each column registers its own copy of the owners, so that its decode can
+  // be placed between its program srams and its value store
   for (genvar c = 0; c < 4; c++) begin : g_column
+    logic [1:0]  read_owner;
+    logic [1:0]  write_owner;
+    logic        hit;
+    logic        meet;
     logic [9:0]  field_row0;
     logic [9:0]  field_row1;
     logic [7:0]  read_addr;
     logic [7:0]  write_addr;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_owner <= 2'd0;
+        write_owner <= 2'd0;
+      end else begin
+        read_owner <= read_owner_next;
+        write_owner <= write_owner_next;
+      end
+    end
 
     // read launch, cycle 0
     assign field_row0 = vs_field[10*c +: 10];
@@ -50,17 +67,22 @@ module lea_vs_access (
     assign vs_ce[c] = read[c] || write[c];
     assign vs_we[c] = write[c];
     assign vs_addr[8*c +: 8] = write[c] ? write_addr : read_addr;
+
+    // read outcome
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hit <= 1'b0;
+        meet <= 1'b0;
+      end else begin
+        hit <= read[c] && !write[c];
+        meet <= read[c] && write[c];
+      end
+    end
+
+    assign vs_hit[c] = hit;
+    assign column_meet[c] = meet;
   end
 
-  // read outcome
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      vs_hit <= 4'd0;
-      collision <= 1'b0;
-    end else begin
-      vs_hit <= read & ~write;
-      collision <= |(read & write);
-    end
-  end
+  assign collision = |column_meet;
 
 endmodule

@@ -40,6 +40,7 @@ module lea_xout_fifo (
   logic        pop;
   logic [3:0]  write_ptr_next;
   logic [4:0]  count_pushed;
+  logic [4:0]  count_next;
 
   // pushes, row 0 first
   // the two words of a cycle land in entries of opposite parity, so each bank
@@ -98,19 +99,23 @@ module lea_xout_fifo (
   // the pop is applied last because it arrives late from the pin
   assign write_ptr_next = write_ptr + {3'd0, accept_first} + {3'd0, accept_second};
   assign count_pushed = count + {4'd0, accept_first} + {4'd0, accept_second};
+  assign count_next = pop ? count_pushed - 5'd1 : count_pushed;
 
+  // level copies the count for the sequencer and the registers at the spine's
+  // middle, so that the count itself can stay beside the pop logic at the
+  // east end
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= 4'd0;
       read_ptr <= 4'd0;
       count <= 5'd0;
+      level <= 5'd0;
     end else begin
       write_ptr <= write_ptr_next;
       read_ptr <= pop ? read_ptr + 4'd1 : read_ptr;
-      count <= pop ? count_pushed - 5'd1 : count_pushed;
+      count <= count_next;
+      level <= count_next;
     end
   end
-
-  assign level = count;
 
 endmodule
