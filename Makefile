@@ -345,8 +345,9 @@ ci:
 # stands in at both corners.
 CLUSTER_FAST_MACRO_LIBS = $(TILE_VIEWS)/lea_tile_fast.lib $(foreach cell,$(SRAM_CELLS),$(LIB_DIR)/$(cell).lib)
 CLUSTER_TYPICAL_MACRO_LIBS = $(TILE_VIEWS)/lea_tile_typical.lib $(foreach cell,$(SRAM_CELLS),$(LIB_DIR)/$(cell).lib)
-CLUSTER_BACKEND_ENV = $(CLUSTER_ENV) FAST_MACRO_LIBS="$(CLUSTER_FAST_MACRO_LIBS)" PNR_HOOKS=tools/pnr_hooks.tcl
-CLUSTER_BACKEND_INPUTS = $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC_FUNC) $(CLUSTER_MACRO_LIBS) \
+CLUSTER_BACKEND_ENV = $(CLUSTER_ENV) SDC_SHIFT=$(CLUSTER_SDC_SHIFT) FAST_MACRO_LIBS="$(CLUSTER_FAST_MACRO_LIBS)" \
+	PNR_HOOKS=tools/pnr_hooks.tcl
+CLUSTER_BACKEND_INPUTS = $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC_FUNC) $(CLUSTER_SDC_SHIFT) $(CLUSTER_MACRO_LIBS) \
 	$(CLUSTER_FAST_MACRO_LIBS) tools/pnr_hooks.tcl
 CLUSTER_SIGNOFF = build/signoff/lea_cluster
 CLUSTER_SIGNOFF_INPUTS = signoff/lea_cluster.toml signoff/lea_cluster.limits.toml \
@@ -370,7 +371,7 @@ $(CLUSTER_BUILD)/stamps/gds.hash: $(CLUSTER_BUILD)/eco.odb FORCE
 	$(call input_hash,$@,$(CLUSTER_BUILD)/eco.def flow/cluster/gds.py $(KLAYOUT_TECH) $(CELL_GDS) $(TILE_BUILD)/final.gds $(CLUSTER_MACRO_LEFS),$(TECH_LEF) $(CELL_LEFS))
 
 $(CLUSTER_BUILD)/stamps/views.hash: $(CLUSTER_BUILD)/eco.odb FORCE
-	$(call input_hash,$@,$< flow/cluster/views.tcl $(CLUSTER_BACKEND_INPUTS) $(CLUSTER_SDC_SHIFT) $(CLUSTER_TYPICAL_MACRO_LIBS),$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
+	$(call input_hash,$@,$< flow/cluster/views.tcl $(CLUSTER_BACKEND_INPUTS) $(CLUSTER_TYPICAL_MACRO_LIBS),$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
 
 $(CLUSTER_BUILD)/stamps/signoff.hash: $(CLUSTER_BUILD)/final.gds FORCE
 	$(call input_hash,$@,$< $(CLUSTER_BUILD)/eco.def $(CLUSTER_BUILD)/synth/synth.v $(CLUSTER_SIGNOFF_INPUTS),)
@@ -461,3 +462,11 @@ slvt-tile-bad: $(TILE_BUILD)/placed.def
 
 slvt-cluster:
 	python3 scripts/slvt_share.py $(CLUSTER_BUILD)/final.v
+
+# four-state reset check of both levels, and once with an input left unknown after reset
+.PHONY: xcheck xcheck-bad
+xcheck:
+	SIM_RUN="$(SIM_RUN)" tests/xcheck/run.sh
+
+xcheck-bad:
+	SIM_RUN="$(SIM_RUN)" tests/xcheck/run.sh --bad

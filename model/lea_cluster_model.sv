@@ -4,8 +4,6 @@ package lea_cluster_model;
   localparam int TILES = 8;
   localparam int COLUMNS = 4;
   localparam int ENTRIES = 256;
-  localparam int FIFO_DEPTH = 16;
-  localparam int MAX_COUNT = 8;
   localparam int DRAIN_CYCLES = 7;
 
   function automatic int unsigned tile_index(int unsigned row, int unsigned column);
@@ -40,7 +38,7 @@ package lea_cluster_model;
     int unsigned in_count = 0;
     int unsigned out_count = 0;
 
-    // exchange: every word taken at xin in order, and every word pushed to xout
+    // every word taken at xin in order, and every word pushed to xout
     word_t       xin_words [$];
     int unsigned xin_popped = 0;
     word_t       xout_words [$];
@@ -97,7 +95,7 @@ package lea_cluster_model;
       repeat (SOUTH_LATENCY) pipe.push_back(empty_slot());
     endfunction
 
-    // a deep copy, to run a bundles under another timing
+    // a deep copy, to run a program under another timing
     function cluster_model clone();
       cluster_model other = new this;
       foreach (tile[t]) other.tile[t] = new tile[t];
@@ -212,7 +210,7 @@ package lea_cluster_model;
         if (done.pc == prog_len - 1) complete(done.step);
       end
 
-      // cycle 0: value store reads of the owner; cycle 1: boundary words
+      // value store reads of the owner in cycle 0, boundary words in cycle 1
       now.valid = issuing;
       now.pc = pc;
       now.step = step;
@@ -305,63 +303,62 @@ package lea_cluster_model;
       return 1'b1;
     endfunction
 
-  endclass
+    // step boundary rules of the specification, applied to every pair of bundles that a
+    // boundary separates at back-to-back distance d, since a short program spans several steps
+    function int unsigned rule_violations(int unsigned length, output string first);
+      int unsigned count = 0;
+      first = "";
+      for (int unsigned j = 0; j < length; j++)
+        for (int unsigned d = 1; d <= 6; d++) begin
+          int unsigned i = (j + d) % length;
+          if (j + d < length) continue;
+          for (int t = 0; t < TILES; t++) begin
+            bundle_t early = bundles[t][j];
+            int unsigned row = t / 4;
+            int unsigned column = t % 4;
+            header_t eh = early.header;
 
-  // step boundary rules of the specification, applied to every pair of bundles that a
-  // boundary separates at back-to-back distance d, since a short bundles spans several steps
-  function automatic int unsigned rule_violations(const ref logic [127:0] bundles [TILES][ENTRIES],
-                                                  input int unsigned prog_len, output string first);
-    int unsigned count = 0;
-    first = "";
-    for (int unsigned j = 0; j < prog_len; j++)
-      for (int unsigned d = 1; d <= 6; d++) begin
-        int unsigned i = (j + d) % prog_len;
-        if (j + d < prog_len) continue;
-        for (int t = 0; t < TILES; t++) begin
-          bundle_t early = bundles[t][j];
-          int unsigned row = t / 4;
-          int unsigned column = t % 4;
-          header_t eh = early.header;
-
-          // register reuse
-          if (d <= 2) begin
-            bundle_t late = bundles[t][i];
-            for (int k = 0; k < LANES; k++) begin
-              if (!early.slot[k].valid) continue;
-              for (int m = 0; m < LANES; m++) begin
-                slot_t s = late.slot[m];
-                int unsigned uses = opcode_inputs(s.opcode);
-                if (!s.valid) continue;
-                if ((s.src_a == {1'b0, early.slot[k].dst}) ||
-                    (uses > 1 && s.src_b == {1'b0, early.slot[k].dst}) ||
-                    (uses > 2 && s.src_c == {1'b0, early.slot[k].dst})) begin
-                  count++;
-                  if (first == "") first = $sformatf("tile %0d reads r%0d at pc %0d, %0d after pc %0d", t, early.slot[k].dst, i, d, j);
+            // register reuse
+            if (d <= 2) begin
+              bundle_t late = bundles[t][i];
+              for (int k = 0; k < LANES; k++) begin
+                if (!early.slot[k].valid) continue;
+                for (int m = 0; m < LANES; m++) begin
+                  slot_t s = late.slot[m];
+                  int unsigned uses = opcode_inputs(s.opcode);
+                  if (!s.valid) continue;
+                  if ((s.src_a == {1'b0, early.slot[k].dst}) ||
+                      (uses > 1 && s.src_b == {1'b0, early.slot[k].dst}) ||
+                      (uses > 2 && s.src_c == {1'b0, early.slot[k].dst})) begin
+                    count++;
+                    if (first == "") first = $sformatf("tile %0d reads r%0d at pc %0d, %0d after pc %0d", t, early.slot[k].dst, i, d, j);
+                  end
                 end
               end
             end
-          end
 
-          // forwarding into the east neighbour
-          if (d <= 5 && column < 3 && eh.exp_en && eh.exp_fwd) begin
-            header_t lh = header_of(bundles[t + 1][i]);
-            if (lh.bnd_src == BND_WEST) begin
-              count++;
-              if (first == "") first = $sformatf("tile %0d reads west at pc %0d, %0d after a forward at pc %0d", t + 1, i, d, j);
+            // forwarding into the east neighbour
+            if (d <= 5 && column < 3 && eh.exp_en && eh.exp_fwd) begin
+              header_t lh = header_of(bundles[t + 1][i]);
+              if (lh.bnd_src == BND_WEST) begin
+                count++;
+                if (first == "") first = $sformatf("tile %0d reads west at pc %0d, %0d after a forward at pc %0d", t + 1, i, d, j);
+              end
             end
-          end
 
-          // value store write then any read of the same store
-          if (row == j % 2 && eh.vs_op == VS_WRITE) begin
-            header_t lh = header_of(bundles[tile_index(i % 2, column)][i]);
-            if (lh.vs_op == VS_READ) begin
-              count++;
-              if (first == "") first = $sformatf("column %0d reads at pc %0d, %0d after a write at pc %0d", column, i, d, j);
+            // value store write then any read of the same store
+            if (row == j % 2 && eh.vs_op == VS_WRITE) begin
+              header_t lh = header_of(bundles[tile_index(i % 2, column)][i]);
+              if (lh.vs_op == VS_READ) begin
+                count++;
+                if (first == "") first = $sformatf("column %0d reads at pc %0d, %0d after a write at pc %0d", column, i, d, j);
+              end
             end
           end
         end
-      end
-    return count;
-  endfunction
+      return count;
+    endfunction
+
+  endclass
 
 endpackage
