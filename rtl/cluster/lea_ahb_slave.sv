@@ -94,12 +94,10 @@ module lea_ahb_slave (
   assign read_done = (state == WAIT) && core_ready && fabric_resp_valid && !fabric_resp_error && !write;
 
   // core reset seen from the fabric
-  // registered once more so that its asynchronous assertion reaches the
-  // state machine as a clean level. it is not cleared by the fabric reset,
-  // because a transfer in the first cycle after that reset must be taken.
-  always_ff @(posedge fabric_clk) begin
-    core_ready <= core_rst_n_in_fabric;
-  end
+  // the synchronizer's output is used as every synchronized reset is, so the
+  // slave refuses transfers from the same edge at which its own side leaves
+  // reset when both resets rise together
+  assign core_ready = core_rst_n_in_fabric;
 
   // transfer attributes
   always_ff @(posedge fabric_clk) begin
