@@ -6,7 +6,7 @@ tile_views = "build/tile/views"
 
 [files]
 synth = "build/cluster/synth/synth.v"
-def = "build/cluster/final.def"
+def = "build/cluster/eco.def"
 gds = "build/cluster/final.gds"
 
 [[mode]]
@@ -87,4 +87,10 @@ reason = "test_mode bypasses the reset synchronizers, and the tester holds both 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the spine's scan flops are swapped in and stitched into the tiles' chains by the layout scripts"
+reason = "the spine's flops are swapped for scan twins before the clock tree and stitched by place: each core segment follows its column's tile chains to scan_out[0] to scan_out[15], and the fabric chain runs from scan_in[16] to scan_out[16]"
+
+# htrans[0] tells NONSEQ from SEQ and IDLE from BUSY, which this slave answers alike
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "word accesses only: NONSEQ and SEQ are taken alike and IDLE and BUSY both get a zero-wait OKAY, so the slave reads htrans[1] alone"

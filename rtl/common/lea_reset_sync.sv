@@ -18,7 +18,10 @@ module lea_reset_sync (
     end
   end
 
-  // the pin drives the reset directly in test mode, so scan controls it
-  assign rst_n_out = test_mode ? rst_n_in : reset_stage2_q;
+  // the pin drives the reset directly in test mode, so scan controls it.
+  // written as an OR rather than a select, because the pin already clears
+  // the stages: with test_mode at 0 the raw reset then reaches the output
+  // only through the stages, with no redundant term for synthesis to keep
+  assign rst_n_out = reset_stage2_q | (test_mode & rst_n_in);
 
 endmodule
