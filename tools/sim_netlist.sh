@@ -11,7 +11,10 @@ models=$FLOW_HOME/platforms/asap7/verilog/stdcell
 for model in "$models"/asap7sc7p5t_*_RVT_*.v "$models"/empty.v; do
   base=$(basename "$model")
   cp "$model" "$work/cells/$base"
-  if [ "$base" != empty.v ]; then
+  if [ "$base" = empty.v ]; then
+    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$model" > "$work/cells/empty_lvt.v"
+    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$model" > "$work/cells/empty_slvt.v"
+  else
     sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$model" > "$work/cells/${base/RVT/LVT}"
     sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$model" > "$work/cells/${base/RVT/SLVT}"
   fi
