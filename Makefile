@@ -326,6 +326,7 @@ check-placed-cluster: $(CLUSTER_BUILD)/placed.def
 # through placement with its own checks, the cluster placed on the tile's views,
 # and the early sign-off of both levels
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_CI_CLUSTER_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: ci signoff-ci-tile signoff-ci-cluster
 signoff-ci-tile:
 	signoff run signoff/lea_tile.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_tile -j $(THREADS)
@@ -470,3 +471,14 @@ xcheck:
 
 xcheck-bad:
 	SIM_RUN="$(SIM_RUN)" tests/xcheck/run.sh --bad
+
+# scan shift through every chain of the cluster: chain 4c+i runs through chain i of
+# tiles (0, c) and (1, c) and a spine segment; chain 16 is the fabric chain
+CLUSTER_CHAIN_LENGTHS = $(shell awk -v tile=$$(awk 'NR > 1 && $$1 == 0' $(TILE_BUILD)/reports/scan_chains.tsv | wc -l) \
+	'NR > 1 { n[$$1]++ } END { for (c in n) printf "+len%d=%d ", c, n[c] + (c + 0 < 16 ? 2 * tile : 0) }' \
+	$(CLUSTER_BUILD)/reports/scan_chains.tsv)
+SCAN_CLUSTER_FILES = $(TILE_BUILD)/eco.v $(CLUSTER_BUILD)/final.v tb/common/lea_tb_pkg.sv \
+	tb/common/fakeram_256x128.sv tb/common/fakeram7_256x32.sv tests/scan/lea_scan_checker.sv tests/scan/lea_cluster_scan_tb.sv
+.PHONY: scan-cluster
+scan-cluster:
+	$(SIM_NETLIST) $(CLUSTER_BUILD)/scan_sim lea_cluster_scan_tb "$(SCAN_CLUSTER_FILES)" $(CLUSTER_CHAIN_LENGTHS)
