@@ -482,3 +482,25 @@ SCAN_CLUSTER_FILES = $(TILE_BUILD)/eco.v $(CLUSTER_BUILD)/final.v tb/common/lea_
 .PHONY: scan-cluster
 scan-cluster:
 	$(SIM_NETLIST) $(CLUSTER_BUILD)/scan_sim lea_cluster_scan_tb "$(SCAN_CLUSTER_FILES)" $(CLUSTER_CHAIN_LENGTHS)
+
+# flat timing across the hierarchy: both sign-off netlists, each tile instance with its own
+# parasitics by path, both modes, slow and fast corners
+SRAM_LIBS = $(foreach cell,$(SRAM_CELLS),$(LIB_DIR)/$(cell).lib)
+FLAT_CASES = func-SS func-FF shift-SS shift-FF
+.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_CASES))
+flat-timing: $(addprefix flat-timing-,$(FLAT_CASES))
+$(addprefix flat-timing-,$(FLAT_CASES)): flat-timing-%:
+	$(eval mode := $(word 1,$(subst -, ,$*)))
+	$(eval corner := $(word 2,$(subst -, ,$*)))
+	LIB_FILES="$(call corner_libs,$(corner)) $(SRAM_LIBS)" FLAT_OUT=build/flat/$* \
+	TILE_NETLIST=build/signoff/lea_tile/layout/final.v TILE_SPEF=build/signoff/lea_tile/parasitics/$(corner).spef \
+	CLUSTER_NETLIST=build/signoff/lea_cluster/layout/final.v CLUSTER_SPEF=build/signoff/lea_cluster/parasitics/$(corner).spef \
+	FLAT_SDC=constraints/lea_cluster.$(mode).sdc $(PNR_RUN) flow/flat_timing.tcl
+
+flat-timing-bad:
+	@if LIB_FILES="$(SLOW_LIBS) $(SRAM_LIBS)" FLAT_OUT=build/flat/bad \
+		TILE_NETLIST=build/signoff/lea_tile/layout/final.v TILE_SPEF=build/signoff/lea_tile/parasitics/SS.spef \
+		CLUSTER_NETLIST=build/signoff/lea_cluster/layout/final.v CLUSTER_SPEF=build/signoff/lea_cluster/parasitics/SS.spef \
+		FLAT_SDC=tests/cases/flat_short_period.sdc $(PNR_RUN) flow/flat_timing.tcl; then \
+		echo "flat timing passed a core clock at half its period"; exit 1; fi
+	@echo "flat timing failed on a core clock at half its period, as it must"
