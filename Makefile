@@ -504,3 +504,38 @@ flat-timing-bad:
 		FLAT_SDC=tests/cases/flat_short_period.sdc $(PNR_RUN) flow/flat_timing.tcl; then \
 		echo "flat timing passed a core clock at half its period"; exit 1; fi
 	@echo "flat timing failed on a core clock at half its period, as it must"
+
+# static drop of each tile instance and rail at 1.25 times peak power, and once with one
+# tile's supply doctored 10% low
+.PHONY: ir-instances ir-instances-bad
+ir-instances:
+	python3 scripts/ir_per_instance.py $(TILE_SIGNOFF) $(CLUSTER_SIGNOFF) build/ir_per_instance.txt
+
+ir-instances-bad:
+	@rm -rf build/cases/ir && mkdir -p build/cases/ir/ir
+	sed '/^g_tile\\\[3\\\]\.u_tile,/s/,[0-9.]*$$/,0.630000/' $(CLUSTER_SIGNOFF)/ir/VDD.voltage.csv > build/cases/ir/ir/VDD.voltage.csv
+	cp $(CLUSTER_SIGNOFF)/ir/VSS.voltage.csv build/cases/ir/ir/
+	@if python3 scripts/ir_per_instance.py $(TILE_SIGNOFF) build/cases/ir; then \
+		echo "the IR check passed a tile 10% low"; exit 1; fi
+	@echo "the IR check failed on a tile 10% low, as it must"
+
+# every level rebuilt to GDS, its whole sign-off, and the project's own checks
+OWN_CHECKS = check-floorplan check-cluster-floorplan scan-tile scan-cluster xcheck flat-timing \
+	ir-instances slvt-tile slvt-cluster
+.PHONY: signoff
+signoff: signoff-tile tile-landings signoff-cluster
+	scripts/ci.sh $(OWN_CHECKS)
+
+# hand-off views of both levels
+HANDOFF = build/handoff
+.PHONY: handoff
+handoff: gds-tile views-tile gds-cluster views-cluster
+	@mkdir -p $(HANDOFF)/lea_tile $(HANDOFF)/lea_cluster
+	cp $(TILE_BUILD)/final.gds $(TILE_BUILD)/views/*.lef $(TILE_BUILD)/views/*.lib $(HANDOFF)/lea_tile/
+	cp $(TILE_BUILD)/eco.v $(HANDOFF)/lea_tile/lea_tile.v
+	cp $(TILE_SDC_FUNC) $(TILE_SDC_SHIFT) $(HANDOFF)/lea_tile/
+	-cp $(TILE_SIGNOFF)/parasitics/*.spef $(HANDOFF)/lea_tile/
+	cp $(CLUSTER_BUILD)/final.gds $(CLUSTER_BUILD)/views/*.lef $(CLUSTER_BUILD)/views/*.lib \
+		$(CLUSTER_BUILD)/views/*.spef $(CLUSTER_BUILD)/views/lea_cluster.v $(HANDOFF)/lea_cluster/
+	cp $(CLUSTER_SDC_FUNC) $(CLUSTER_SDC_SHIFT) $(HANDOFF)/lea_cluster/
+	@ls $(HANDOFF)/*

@@ -189,9 +189,10 @@ foreach sram [instances_of $program_cell] {
 # value stores
 # Column c's pair is written from its tiles' exports: the value plane from exp_word[0] and the
 # unknown plane from exp_word[32]. The pair is stacked at the west end of the column with pins
-# facing west, value plane on top.
+# facing west, value plane on top. The gap keeps the unknown plane's top pin clear of the value
+# plane's lowest supply bar on M4, which the router otherwise shorts.
 lassign [master_size $store_cell] store_width store_height
-set store_y [expr {$spine_bottom + [snap [expr {($spine_top - $spine_bottom - 2 * $store_height) / 2}] $row_height]}]
+set store_y [expr {$spine_bottom + [snap [expr {($spine_top - $spine_bottom - 2 * $store_height - $store_gap) / 2}] $row_height]}]
 foreach sram [instances_of $store_cell] {
     set hits [tile_pins_behind [$sram findITerm "wd_in\[0\]"] 8]
     if {![llength $hits]} {
@@ -201,7 +202,7 @@ foreach sram [instances_of $store_cell] {
     lassign $position([$writer getName]) row column
     set x [lindex $column_x $column]
     if {$bit eq "exp_word\[0\]"} {
-        place_macro -macro_name [$sram getName] -location [list $x [expr {$store_y + $store_height}]] -orientation R0
+        place_macro -macro_name [$sram getName] -location [list $x [expr {$store_y + $store_height + $store_gap}]] -orientation R0
     } elseif {$bit eq "exp_word\[32\]"} {
         place_macro -macro_name [$sram getName] -location [list $x $store_y] -orientation R0
     } else {

@@ -7,6 +7,7 @@ set dont_use_cells {DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* DFFL* SDFL* DHL* DLL* ICGx
 set tile_cell lea_tile
 set program_cell fakeram_256x128
 set store_cell fakeram7_256x32
+set store_gap 1.08
 
 # synthesis
 # The reset synchronizers need DFFASRHQNx1, so unlike the tile the cluster keeps DFFASR.
