@@ -36,11 +36,15 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 
 # bump landings
-# Each bump gets a square of M9 on its own net, which is also the net's pin there. The
-# checkerboard leaves no room for M9 straps through a column of bumps, so the landings reach
-# the mesh through the M8 straps beneath them.
+# Each bump gets a 16 um square of M9 bars on its own net, which is also the net's pin there.
+# M9 may be at most 2 um wide, so the square is drawn as upright bars, the middle one on the
+# bump's centre, where signoff feeds the net. The checkerboard leaves no room for M9 straps
+# through a column of bumps, so the landings reach the mesh through the M8 straps beneath them.
 set m9 [[ord::get_db_tech] findLayer M9]
 set half [expr {[ord::microns_to_dbu $landing_size] / 2}]
+set bar_half [expr {[ord::microns_to_dbu $landing_bar_width] / 2}]
+set bar_pitch [ord::microns_to_dbu $landing_bar_pitch]
+set bar_reach [expr {($half - $bar_half) / $bar_pitch}]
 foreach name {VDD VSS} {
     set net [$block findNet $name]
     set wire($name) [odb::dbSWire_create $net ROUTED]
@@ -53,10 +57,13 @@ foreach landing $landings {
     lassign $landing name x y
     set cx [ord::microns_to_dbu $x]
     set cy [ord::microns_to_dbu $y]
-    set box [list [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]]
-    odb::dbSBox_create $wire($name) $m9 {*}$box STRIPE
     set pin [odb::dbBPin_create $term($name)]
-    odb::dbBox_create $pin $m9 {*}$box
+    for {set bar [expr {-$bar_reach}]} {$bar <= $bar_reach} {incr bar} {
+        set bx [expr {$cx + $bar * $bar_pitch}]
+        set box [list [expr {$bx - $bar_half}] [expr {$cy - $half}] [expr {$bx + $bar_half}] [expr {$cy + $half}]]
+        odb::dbSBox_create $wire($name) $m9 {*}$box STRIPE
+        odb::dbBox_create $pin $m9 {*}$box
+    }
     $pin setPlacementStatus FIRM
 }
 

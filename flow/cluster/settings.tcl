@@ -63,6 +63,8 @@ set cut_pitch_v7 0.078
 set cut_pitch_v8 0.114
 set bump_pitch 50.0
 set landing_size 16.0
+set landing_bar_width 1.6
+set landing_bar_pitch 2.4
 
 # placement
 set place_density 0.60

@@ -1,0 +1,87 @@
+Runs
+====
+
+One row for each run that reached a stage worth keeping. Slacks are the
+flow's own figures at that stage (placement with ideal clocks, later with the
+built tree; routed with extracted wires), in ps at SS for setup and at FF for
+hold, unless a sign-off run gives them. Overflow counts global-route edges
+over the adjusted capacity, with the real overflow after the slash. DRC
+counts the router's markers on the final database. The notes files beside
+this one hold every run in order; the records (.rst) explain the runs that
+decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2, utilization)
+   * - tile flow 4
+     - tile, RF_DEPTH 16
+     - placement
+     - 0 (+75.7)
+     - 0
+     - -6.7 (before repair)
+     -
+     -
+     - 3,162 scan netlist, 48.6%
+   * - tile back end 12
+     - tile, RF_DEPTH 20
+     - route, ECO not needed
+     - +53.7
+     - 0
+     - +8.5
+     - 14 / 0
+     - 0
+     - 4,112, 51%
+   * - tile sign-off
+     - tile
+     - whole sign-off, SIGNOFF PASS
+     - +53.2
+     - 0
+     - +8.4
+     -
+     - 0
+     - 4,080 cells, 51.2%
+   * - cluster flow
+     - cluster
+     - placement
+     - -59.7
+     - -527.3
+     -
+     -
+     -
+     - 67%
+   * - cluster timing 8
+     - cluster
+     - placement
+     - -9.8
+     - -9.8
+     -
+     -
+     -
+     - 67%
+   * - cluster back end 12
+     - cluster
+     - route, ECO not needed
+     - +32.9
+     - 0
+     - +10.4
+     - 1089 / 0
+     - 16
+     - 84,470 with macros, 67%
+   * - flat timing
+     - both
+     - both netlists, every tile's parasitics
+     - +53.5
+     - 0
+     - +8.2
+     -
+     -
+     -
