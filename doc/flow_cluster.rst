@@ -27,9 +27,21 @@ Stages
    * - ``place-cluster``
      - ``flow/cluster/place.tcl``
      - ``placed.odb``, ``placed.def``, ``reports/place_*.rpt``
-   * - ``picture-cluster``
+   * - ``picture-cluster-placed``
      - ``flow/cluster/picture.tcl``
      - ``reports/placed.png``
+   * - ``cts-cluster``
+     - ``flow/cluster/scan.tcl``, ``flow/cluster/cts.tcl``
+     - ``cts.odb``, ``reports/scan_chains.tsv``, ``reports/cts_*.rpt``
+   * - ``route-cluster``, ``eco-cluster``
+     - ``flow/cluster/route.tcl``, ``flow/cluster/eco.tcl``
+     - ``final.odb``, ``eco.odb``, ``eco.def``, ``final.v``
+   * - ``gds-cluster``, ``views-cluster``
+     - ``flow/cluster/gds.py``, ``flow/cluster/views.tcl``
+     - ``final.gds``, ``views/``
+   * - ``picture-cluster``
+     - ``doc/images/lea_cluster.tcl``
+     - ``doc/images/lea_cluster.png``
    * - ``check-cluster-floorplan``
      - ``scripts/check_cluster_floorplan.py``
      - pass or a list of faults
@@ -314,22 +326,8 @@ Budgets
 Timing at placement
 -------------------
 
-With ideal clocks at the slow corner, the worst setup slack is -59.7 ps and
-the total -527.3 ps, over 20 endpoints:
-
-.. list-table::
-   :header-rows: 1
-
-   * - paths
-     - worst slack
-     - cause
-   * - program SRAM of tile (1, 0) to column 0's value store enable, write enable and address
-     - -59.7 ps
-     - bundle header decoded on the SRAM's output, then the owner select
-   * - program SRAMs of column 3 to the control registers' read-back and window words
-     - -29.9 ps
-     - over 200 um of wire to the register block at the spine's middle
-
-Each needs a register near the SRAM in the RTL, or a region that keeps the
-logic beside the SRAMs. Hold misses of up to 11 ps at the xin_data pin
-registers are left to the hold repair after the clock tree.
+The first placement missed setup by 59.7 ps at the slow corner with ideal
+clocks, and the RTL was changed to move registers to their loads (the run
+records, cluster placement timing). The last placement misses by 9.8 ps,
+which the tree and repair recover: the routed cluster meets setup with
++49.1 ps at SS and hold with +9.2 ps at FF in the sign-off run.
