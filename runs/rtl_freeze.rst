@@ -1,7 +1,7 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit c1e45bb, the last change that a sign-off run
+The RTL is frozen at commit 6617824, the last change that a sign-off run
 called for (the reset synchronizer's test-mode bypass written as an OR). At
 that commit both benches pass at both levels, and coverage is 100% of lines
 and branches at the tile and above 90% of both at the cluster, as the
