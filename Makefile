@@ -521,7 +521,8 @@ ir-instances-bad:
 
 # every level rebuilt to GDS, its whole sign-off, and the project's own checks
 OWN_CHECKS = check-floorplan check-cluster-floorplan scan-tile scan-cluster xcheck flat-timing \
-	ir-instances slvt-tile slvt-cluster
+	ir-instances slvt-tile slvt-cluster check-floorplan-bad check-cluster-floorplan-bad scan-tile-bad \
+	xcheck-bad flat-timing-bad ir-instances-bad slvt-tile-bad
 .PHONY: signoff
 signoff: signoff-tile tile-landings signoff-cluster
 	scripts/ci.sh $(OWN_CHECKS)
