@@ -332,6 +332,10 @@ module lea_cluster_tb;
   end
 
   localparam int WORK_LEN = 12;
+  localparam int TILE_LEN = 256;
+  localparam int TILE_LOAD = 24;
+  localparam int TILE_SEEDS = 256 - TILE_LOAD;
+  localparam int TILE_ROUNDS = 5;
 
   // program images, built as class methods so that each is compiled once
   class program_image;
@@ -539,6 +543,138 @@ module lea_cluster_tb;
       place(1, 0, 1, head(BND_WEST, VS_WRITE, 8'h06), invert(BND, 1));
     endfunction
 
+    // tile program
+    function automatic opcode_t random_tile_op();
+      int unsigned pick = $urandom_range(99);
+      if (pick < 15) return OP_PASS;
+      if (pick < 40) return opcode_t'(OP_BUFIF0 + $urandom_range(3));
+      return opcode_t'($urandom_range(OP_MUX2));
+    endfunction
+
+    function automatic logic [5:0] random_source(bit probe);
+      int unsigned pick = $urandom_range(99);
+      if (probe && pick < 4) return BND;
+      if (probe && pick < 7) return r(RF_DEPTH_DEFAULT + $urandom_range(31 - RF_DEPTH_DEFAULT));
+      return r($urandom_range(RF_DEPTH_DEFAULT - 1));
+    endfunction
+
+    // every entry, then the boundary word
+    function automatic logic [5:0] scheduled_source(int unsigned step);
+      return (step % (RF_DEPTH_DEFAULT + 1) == RF_DEPTH_DEFAULT) ? BND : r(step % (RF_DEPTH_DEFAULT + 1));
+    endfunction
+
+    // three-input gates while the schedule runs, so that every read port of the probe lane counts
+    function automatic opcode_t probe_op();
+      opcode_t ops [10] = '{OP_XOR3, OP_XOR3, OP_XOR3, OP_MUX2, OP_MUX2, OP_MAJ3, OP_AND3, OP_NAND3, OP_OR3, OP_NOR3};
+      return ops[$urandom_range(9)];
+    endfunction
+
+    function automatic opcode_t narrow_op();
+      opcode_t ops [12] = '{OP_PASS, OP_PASS, OP_PASS, OP_BUF, OP_NOT, OP_BUFIF0, OP_BUFIF1, OP_NOTIF0, OP_NOTIF1,
+                            OP_XOR2, OP_XNOR2, OP_PASS};
+      return ops[$urandom_range(11)];
+    endfunction
+
+    // lanes that only feed registers keep to gates that leave few unknowns
+    function automatic opcode_t feeding_op();
+      opcode_t ops [8] = '{OP_PASS, OP_PASS, OP_PASS, OP_PASS, OP_NOT, OP_NOT, OP_AND3, OP_OR3};
+      return ops[$urandom_range(7)];
+    endfunction
+
+    function automatic logic [27:0] random_gate(int unsigned dst, bit probe);
+      return gate(probe ? random_tile_op() : feeding_op(), random_source(probe), random_source(probe),
+                  random_source(probe), dst);
+    endfunction
+
+    function automatic int unsigned random_dst(int unsigned register_percent);
+      return ($urandom_range(99) < register_percent) ? $urandom_range(RF_DEPTH_DEFAULT - 1)
+                                                     : RF_DEPTH_DEFAULT + $urandom_range(31 - RF_DEPTH_DEFAULT);
+    endfunction
+
+    function automatic void build_tiles();
+      clear(TILE_LEN);
+      for (int t = 0; t < TILES; t++) begin
+        int unsigned row = t / 4;
+        int unsigned column = t % 4;
+        int unsigned load_order [TILE_LOAD];
+        int unsigned probed = 0;
+        foreach (load_order[i])
+          load_order[i] = (row == 0) ? i % RF_DEPTH_DEFAULT : (TILE_LOAD - 1 - i) % RF_DEPTH_DEFAULT;
+        for (int pc = 0; pc < TILE_LEN; pc++) begin
+          bit owner = (pc % 2) == row;
+          bit quiet = pc >= TILE_LEN - DRAIN_CYCLES + 1;
+          logic [1:0] bnd_src;
+          logic [1:0] vs_op;
+          int unsigned vs_address;
+          int unsigned probe = $urandom_range(3);
+          int dst_of [4];
+          logic [27:0] lanes [4];
+
+          // loading: each register takes a store word of its own
+          if (pc < TILE_LOAD) begin
+            bnd_src = BND_VSTORE;
+            vs_op = owner ? VS_READ : VS_NONE;
+            vs_address = TILE_SEEDS + pc;
+            lanes[0] = gate(OP_PASS, BND, BND, BND, load_order[pc]);
+            for (int k = 1; k < LANES; k++)
+              lanes[k] = (pc < 3) ? '0 : random_gate(RF_DEPTH_DEFAULT + $urandom_range(31 - RF_DEPTH_DEFAULT), 1'b1);
+            probe = 0;
+          end else begin
+            // testing: the owner stores its probe lane, the other tile forwards it
+            case ($urandom_range(9))
+              0: bnd_src = BND_NONE;
+              1: bnd_src = BND_VSTORE;
+              2: bnd_src = BND_RESERVED;
+              default: bnd_src = (column == 0) ? BND_NONE : BND_WEST;
+            endcase
+            if (column == 0 && (pc - row) inside {30, 50, 70, 90}) bnd_src = BND_WEST;
+            vs_op = (owner && !quiet) ? VS_WRITE : VS_NONE;
+            vs_address = pc - TILE_LOAD;
+            if (owner && !quiet) probe = probed % LANES;
+            foreach (dst_of[k]) dst_of[k] = random_dst(k == probe ? 0 : 30);
+            // merged groups of two to four lanes around the probe, seldom while the entry schedule runs
+            case ((owner && !quiet && probed / LANES <= RF_DEPTH_DEFAULT && $urandom_range(3) != 0) ? 0
+                                                                                       : $urandom_range(9))
+              4, 5, 9: foreach (dst_of[k]) dst_of[k] = dst_of[probe];
+              6, 7: dst_of[(probe + 1 + $urandom_range(2)) % LANES] = dst_of[probe];
+              8: begin
+                dst_of[(probe + 1) % LANES] = dst_of[probe];
+                dst_of[(probe + 3) % LANES] = dst_of[probe];
+              end
+              default: ;
+            endcase
+            foreach (lanes[k]) lanes[k] = random_gate(dst_of[k], k == probe);
+            // stored probes step every read port of a lane through every entry
+            if (owner && !quiet) begin
+              int unsigned step = probed / LANES;
+              probe = probed % LANES;
+              if (step <= RF_DEPTH_DEFAULT)
+                lanes[probe] = gate(probe_op(), scheduled_source(step + 3 * t), scheduled_source(step + 3 * t + 7),
+                                    scheduled_source(step + 3 * t + 14), dst_of[probe]);
+              else if (step <= RF_DEPTH_DEFAULT + 2) begin
+                // the all-Z and all-X words passed unchanged
+                bnd_src = (step == RF_DEPTH_DEFAULT + 1) ? BND_NONE : BND_RESERVED;
+                lanes[probe] = gate(OP_PASS, BND, BND, BND, dst_of[probe]);
+              end else
+                lanes[probe] = gate(narrow_op(), scheduled_source(step + 3 * t), scheduled_source(step + 3 * t + 7),
+                                    random_source(1'b1), dst_of[probe]);
+              // a merge would hide the Z that PASS keeps
+              if (lanes[probe][4:1] == OP_PASS)
+                foreach (dst_of[k]) if (k != probe && dst_of[k] == dst_of[probe]) lanes[k] = '0;
+              probed++;
+            end
+            // other drivers of the probe's net are mostly tristates, so that the merge shows values
+            foreach (lanes[k])
+              if (k != probe && dst_of[k] == dst_of[probe] && $urandom_range(3) != 0)
+                lanes[k][4:1] = OP_BUFIF0 + $urandom_range(3);
+            if ($urandom_range(7) == 0) lanes[(probe + 2) % LANES] = '0;
+          end
+          image[t][pc] = {head(bnd_src, vs_op, vs_address, probe, 1'b1, !owner),
+                          lanes[3], lanes[2], lanes[1], lanes[0]};
+        end
+      end
+    endfunction
+
   endclass
 
   program_image programs = new();
@@ -696,15 +832,22 @@ module lea_cluster_tb;
       return {$urandom, $urandom};
     endfunction
 
+    // three in eight instances unknown, three quarters of those Z
+    function automatic word_t seed_word();
+      logic [31:0] unknown = $urandom & ($urandom | $urandom);
+      logic [31:0] value = ($urandom & ~unknown) | ($urandom & $urandom & unknown);
+      return {unknown, value};
+    endfunction
+
     // a signal word with every instance at 0 or 1
     function automatic word_t known_word();
       return {32'h0, $urandom};
     endfunction
 
-    function automatic void offer(int unsigned count, longint unsigned ready_at = 0);
+    function automatic void offer(int unsigned count, longint unsigned ready_at = 0, bit any_state = 1'b0);
       repeat (count) begin
         xin_item_t item;
-        item.word = known_word();
+        item.word = any_state ? seed_word() : known_word();
         item.ready_at = ready_at;
         xin_queue.push_back(item);
       end
@@ -769,9 +912,11 @@ module lea_cluster_tb;
       model.set_prog(length, in_count, out_count);
     endtask
 
-    task automatic load_stores(int unsigned column, int unsigned first, int unsigned count, bit any_state = 1'b0);
+    task automatic load_stores(int unsigned column, int unsigned first, int unsigned count, bit any_state = 1'b0,
+                               bit seeds = 1'b0);
       batch.delete();
-      for (int e = first; e < first + count; e++) batch_store(column, e, any_state ? random_word() : known_word());
+      for (int e = first; e < first + count; e++)
+        batch_store(column, e, seeds ? seed_word() : any_state ? random_word() : known_word());
       batch_flush();
       batch.delete();
     endtask
@@ -873,6 +1018,8 @@ module lea_cluster_tb;
     endfunction
 
     // access run
+    localparam int LONG_STEPS = 16'h0FFF;
+
     task automatic test_access();
       logic [31:0] data;
       bit error;
@@ -963,6 +1110,25 @@ module lea_cluster_tb;
       check(ops[1].waits == 0 && ops[3].waits == 0, "IDLE or BUSY transfer got wait states");
       check(ops[4].rdata == 32'h5, "pipelined read after write of IRQ_EN");
       check(ops[6].rdata == 32'h42, "pipelined read after write of STEPS");
+
+      // transfers whose address phase falls in the second cycle of an error response
+      ops.delete();
+      ops.push_back(make_op(1'b0, 16'h0028));
+      ops.push_back(make_op(1'b0, ID));
+      ops.push_back(make_op(1'b1, IRQ_EN, 32'h3, 3'd1));
+      ops.push_back(make_op(1'b1, IRQ_EN, 32'h6));
+      ops.push_back(make_op(1'b0, IRQ_EN, 32'h0, 3'd0));
+      ops.push_back(make_op(1'b0, IRQ_EN));
+      ops.push_back(make_op(1'b1, 16'h1000, 32'h1));
+      ops.push_back(make_op(1'b1, IRQ_EN, 32'h0));
+      ops.push_back(make_op(1'b0, IRQ_EN));
+      ahb_run(ops);
+      foreach (ops[i])
+        check(ops[i].error == (i inside {0, 2, 4, 6}),
+              $sformatf("transfer %0d after an error: error %b", i, ops[i].error));
+      check(ops[1].rdata == ID_VALUE, "ID read right after an error");
+      check(ops[5].rdata == 32'h6, "IRQ_EN read after an error");
+      check(ops[8].rdata == 32'h0, "IRQ_EN written right after an error");
 
       // all eight programs, a few entries each
       batch.delete();
@@ -1061,6 +1227,14 @@ module lea_cluster_tb;
       expect_reg(ID, ID_VALUE, "ID during MBIST");
       do reg_read(STATUS, data); while (data[MBIST_BUSY]);
       expect_reg(STATUS, 32'h0C, "STATUS after MBIST");
+
+      // a long run of empty bundles carries STEP_COUNT into its upper bits
+      reg_write(STATUS, 32'h0C);
+      reg_write(PROG, 32'h2);
+      start(LONG_STEPS);
+      wait_stopped();
+      expect_reg(STEP_COUNT, LONG_STEPS, "STEP_COUNT after a long run");
+      expect_reg(STATUS, 32'h4, "STATUS after a long run");
     endtask
 
     // workload run
@@ -1109,6 +1283,39 @@ module lea_cluster_tb;
         $display("FIGURE workload_to_ns %0d", $rtoi(xout_times[first_word + 8 * (WORK_STEPS - 1)] + 3.0 * core_ns));
       end else begin
         bench_fail("workload: output words missing, no throughput figure");
+      end
+    endtask
+
+    // tile program, run as the last part of the sharing run
+    // each round loads new four-state seeds into the stores, so the same program sees new data
+    task automatic test_tiles();
+      power_up();
+      programs.build_tiles();
+      take_image();
+      load_image(8, 8);
+      for (int round = 0; round < TILE_ROUNDS; round++) begin
+        for (int c = 0; c < COLUMNS; c++) load_stores(c, TILE_SEEDS, TILE_LOAD, 1'b0, 1'b1);
+        offer(8, 0, 1'b1);
+        core_cycles(20);
+        start(1);
+        wait_stopped();
+        check_run(1, $sformatf("tiles, round %0d", round));
+        check(model.count_error, "tiles: the model saw no count error");
+        // share of unknowns in the stored words
+        begin
+          int unsigned unknown = 0;
+          int unsigned floating = 0;
+          int unsigned words = 0;
+          for (int c = 0; c < COLUMNS; c++)
+            for (int e = 0; e < TILE_LEN - DRAIN_CYCLES + 1 - TILE_LOAD; e++) begin
+              unknown += $countones(model.vstore[c][e][63:32] & model.vstore[c][e][31:0]);
+              floating += $countones(model.vstore[c][e][63:32] & ~model.vstore[c][e][31:0]);
+              words++;
+            end
+          note($sformatf("round %0d: %0d%% of stored instances X and %0d%% Z", round, unknown * 100 / (32 * words),
+                         floating * 100 / (32 * words)));
+        end
+        clear_status();
       end
     endtask
 
@@ -1394,6 +1601,8 @@ module lea_cluster_tb;
       check(model.overflow && model.xout_dropped == 20 - held, "overflow: the model disagrees");
       model.xout_capacity = 0;
       clear_status();
+
+      test_tiles();
     endtask
 
     // mbist run
