@@ -76,12 +76,21 @@ decided something.
      - 1089 / 0
      - 16
      - 84,470 with macros, 67%
+   * - cluster sign-off
+     - cluster
+     - whole sign-off, SIGNOFF PASS (M9 landings as bars, store gap, reset bypass as an OR)
+     - +49.1
+     - 0
+     - +9.2
+     -
+     - 0
+     - 67%, IR 1.26%
    * - flat timing
      - both
-     - both netlists, every tile's parasitics
-     - +53.5
+     - both sign-off netlists, every tile's parasitics, func and shift
+     - +39.0
      - 0
-     - +8.2
+     - +7.4
      -
      -
      -
