@@ -558,15 +558,16 @@ scan_en.
 Floorplan
 ---------
 
-The tile is a rectangle of about 97 x 65 um (3:2), so that the routed cell
-area, with taps, clock tree and repair buffers but no fill, is 52% of the
-core. Data flows west to east. The bundle pins sit on the south edge under
+The tile is a rectangle of 111.9 x 75.3 um (3:2), sized so that its scan
+netlist fills 45% of the core and the routed cell area, with taps, clock tree
+and repair buffers but no fill, comes to 52% (51.2% as routed). The plan's
+97 x 65 um assumed 16 register entries; the outline follows the netlist. Data flows west to east. The bundle pins sit on the south edge under
 the program SRAMs' read pins, the register file in the middle, the lanes and
 resolve east of it, and the export pins on the east edge's southern half.
 Signals route on M1 to M6.
 
-The cluster is about 446 x 230 um. Columns are on a 109 um pitch with channels
-of at most 12 um, and 10 um margins lie at the west and east edges. The spine
+The cluster is 503.7 x 251.9 um, derived from the tile. Columns are on a
+123.9 um pitch with channels of at most 12 um, and 10 um margins lie at the west and east edges. The spine
 is 90 um tall. Each column's segment holds, from west to east, its value store
 pair stacked with pins facing west toward the channel, the two program SRAMs
 face to face across a routing gap under the tiles' bundle pins (row 0's in S,
