@@ -57,3 +57,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_tile_evals_per_cycle"     # FIGURE tile_evals_per_cycle from the sustained peak run
 min = 128
+
+[[goal]]
+figure = "die_area_um2"    # as-built outline at RTL freeze, 503.7 x 251.9 um, from the tile, 12 um channels and the 90 um spine
+max = 127000

@@ -33,3 +33,7 @@ max = 6
 figure = "bench_reuse_distance_cycles"    # FIGURE reuse_distance_cycles: issue distance at which a result is first read
 min = 3
 max = 3
+
+[[goal]]
+figure = "die_area_um2"    # as-built outline at RTL freeze, 111.9 x 75.3 um, the routed cells at 51.2% of the core
+max = 8450
