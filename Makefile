@@ -134,8 +134,8 @@ $(TILE_BUILD)/stamps/gds.hash: $(TILE_BUILD)/eco.odb FORCE
 $(TILE_BUILD)/stamps/views.hash: $(TILE_BUILD)/eco.odb FORCE
 	$(call input_hash,$@,$< flow/tile/views.tcl $(TILE_STAGE_SCRIPTS) $(TILE_SDC_VIEWS) $(TILE_SDC_FUNC),$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
 
-$(TILE_BUILD)/stamps/signoff.hash: $(TILE_BUILD)/final.gds FORCE
-	$(call input_hash,$@,$< $(TILE_BUILD)/eco.def $(TILE_BUILD)/synth/synth.v $(TILE_SIGNOFF_INPUTS),)
+$(TILE_BUILD)/stamps/signoff.hash: $(TILE_BUILD)/final.gds $(TILE_BUILD)/landings.toml FORCE
+	$(call input_hash,$@,$< $(TILE_BUILD)/eco.def $(TILE_BUILD)/synth/synth.v $(TILE_BUILD)/landings.toml $(TILE_SIGNOFF_INPUTS),)
 
 # clock tree
 cts-tile: $(TILE_BUILD)/cts.odb
@@ -181,9 +181,9 @@ $(TILE_BUILD)/views/lea_tile_slow.lib: $(TILE_BUILD)/stamps/views.hash
 # sign-off
 # A failed run leaves its report, and the verdict is read from its log on
 # every call, so that make fails until the inputs change and the run passes.
+# Only SIGNOFF PASS passes: OPEN, PARTIAL and FAIL all stop make.
 signoff-tile: $(TILE_SIGNOFF)/report.json
-	@tail -1 $(TILE_BUILD)/logs/signoff.log
-	@grep -q "^SIGNOFF \(PASS\|OPEN\)" $(TILE_BUILD)/logs/signoff.log
+	@scripts/verdict.sh lea_tile $(TILE_BUILD)/logs/signoff.log
 $(TILE_SIGNOFF)/report.json: $(TILE_BUILD)/stamps/signoff.hash
 	@mkdir -p $(TILE_BUILD)/logs
 	signoff run signoff/lea_tile.toml --out $(TILE_SIGNOFF) -j $(THREADS) > $(TILE_BUILD)/logs/signoff.log 2>&1 || true
@@ -213,7 +213,7 @@ CLUSTER_ENV = BUILD_DIR=$(CLUSTER_BUILD) SYNTH_NETLIST=$(CLUSTER_BUILD)/synth/sy
 .PHONY: synth-cluster floorplan-cluster place-cluster picture-cluster-placed early-cluster \
 	check-cluster-floorplan check-cluster-floorplan-bad
 
-$(CLUSTER_BUILD)/stamps/synth.hash: FORCE
+$(CLUSTER_BUILD)/stamps/synth.hash: $(TILE_VIEWS)/lea_tile_slow.lib FORCE
 	$(call input_hash,$@,$(CLUSTER_FILELIST) $(CLUSTER_RTL) $(SYNTH_SCRIPT) $(CLUSTER_SDC_FUNC) $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_MACRO_LIBS),$(SLOW_LIBS))
 
 $(CLUSTER_BUILD)/stamps/floorplan.hash: $(CLUSTER_BUILD)/synth/synth.v FORCE
@@ -244,7 +244,7 @@ $(CLUSTER_BUILD)/pdn.odb: $(CLUSTER_BUILD)/stamps/floorplan.hash
 	$(CLUSTER_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/pdn.log flow/cluster/pdn.tcl > /dev/null
 	@cat $(CLUSTER_BUILD)/reports/floorplan.rpt | head -1
 	@cmp -s $(CLUSTER_BUILD)/landings.toml signoff/lea_cluster.landings.toml || \
-		echo "the bump landings differ from signoff/lea_cluster.landings.toml: copy the new file there"
+		{ echo "the bump landings differ from signoff/lea_cluster.landings.toml: copy the new file there"; exit 1; }
 
 # placement
 place-cluster: $(CLUSTER_BUILD)/placed.def
@@ -368,7 +368,7 @@ $(CLUSTER_BUILD)/stamps/route.hash: $(CLUSTER_BUILD)/cts.odb FORCE
 $(CLUSTER_BUILD)/stamps/eco.hash: $(CLUSTER_BUILD)/final.odb FORCE
 	$(call input_hash,$@,$< flow/cluster/eco.tcl $(CLUSTER_BACKEND_INPUTS),$(SLOW_LIBS) $(FAST_LIBS))
 
-$(CLUSTER_BUILD)/stamps/gds.hash: $(CLUSTER_BUILD)/eco.odb FORCE
+$(CLUSTER_BUILD)/stamps/gds.hash: $(CLUSTER_BUILD)/eco.odb $(TILE_BUILD)/final.gds FORCE
 	$(call input_hash,$@,$(CLUSTER_BUILD)/eco.def flow/cluster/gds.py $(KLAYOUT_TECH) $(CELL_GDS) $(TILE_BUILD)/final.gds $(CLUSTER_MACRO_LEFS),$(TECH_LEF) $(CELL_LEFS))
 
 $(CLUSTER_BUILD)/stamps/views.hash: $(CLUSTER_BUILD)/eco.odb FORCE
@@ -427,11 +427,12 @@ $(CLUSTER_BUILD)/views/lea_cluster_slow.lib: $(CLUSTER_BUILD)/stamps/views.hash
 	@ls $(CLUSTER_BUILD)/views
 
 # sign-off
-# As for the tile, the verdict is read from the log on every call.
+# As for the tile, the verdict is read from the log on every call. The
+# cluster's run reads the tile's, which must have passed.
 signoff-cluster: $(CLUSTER_SIGNOFF)/report.json
-	@tail -1 $(CLUSTER_BUILD)/logs/signoff.log
-	@grep -q "^SIGNOFF \(PASS\|OPEN\)" $(CLUSTER_BUILD)/logs/signoff.log
-$(CLUSTER_SIGNOFF)/report.json: $(CLUSTER_BUILD)/stamps/signoff.hash
+	@scripts/verdict.sh lea_cluster $(CLUSTER_BUILD)/logs/signoff.log
+$(CLUSTER_SIGNOFF)/report.json: $(CLUSTER_BUILD)/stamps/signoff.hash $(TILE_SIGNOFF)/report.json
+	@scripts/verdict.sh lea_tile $(TILE_BUILD)/logs/signoff.log
 	@mkdir -p $(CLUSTER_BUILD)/logs
 	signoff run signoff/lea_cluster.toml --out $(CLUSTER_SIGNOFF) -j $(THREADS) > $(CLUSTER_BUILD)/logs/signoff.log 2>&1 || true
 	@test -f $@
@@ -445,9 +446,11 @@ picture-cluster: $(CLUSTER_BUILD)/eco.odb
 # the tile's supply sources: where the cluster's M7 straps cross its M6 straps, on corner tile (0, 0)
 .PHONY: tile-landings
 tile-landings: $(TILE_BUILD)/landings.toml
-$(TILE_BUILD)/landings.toml: $(CLUSTER_BUILD)/placed.def $(TILE_BUILD)/eco.def scripts/tile_landings.py
-	python3 scripts/tile_landings.py $(CLUSTER_BUILD)/placed.def $(TILE_BUILD)/eco.def 'g_tile\[0\].u_tile' $@
-	@cmp -s $@ signoff/lea_tile.landings.toml || echo "signoff/lea_tile.landings.toml differs from $@: copy it and commit"
+$(TILE_BUILD)/landings.toml: $(CLUSTER_BUILD)/placed.def $(TILE_BUILD)/eco.odb scripts/tile_landings.py
+	python3 scripts/tile_landings.py $(CLUSTER_BUILD)/placed.def $(TILE_BUILD)/eco.def 'g_tile\[0\].u_tile' $@.new
+	@cmp -s $@.new signoff/lea_tile.landings.toml || \
+		{ echo "signoff/lea_tile.landings.toml differs from $@.new: copy it and commit"; exit 1; }
+	@mv $@.new $@
 
 # SLVT share of each level's netlist, and once on a copy mapped wholly to SLVT
 .PHONY: slvt-tile slvt-tile-bad slvt-cluster
@@ -520,23 +523,55 @@ ir-instances-bad:
 	@echo "the IR check failed on a tile 10% low, as it must"
 
 # every level rebuilt to GDS, its whole sign-off, and the project's own checks
-OWN_CHECKS = check-floorplan check-cluster-floorplan scan-tile scan-cluster xcheck flat-timing \
-	ir-instances slvt-tile slvt-cluster check-floorplan-bad check-cluster-floorplan-bad scan-tile-bad \
-	xcheck-bad flat-timing-bad ir-instances-bad slvt-tile-bad
+# Each step prints its result, and the levels their verdicts. make fails
+# unless both levels give SIGNOFF PASS and every step passes.
+OWN_CHECKS = check-floorplan check-placed-tile check-cluster-floorplan check-placed-cluster equiv-tile \
+	scan-tile scan-cluster xcheck flat-timing ir-instances slvt-tile slvt-cluster \
+	check-floorplan-bad check-placed-tile-bad check-cluster-floorplan-bad equiv-tile-bad scan-tile-bad \
+	xcheck-bad flat-timing-bad ir-instances-bad slvt-tile-bad handoff-bad verdict-bad
 .PHONY: signoff
-signoff: signoff-tile tile-landings signoff-cluster
-	scripts/ci.sh $(OWN_CHECKS)
+signoff:
+	STEP_LOGS=build/signoff_steps scripts/ci.sh signoff-tile tile-landings signoff-cluster $(OWN_CHECKS)
 
-# hand-off views of both levels
+# hand-off views of both levels, from the signed-off runs
 HANDOFF = build/handoff
-.PHONY: handoff
-handoff: gds-tile views-tile gds-cluster views-cluster
-	@mkdir -p $(HANDOFF)/lea_tile $(HANDOFF)/lea_cluster
-	cp $(TILE_BUILD)/final.gds $(TILE_BUILD)/views/*.lef $(TILE_BUILD)/views/*.lib $(HANDOFF)/lea_tile/
-	cp $(TILE_BUILD)/eco.v $(HANDOFF)/lea_tile/lea_tile.v
-	cp $(TILE_SDC_FUNC) $(TILE_SDC_SHIFT) $(HANDOFF)/lea_tile/
-	-cp $(TILE_SIGNOFF)/parasitics/*.spef $(HANDOFF)/lea_tile/
-	cp $(CLUSTER_BUILD)/final.gds $(CLUSTER_BUILD)/views/*.lef $(CLUSTER_BUILD)/views/*.lib \
-		$(CLUSTER_BUILD)/views/*.spef $(CLUSTER_BUILD)/views/lea_cluster.v $(HANDOFF)/lea_cluster/
-	cp $(CLUSTER_SDC_FUNC) $(CLUSTER_SDC_SHIFT) $(HANDOFF)/lea_cluster/
-	@ls $(HANDOFF)/*
+CORNER_VIEWS = SS:slow TT:typical FF:fast
+define handoff_manifest
+	@{ echo "$(1).gds $(2)/final.gds"; \
+	   echo "$(1).lef $(2)/views/$(1).lef"; \
+	   echo "$(1).v $(3)"; \
+	   for pair in $(CORNER_VIEWS); do \
+	     echo "$(1)_$${pair%:*}.lib $(2)/views/$(1)_$${pair#*:}.lib"; \
+	     echo "$(1)_$${pair%:*}.spef $(4)/parasitics/$${pair%:*}.spef"; \
+	   done; \
+	   for mode in func shift; do echo "$(1).$$mode.sdc constraints/$(1).$$mode.sdc"; done; } > $(5)
+endef
+
+.PHONY: handoff handoff-bad
+handoff: $(TILE_SIGNOFF)/report.json $(CLUSTER_SIGNOFF)/report.json gds-tile views-tile gds-cluster views-cluster
+	@scripts/verdict.sh lea_tile $(TILE_BUILD)/logs/signoff.log
+	@scripts/verdict.sh lea_cluster $(CLUSTER_BUILD)/logs/signoff.log
+	@mkdir -p $(HANDOFF)
+	$(call handoff_manifest,lea_tile,$(TILE_BUILD),$(TILE_BUILD)/eco.v,$(TILE_SIGNOFF),$(HANDOFF)/lea_tile.manifest)
+	$(call handoff_manifest,lea_cluster,$(CLUSTER_BUILD),$(CLUSTER_BUILD)/views/lea_cluster.v,$(CLUSTER_SIGNOFF),$(HANDOFF)/lea_cluster.manifest)
+	@scripts/handoff.sh $(HANDOFF)/lea_tile $(HANDOFF)/lea_tile.manifest
+	@scripts/handoff.sh $(HANDOFF)/lea_cluster $(HANDOFF)/lea_cluster.manifest
+
+# the same copy with the tile's fast parasitics missing
+handoff-bad:
+	@mkdir -p build/cases/handoff
+	$(call handoff_manifest,lea_tile,$(TILE_BUILD),$(TILE_BUILD)/eco.v,$(TILE_SIGNOFF),build/cases/handoff/lea_tile.manifest)
+	sed -i 's|parasitics/FF.spef|parasitics/none.spef|' build/cases/handoff/lea_tile.manifest
+	@if scripts/handoff.sh build/cases/handoff/lea_tile build/cases/handoff/lea_tile.manifest; then \
+		echo "the hand-off passed without the tile's fast parasitics"; exit 1; fi
+	@echo "the hand-off failed without the tile's fast parasitics, as it must"
+
+# a level whose run is open, as with a pending row, fails the verdict
+.PHONY: verdict-bad
+verdict-bad:
+	@mkdir -p build/cases
+	sed 's/^SIGNOFF PASS lea_tile.*/SIGNOFF OPEN lea_tile (not signed off): open: timing/' \
+		$(TILE_BUILD)/logs/signoff.log > build/cases/signoff_open.log
+	@if scripts/verdict.sh lea_tile build/cases/signoff_open.log; then \
+		echo "the verdict passed an open run"; exit 1; fi
+	@echo "the verdict failed on an open run, as it must"

@@ -558,11 +558,19 @@ scan_en.
 Floorplan
 ---------
 
-The tile is a rectangle of 111.9 x 75.3 um (3:2), sized so that its scan
-netlist fills 45% of the core and the routed cell area, with taps, clock tree
-and repair buffers but no fill, comes to 52% (51.2% as routed). The plan's
-97 x 65 um assumed 16 register entries; the outline follows the netlist. Data flows west to east. The bundle pins sit on the south edge under
-the program SRAMs' read pins, the register file in the middle, the lanes and
+The tile's core is fixed at 2,033 sites by 271 rows (109.782 x 73.170 um)
+inside a 1.08 um margin, so the tile is 111.9 x 75.3 um. The core was derived
+once from the scan netlist at RF_DEPTH 20, whose 3,606 um2 of cells fill 45%
+of a 3:2 core of 8,013 um2, rounded to whole rows and sites. Taps, the clock
+tree and repair buffers then bring the routed cell area, without fill, to
+52% (51.2% as routed), which leaves the wire-bound register file room. The
+floorplan stage fails when the scan netlist leaves 45% by more than 3 points,
+and global routing fails when the routed cells leave 52% by more than 3
+points. Both outlines are held by die area goals of 8,450 um2 for the tile
+and 127,000 um2 for the cluster.
+
+Data flows west to east. The bundle pins sit on the south edge under the
+program SRAMs' read pins, the register file in the middle, the lanes and
 resolve east of it, and the export pins on the east edge's southern half.
 Signals route on M1 to M6.
 

@@ -1,22 +1,24 @@
 #!/bin/bash
-# landing checks, each a make target; prints a count of passed and failed steps
+# runs make targets in turn, printing each one's result and sign-off verdict
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
-mkdir -p build/ci
+logs=${STEP_LOGS:-build/ci}
+mkdir -p "$logs"
 passed=0
 failed=0
 failures=()
 
 for step in "$@"; do
   start=$(date +%s)
-  if make --no-print-directory "$step" THREADS="$threads" > "build/ci/$step.log" 2>&1; then
+  if make --no-print-directory "$step" THREADS="$threads" > "$logs/$step.log" 2>&1; then
     passed=$((passed + 1))
     echo "PASS  $step ($(( $(date +%s) - start )) s)"
+    grep -h '^lea_[a-z]*: SIGNOFF ' "$logs/$step.log" | sed 's/^/      /'
   else
     failed=$((failed + 1))
     failures+=("$step")
-    echo "FAIL  $step ($(( $(date +%s) - start )) s), last lines of build/ci/$step.log:"
-    tail -15 "build/ci/$step.log" | sed 's/^/      /'
+    echo "FAIL  $step ($(( $(date +%s) - start )) s), last lines of $logs/$step.log:"
+    tail -15 "$logs/$step.log" | sed 's/^/      /'
   fi
 done
 

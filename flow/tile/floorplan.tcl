@@ -35,18 +35,19 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + $area}]
 }
-if {$core_sites == 0 || $core_rows == 0} {
-    set core_area [expr {$cell_area / ($placed_utilization / 100.0)}]
-    set core_rows [expr {int(round(sqrt($core_area / $core_aspect) / $row_height))}]
-    set core_sites [expr {int(round($core_rows * $row_height * $core_aspect / $site_width))}]
-}
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
 puts [format "scan netlist %.1f um2, core %d sites x %d rows (%.3f x %.3f um), %.1f%%" \
-    $cell_area $core_sites $core_rows $core_width $core_height \
-    [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
+    $cell_area $core_sites $core_rows $core_width $core_height $utilization]
+
+# The routed cells come near 52% only from a scan netlist near 45%.
+if {abs($utilization - $placed_utilization) > $utilization_tolerance} {
+    error [format "the scan netlist fills %.1f%% of the core, outside %.1f%% +- %.1f%%" \
+        $utilization $placed_utilization $utilization_tolerance]
+}
 
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \

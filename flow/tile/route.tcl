@@ -67,6 +67,28 @@ report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_c
     -digits 1 > $reports/groute_hold_fast.rpt
 write_db $build/groute.odb
 
+# routed utilization
+# Only fill is added after this point, so the core's share is fixed here.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set utilization [expr {100.0 * $cell_area / $core_area}]
+set summary [format "routed cells %.1f um2 in a core of %.1f um2, %.1f%%" $cell_area $core_area $utilization]
+puts $summary
+set channel [open $reports/utilization.rpt w]
+puts $channel $summary
+close $channel
+if {abs($utilization - $routed_utilization) > $utilization_tolerance} {
+    error [format "routed utilization %.1f%% is outside %.1f%% +- %.1f%%" \
+        $utilization $routed_utilization $utilization_tolerance]
+}
+
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer

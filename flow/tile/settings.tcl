@@ -12,14 +12,15 @@ set clock_gate_cell ICGx1_ASAP7_75t_R
 set slvt_max_pct 25
 
 # floorplan
-# the scan netlist fills 45% of the core, so that the 8 to 24% that taps,
-# the clock tree and repair add bring the routed cells near 52%
+# The core is fixed in sites and rows, as derived in the specification. The
+# scan netlist must fill 45% of it, so that taps, the clock tree and repair
+# bring the routed cells near 52%.
 set core_aspect 1.5
+set core_sites 2033
+set core_rows 271
 set placed_utilization 45.0
 set routed_utilization 52.0
 set utilization_tolerance 3.0
-set core_sites 0
-set core_rows 0
 set core_margin 1.08
 set tap_distance 25.0
 set min_routing_layer M2
