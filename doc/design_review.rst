@@ -1,115 +1,142 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, by reviewers who had no part
-in it and received only the requirements and the plan. Each finding below was
-shown with a concrete failing case. The plan and the specification were
-corrected for every one, and the last column names the test or run that
-covers it. A run named there that has not been made yet is listed as open in
-the README.
+The Matale-LEA specification went through two reviews before design work.
+Each finding below came with a failing case, and the specification was
+corrected for every one. The tables give the fix, the tests and runs that
+cover it, and how far those were run.
+
+Three runs are referred to below. The tile's sign-off run was made at commit
+1583c9a and the cluster's at commit a3a1f62, and both end in SIGNOFF PASS.
+Each runs the testbench, gate simulation of the synthesized and the routed
+netlist from three random starts and from all ones, coverage and mutants
+(signoff/reports/ holds excerpts). The project's own checks named below
+(the floorplan checks of both levels, scan shift, the four-state reset
+check, flat timing, the IR report per tile instance and the SLVT share) were
+run one by one on the same build after the cluster's sign-off run, and all
+but the cluster's scan check also on a failing case. "In full" means that every test named was run and
+passed. "In part" names what was not run.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 30 28
+   :widths: 4 24 7 24 29 12
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - run
    * - R1
-     - PROG_LEN 8, the next step waits one cycle for an exchange word: row 1's write of pc 7 lands with row 0's read of pc 4, giving a false collision
+     - PROG_LEN 8, and the next step waits one cycle for an exchange word. Row 1's write of pc 7 then lands with row 0's read of pc 4 and gives a false collision.
      - high
-     - every gap in issue lasts at least seven cycles, so the tiles drain
-     - cluster bench run gaps (late word, stop and restart)
+     - Every gap in issue lasts at least seven cycles, so the tiles drain.
+     - cluster bench runs gaps (late last word, STOP and restart) and reset_core (restart after a core reset)
+     - in full
    * - R2
-     - PROG_LEN 2, IN_COUNT 2: the next step is admitted on words that the running step still owes, then underflows
+     - PROG_LEN 2 and IN_COUNT 2. The next step is admitted on words that the running step still owes, and then underflows.
      - medium
-     - admission counts the words present less those owed to issued bundles
+     - Admission counts the words present less those owed to bundles already issued.
      - cluster bench run admission
+     - in full
    * - R3
-     - PROG_LEN 16, OUT_COUNT 8, exports at pc 8 to 15: eight-word FIFOs stall back-to-back steps
+     - PROG_LEN 16, OUT_COUNT 8 and exports at pc 8 to 15. FIFOs of eight words stall back-to-back steps.
      - medium
-     - both FIFOs hold 16 words; IN_COUNT and OUT_COUNT are at most 8
-     - cluster bench run workload (FIGURE tile_evals_per_cycle)
+     - Both FIFOs hold 16 words, and IN_COUNT and OUT_COUNT are at most 8.
+     - cluster bench runs workload (``FIGURE tile_evals_per_cycle``, a goal of the cluster's sign-off) and admission
+     - in full
    * - R4
-     - a registered xout_ready cannot reload the output register at the edge that transfers the current word
+     - A registered xout_ready cannot reload the output register at the edge that transfers the current word.
      - medium
-     - xout_ready drives the output register's load and the FIFO read directly
-     - cluster bench run stream; slow-corner timing of the xout_ready paths
+     - xout_ready drives the output register's load and the FIFO read directly.
+     - cluster bench run stream, and the cluster's setup check at SS, which times xout_ready against its 470 ps input budget
+     - in full
    * - R5
-     - the first write of an unreset entry compares against X or a random value, so flag_changed is unknown
+     - The first write of an entry that reset does not clear compares against X or a random value, so flag_changed is unknown.
      - medium
-     - a written bit per entry forces the changed flag on the first write
-     - tile bench run first_write; the four-state reset check; gate simulation from random starts
+     - A written bit per entry forces the changed flag on the first write.
+     - tile bench run first_write, the four-state reset check (``make xcheck``) and gate simulation from random starts at both levels
+     - in full
    * - R6
-     - the two program SRAMs' read pins lie 20 to 70 um apart in x, while both tile rows share one bundle pin site
+     - The two program SRAMs' read pins lie 20 to 70 um apart in x, while both tile rows share one bundle pin site.
      - medium
-     - the program SRAMs face each other across a routing gap under the bundle pins, row 0's in S and row 1's in N
-     - cluster floorplan check; placed timing of the bundle paths
+     - The program SRAMs face each other across a routing gap under the bundle pins, row 0's in S and row 1's in N.
+     - cluster floorplan check (``make check-cluster-floorplan``), placed timing of the bundle paths and the cluster's sign-off timing
+     - in full
    * - R7
-     - two clock latency groups in the spine put the exchange pin registers 95 to 125 ps from the mean and need thousands of hold cells
+     - Two clock latency groups in the spine put the exchange pin registers 95 to 125 ps from the mean, and need thousands of hold cells.
      - high
-     - every core register and SRAM clock pin in the spine is clocked at the tiles' pin arrival plus the tile's insertion delay
-     - sign-off clocks check at the cluster; fast-corner hold; hold buffer count in the run records
+     - Every core register and SRAM clock pin in the spine is clocked at the tiles' pin arrival plus the tile's insertion delay.
+     - the cluster's sign-off clocks check (port skew at most 47 ps) and hold at FF, and the hold buffer count in the run records (Cluster back end)
+     - in full
    * - R8
-     - the SRAM Liberty views already give about 3.0 mW, so adding 4.0 and 1.5 mW doubles the SRAM power
+     - The SRAM Liberty views already give about 3.0 mW, so adding 4.0 and 1.5 mW doubles the SRAM power.
      - medium
-     - 1.0 mW is added to each 256 x 128; the 256 x 32 is analysed at its Liberty figure
-     - cluster sign-off power and the per-instance IR report
+     - 1.0 mW is added to each 256 x 128, and the 256 x 32 is analysed at its Liberty figure.
+     - the cluster's sign-off power and IR checks, which take the added 1.0 mW from the limits, and the IR report per tile instance (``make ir-instances``)
+     - in full
    * - R9
-     - a 90 x 60 um tile reaches 52% with the scan netlist alone, and 56 to 65% after the tree and repair
+     - A 90 x 60 um tile reaches 52% with the scan netlist alone, and 56 to 65% after the tree and repair.
      - medium
-     - the tile is planned at about 97 x 65 um and the outline is set from the first placement
-     - tile floorplan check in CI; routed utilization in make signoff
+     - The tile, first planned at about 97 x 65 um, was sized once from the scan netlist at 45% placed and 52% routed, and its core is fixed in sites and rows (Matale-LEA specification, Floorplan).
+     - the floorplan stage's check of the scan netlist's share and the routing stage's check of the routed share, both in the rebuild at commit 2948ebb (44.9% and 51.2%), and the tile floorplan check in ``make ci`` and ``make signoff``
+     - in full
    * - R10
-     - the export path from tile (1, c) to the value plane SRAM is at least 143 um, not 100 um
+     - The export path from tile (1, *c*) to the value plane SRAM is at least 143 um, not 100 um.
      - low
-     - 160 um of channel and spine wire is budgeted, and the tile's east output budget is derived from it
-     - placed and flat timing of the export paths
+     - 160 um of channel and spine wire is budgeted, and the tile's east output budget is derived from it.
+     - placed timing and flat timing across the hierarchy (``make flat-timing``), both modes at SS and FF
+     - in full
    * - R11
-     - the tile's M6 between the cluster's M7 landings is counted in neither IR run
+     - The tile's M6 between the cluster's M7 landings is counted in neither IR run.
      - low
-     - the tile's own run is fed at the M7 landing points
-     - the per-instance IR report
+     - The tile's own run is fed at the M7 landing points.
+     - the tile's sign-off IR check, fed at the landings of signoff/lea_tile.landings.toml, and the IR report per tile instance
+     - in full
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 30 28
+   :widths: 4 24 7 24 29 12
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - run
    * - S1
-     - PROG_LEN 16: bundle 15 writes r3 and the next step's bundle 0 reads it; back to back it reads the old r3, after a gap the new one. The value store and forward registers behave alike
+     - PROG_LEN 16, bundle 15 writes r3 and the next step's bundle 0 reads it. Back to back it reads the old r3, after a gap the new one. The value store and the forward registers behave alike.
      - high
-     - the specification states program rules at step boundaries (Steps, program rules), which the compiler enforces; the hardware is unchanged
-     - cluster bench run gaps runs every program with both timings
+     - The specification gives program rules at step boundaries (Matale-LEA specification, Program rules at step boundaries), which the compiler must enforce. The hardware is unchanged.
+     - The cluster bench checks every program against the rules before loading it, and its model runs every step both back to back and after a drained gap, which must agree. The gaps run drives both timings through the hardware.
+     - in part. The compiler lies outside this design, and its enforcement of the rules is not tested.
    * - S2
-     - the last bundle's value store write lands in cycle 6, when an AHB access to that store is already allowed; MBIST and a run could also start together
+     - The last bundle's value store write lands in cycle 6, when an AHB access to that store is already allowed. MBIST and a run could also start together.
      - medium
-     - stopped means issue ended and every write landed; MBIST start is refused unless stopped, and a run start unless MBIST is idle
+     - Stopped means that issue has ended and every write has landed. MBIST_START is refused unless the sequencer is stopped, and START unless MBIST is idle.
      - cluster bench runs access and mbist
+     - in full
    * - S3
-     - BUF r1 from a never-written r0 exports the power-up contents, so flag_unknown depends on the power-up state
+     - BUF r1 from a never-written r0 exports the power-up contents, so flag_unknown depends on the power-up state.
      - medium
-     - a read of an entry whose written bit is 0 gives the all-X word
-     - tile bench runs opcodes and reset; gate simulation from random starts
+     - A read of an entry whose written bit is 0 gives the all-X word.
+     - tile bench runs opcodes and reset, and gate simulation from random starts
+     - in full
    * - S4
-     - both column 0 tiles select the west neighbour in one cycle, and the plan does not say whether they get one word or two
+     - Both column 0 tiles select the west neighbour in one cycle, and the specification does not say whether they get one word or two.
      - medium
-     - row 0 takes the head and row 1 the next word, with two pops; IN_COUNT counts popped words
+     - Row 0 takes the head and row 1 the next word, with two pops, and IN_COUNT counts popped words.
      - cluster bench run sharing
+     - in full
    * - S5
-     - MUX2 with A = 1, B = 1 and C = X gives 1 under one reading and X under another
+     - MUX2 with A = 1, B = 1 and C = X gives 1 under one reading and X under another.
      - medium
-     - the specification gives MUX2 and MAJ3 truth tables; an unknown select gives the common value when A and B are known and equal
+     - The specification gives truth tables for MUX2 and MAJ3. An unknown select gives the common value when A and B are known and equal.
      - tile bench run opcodes
+     - in full

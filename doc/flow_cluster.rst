@@ -4,55 +4,111 @@ Matale-LEA cluster flow
 ``lea_cluster`` holds eight placed copies of the hardened tile, sixteen SRAMs
 and the spine logic between the two rows of tiles. Its flow synthesizes the
 RTL with ``lea_tile`` as a black box, builds the floorplan and the power grid,
-and places the spine. Each stage saves a database and a DEF under
-``build/cluster/``, and every figure of the layout is set in
-``flow/cluster/settings.tcl``. The tool that runs each stage is named in the
-tools reference (Tools, flow steps).
+places the spine, inserts scan, builds the clock trees, routes, and takes the
+result through ECO to GDS, views and the whole sign-off. Each stage saves a
+database and a DEF under ``build/cluster/``, and every figure of the layout is
+set in ``flow/cluster/settings.tcl``. The tool that runs each stage is named
+in the tools reference (Tools, flow steps).
+
+The tile enters through its views in ``build/tile/views/`` (``TILE_VIEWS``).
+The Liberty view takes the place of the tile's RTL in synthesis, and the LEF
+abstract is what the floorplan places. Every stage finds the tiles and SRAMs
+by query, so instance names may change freely.
 
 Stages
 ------
+
+The make targets below run in this order, each on the result of the one
+before.
 
 .. list-table::
    :header-rows: 1
 
    * - make target
+     - work
      - script
      - result
    * - ``synth-cluster``
-     - ``tools/synth.tcl`` with ``flow/cluster/settings.tcl``
+     - synthesis at the slow corner, the tile as a Liberty cell
+     - ``tools/synth.tcl``
      - ``synth/synth.v``, ``synth/reports/``
    * - ``floorplan-cluster``
-     - ``flow/cluster/floorplan.tcl``, ``flow/cluster/pdn.tcl``
-     - ``floorplan.odb``, ``pdn.odb``, their DEFs, ``landings.toml``
+     - outline, tiles, SRAMs, rows, taps and pins
+     - ``flow/cluster/floorplan.tcl``
+     - ``floorplan.odb``, ``floorplan.def``, ``reports/floorplan.rpt``
+   * -
+     - bump landings and power grid
+     - ``flow/cluster/pdn.tcl``
+     - ``pdn.odb``, ``pdn.def``, ``landings.toml``
    * - ``place-cluster``
+     - global placement, repair, detailed placement
      - ``flow/cluster/place.tcl``
      - ``placed.odb``, ``placed.def``, ``reports/place_*.rpt``
-   * - ``picture-cluster-placed``
-     - ``flow/cluster/picture.tcl``
-     - ``reports/placed.png``
    * - ``cts-cluster``
-     - ``flow/cluster/scan.tcl``, ``flow/cluster/cts.tcl``
-     - ``cts.odb``, ``reports/scan_chains.tsv``, ``reports/cts_*.rpt``
-   * - ``route-cluster``, ``eco-cluster``
-     - ``flow/cluster/route.tcl``, ``flow/cluster/eco.tcl``
-     - ``final.odb``, ``eco.odb``, ``eco.def``, ``final.v``
-   * - ``gds-cluster``, ``views-cluster``
-     - ``flow/cluster/gds.py``, ``flow/cluster/views.tcl``
-     - ``final.gds``, ``views/``
-   * - ``picture-cluster``
-     - ``doc/images/lea_cluster.tcl``
-     - ``doc/images/lea_cluster.png``
-   * - ``check-cluster-floorplan``
-     - ``scripts/check_cluster_floorplan.py``
-     - pass or a list of faults
-   * - ``early-cluster``
-     - ``signoff/lea_cluster.toml``
-     - ``signoff/early/``
+     - scan swap and stitching
+     - ``flow/cluster/scan.tcl``
+     - ``scan.odb``, ``scan.def``, ``reports/scan_chains.tsv``
+   * -
+     - port buffers, clock trees, test control trees, repair at SS and FF
+     - ``flow/cluster/cts.tcl``
+     - ``cts.odb``, ``cts.def``, ``reports/cts_*.rpt``
+   * - ``route-cluster``
+     - global routing and repair, detailed routing, fill
+     - ``flow/cluster/route.tcl``
+     - ``groute.odb``, ``final.odb``, ``final.def``, ``final.v``
+   * - ``eco-cluster``
+     - repair on the routed cluster, or a copy of it
+     - ``flow/cluster/eco.tcl``
+     - ``eco.odb``, ``eco.def``, ``eco.v``
+   * - ``gds-cluster``
+     - GDS stream merged with the tile's GDS, in KLayout
+     - ``flow/cluster/gds.py``
+     - ``final.gds``
+   * - ``views-cluster``
+     - timing views, one session for each corner, abstract and netlist
+     - ``flow/cluster/views.tcl``
+     - ``views/``
+   * - ``signoff-cluster``
+     - the whole sign-off, once the tile's has passed
+     - ``signoff/lea_cluster.toml``, ``scripts/verdict.sh``
+     - ``build/signoff/lea_cluster/``, ``logs/signoff.log``
 
-The tile enters through its views in ``build/tile/views/`` (``TILE_VIEWS``):
-the Liberty view takes the place of the tile's RTL in synthesis, and the LEF
-abstract is what the floorplan places. Every stage finds the tiles and SRAMs
-by query, so instance names may change freely.
+The routing, repair and ECO stages source ``tools/pnr_hooks.tcl``, which
+turns off the router's buffering against crosstalk (Routing).
+
+The checks below run on the placed cluster unless stated. A target ending in
+``-bad`` runs a check on a doctored input and must see it fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - check
+     - script
+   * - ``check-cluster-floorplan``, ``check-cluster-floorplan-bad``
+     - tiles, SRAMs, channels, pins and layers
+     - ``scripts/check_cluster_floorplan.py``
+   * - ``check-placed-cluster``
+     - constraints, endpoints, macros and SRAM supplies in both modes
+     - ``flow/check_placed.tcl``
+   * - ``early-cluster``
+     - early sign-off of the placed DEF
+     - ``signoff/lea_cluster.toml``
+   * - ``scan-cluster``
+     - scan shift through all 17 chains of the routed netlists
+     - ``tests/scan/lea_cluster_scan_tb.sv``
+   * - ``slvt-cluster``
+     - SLVT share of the routed netlist
+     - ``scripts/slvt_share.py``
+   * - ``flat-timing``, ``flat-timing-bad``
+     - timing across the hierarchy on both sign-off netlists, every tile with its own parasitics, both modes at SS and FF
+     - ``flow/flat_timing.tcl``
+   * - ``ir-instances``, ``ir-instances-bad``
+     - static drop of each tile instance and rail at 1.25 times peak, from both sign-off runs
+     - ``scripts/ir_per_instance.py``
+   * - ``picture-cluster-placed``, ``picture-cluster``
+     - pictures of the placed and the routed cluster
+     - ``flow/cluster/picture.tcl``, ``doc/images/lea_cluster.tcl``
 
 Floorplan
 ---------
@@ -60,10 +116,8 @@ Floorplan
 The outline follows from the tile. Four columns repeat at the tile's width
 plus one channel, with 10 um margins at the west and east edges. Two rows of
 tiles lie above and below a 90 um spine, with 5 um margins at the north and
-south edges for the pins. With the routed tile as it stands (111.942 x
-75.33 um at RF_DEPTH 20, from its LEF abstract) this gives the figures below.
-The specification's 97 x 65 um tile gives 444.7 x 230.9 um by the same
-rules.
+south edges for the pins. The routed tile (111.942 x 75.33 um at RF_DEPTH 20,
+from its LEF abstract) gives the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -92,10 +146,10 @@ rules.
 
 Tiles in row 0 are placed in N above the spine and tiles in row 1 in FS
 (mirrored about the x axis) below it, so that every tile's south edge, with
-its bundle pins, faces the spine. The floorplan finds tile (0, c) as the one
-that scan_in[4c] enters and tile (1, c) as the one that its scan_out[0]
-feeds. Each tile is moved onto the tracks of its pins by a few nanometres,
-and the spine's SRAMs follow the tiles as placed.
+its bundle pins, faces the spine. The floorplan finds tile (0, *c*) as the
+one that scan_in[4c] enters and tile (1, *c*) as the one that its
+scan_out[0] feeds. Each tile is moved onto the tracks of its pins by a few
+nanometres, and the spine's SRAMs follow the tiles as placed.
 
 Each column's spine segment holds, from west to east:
 
@@ -109,7 +163,7 @@ Each column's spine segment holds, from west to east:
    * - value store pair
      - fakeram7_256x32
      - N, pins west
-     - at the column's west edge, value plane above unknown plane
+     - at the column's west edge, value plane above unknown plane, 1.08 um apart
    * - row 0 program SRAM
      - fakeram_256x128
      - S, pins east, read pins north
@@ -130,13 +184,15 @@ Each column's spine segment holds, from west to east:
 A program SRAM is matched to its tile by its rd_out[0], which reaches the
 tile's bundle_data[0] directly. A value store is matched to its column
 through the combinational fan-in of its wd_in[0], which reaches exp_word[0]
-(value plane) or exp_word[32] (unknown plane) of the column's tiles. The
-exchange FIFOs take the spine's west and east ends, beside column 0's value
-store and in column 3's logic strip.
+(value plane) or exp_word[32] (unknown plane) of the column's tiles. The gap
+between the stacked stores keeps the unknown plane's top pin clear of the
+value plane's lowest supply bar on M4, which the router otherwise shorts.
+The exchange FIFOs take the spine's west and east ends, beside column 0's
+value store and in column 3's logic strip.
 
 Rows stop 2.16 um short of the macros' sides and 0.54 um short of their
 tops. A row piece under 14 um gets no tap within ASAP7's 30 um reach, so such
-pieces are dropped: this keeps cells out of the channels, the side margins
+pieces are dropped. This keeps cells out of the channels, the side margins
 beside the tiles and the north and south margins, and no further blockage is
 needed there. The routing gap of each program pair is blocked to cells. Taps
 stand at most 25 um apart.
@@ -185,10 +241,12 @@ Power grid
 Supply enters through a 50 um bump array centred on the die, 10 columns by
 5 rows, with VDD where the column and row indexes add up to an even number.
 Each of the 25 bumps of a net lands on a 16 x 16 um square of M9 of its own
-net, which is also the net's pin. The landing centres are written to
+net, which is also the net's pin. M9 may be at most 2 um wide, so the square
+is drawn as seven upright bars of 1.6 um at a 2.4 um pitch, the middle one
+on the bump's centre. The landing centres are written to
 ``build/cluster/landings.toml``, which must equal the committed
 ``signoff/lea_cluster.landings.toml`` that the sign-off configuration
-includes as its feed points.
+includes as its feed points. The floorplan target fails when they differ.
 
 .. list-table::
    :header-rows: 1
@@ -226,9 +284,9 @@ includes as its feed points.
      - 1.6 um
      - 50 um, one pair in each space
    * - M9
-     - bump landings
-     - 16 um
-     - 50 um array
+     - bump landings, seven bars each
+     - 1.6 um
+     - 2.4 um within a landing, landings on the 50 um array
 
 A checkerboard puts both nets in every column of bumps, so no M9 strap can
 run through one, and the landings reach the mesh through the M8 straps
@@ -237,9 +295,9 @@ and M7 and between M7 and M8 stand on a 78 nm cut pitch, and those between
 M8 and M9 on 114 nm. An M8 strap over 1 um wide needs 1 um of space, which
 sets the M8 pitch at 6 um for 2 um straps.
 
-The grid is sized for the peak workload. No measured power exists yet, so
-the figures below are estimates, at the typical corner with every net
-toggling at half the clock rate:
+The grid is sized for the peak workload. It was sized before any measured
+power existed, from the estimates below (cluster flow notes, grid sizing) at
+the typical corner with every net toggling at half the clock rate.
 
 .. list-table::
    :header-rows: 1
@@ -255,10 +313,10 @@ toggling at half the clock rate:
      - Liberty on the placed cluster
    * - SRAMs
      - 56 mW
-     - 4.0 mW for each 256x128 and 3.0 mW for each 256x32, the Liberty figure that sign-off takes in place of the specification's 1.5 mW
+     - 4.0 mW for each 256 x 128 and 3.0 mW for each 256 x 32, the Liberty figure that sign-off takes in place of the specification's figure
    * - cluster
      - 306 mW, 437 mA at 0.7 V
-     - 2.4 W/mm2 over the die; 294 mW with the 256x32 at 1.5 mW
+     - 2.4 W/mm2 over the die, or 294 mW with the 256 x 32 at the specification's figure
 
 Each bump then carries about 17.5 mA, and the current of one net flows to its
 nearest bumps 71 um apart on the diagonal. For one net the mesh has a sheet
@@ -267,14 +325,15 @@ over a third of the area, with M6 beside it) and about 3.5 ohm per square
 across y (M9 and M7 in parallel). A bump feeding a mesh of sheet resistance
 R out to radius r from its 8 um landing drops I R ln(r / 8 um) / 2 pi. With
 the geometric mean of 1.8 ohm per square and r of 40 um this is 8.1 mV, or
-1.2% of 0.7 V, against the cluster's share of 1.8% at peak power
-(specification, Power grid). Denser M8 is the main lever. With 1.6 um M8
+1.2% of 0.7 V, within the cluster's share at peak power (Matale-LEA
+specification, Power grid). Denser M8 is the main lever. With 1.6 um M8
 straps at a 10 um pitch, M7 at 10.8 um and 0.12 um straps over the SRAMs, the
-drop analysis below gave 1.76% on VDD and 2.28% on VSS on an earlier
+router's drop analysis gave 1.76% on VDD and 2.28% on VSS on an earlier
 outline of 476 x 243 um.
 
-The router's drop analysis on the placed cluster, with these powers and a
-point source at each landing centre as sign-off takes them, gives:
+The router's drop analysis on the placed cluster with the final grid, these
+powers and a point source at each landing centre, as sign-off takes them,
+gave the figures below (cluster flow notes, grid sizing).
 
 .. list-table::
    :header-rows: 1
@@ -293,11 +352,11 @@ point source at each landing centre as sign-off takes them, gives:
      - 1.01 to 1.34%
 
 The corner tiles, (0, 0), (0, 3), (1, 0) and (1, 3), are the worst, since the
-outermost bump centres lie 26 um inside the die's edges.
-
-These figures rest on the power estimate above and on the SRAMs'
-typical-only views. The tile's own drop adds to
-the cluster's at each tile instance.
+outermost bump centres lie 26 um inside the die's edges. These figures rest
+on the power estimate above and on the SRAMs' typical-only views. The
+cluster's sign-off run at commit a3a1f62, on the workload's power, gives
+1.26% on VDD and 1.13% on VSS. The tile's own drop adds to the cluster's at
+each tile instance, and ``make ir-instances`` reports the sum.
 
 Budgets
 -------
@@ -308,12 +367,11 @@ Budgets
    * - item
      - figure
    * - cluster's own cells
-     - 10,223 at synthesis, 3,289 of them flops, against about 14,000 planned;
-       16,386 placed with buffers, beside 5,908 taps and endcaps
+     - 10,223 at the first synthesis, 3,289 of them flops (cluster flow notes), and 11,553 with 3,477 flops after the timing work (cluster timing notes, run 8), against the estimate in the Matale-LEA specification (Budgets)
+   * - cells at the first placement
+     - 16,386 with repair buffers, beside 5,908 taps and endcaps
    * - core utilization at placement
      - 67%, SRAMs and tiles included
-   * - SRAM read, clock to rd_out at SS
-     - 218 ps, 240 ps with the constraints' 10% derate for a typical-only view
    * - fabric to core crossings
      - one core period (943 ps), no hold check
    * - core to fabric crossings
@@ -323,11 +381,113 @@ Budgets
    * - scan ports in functional mode
      - 30% of their clock's period
 
+The SRAMs' read delay and the derate on their typical-only views are given
+in the Matale-LEA specification (Budgets).
+
 Timing at placement
 -------------------
 
 The first placement missed setup by 59.7 ps at the slow corner with ideal
 clocks, and the RTL was changed to move registers to their loads (the run
-records, cluster placement timing). The last placement misses by 9.8 ps,
-which the tree and repair recover: the routed cluster meets setup with
-+49.1 ps at SS and hold with +9.2 ps at FF in the sign-off run.
+records, cluster placement timing). Run 8 of that work missed by 9.8 ps.
+After the 1.08 um gap was opened between the stacked value stores, the
+placement misses by 69.2 ps (TNS -672.3 ps) with ideal clocks (cluster
+back-end notes, run 17). The tree and repair recover this, and the routed
+cluster meets setup with +49.1 ps at SS and hold with +9.2 ps at FF in the
+cluster's sign-off run.
+
+Scan
+----
+
+After placement every flop but a synchronizer stage is swapped for its SDFH
+twin, which takes its flop's place and column region. SDFH has QN only, as
+DFFHQN has, so no flop needs an inverter. Run 17 of the back end swapped
+3,326 core flops and 136 fabric flops.
+
+Segment 4c+i runs from the scan_out[i] pin of tile (1, *c*), which the RTL
+wires to port scan_out[4c+i], through spine flops of column *c* to that port.
+Columns take equal shares of the spine's flops in order of x, and each share
+is cut into four bands of x, one for each segment. A segment runs up the
+western half of its band and down the eastern half, snaking across bins of
+four rows, so that it starts and ends at the band's south end. The fabric
+chain takes scan_in[16], which the RTL leaves unread, and ends at
+scan_out[16]. A buffer behind the last flop's QN carries each chain to its
+port, since that flop may also drive functional logic. Segments of 207 to
+209 flops and a fabric chain of 136 flops came out of run 17. The chains are
+listed in ``reports/scan_chains.tsv``.
+
+Clock tree
+----------
+
+Port buffers come first. An input that reaches logic other than registers,
+buffers and inverters gets a BUFx2 at the port, and so does an output that
+logic drives. core_clk and fabric_clk enter their trees, and scan_en and
+test_mode get trees of their own. Timing repair would remove a port buffer
+as a buffer that gains nothing, so every buffer alone at a port is kept.
+
+The tree builder balances the spine's registers against the tiles' clock
+pins plus the tile's own insertion delay, which the tile's slow view gives
+as about 208 ps. It uses BUFx8, BUFx12 and BUFx16f with a BUFx12 root, at
+most 30 ps of skew and a slew aim of 50 ps. The SRAMs' clock pins are taken
+off the clock net before the tree is built, because the builder would
+otherwise put them on the tiles' macro tree, ahead of the spine's registers.
+Each SRAM clock pin then gets a buffer of its own beside it, a copy of the
+register tree's leaf buffer that passes nearest, fed from that buffer's
+input.
+
+In run 12 of the back end the spine's mean arrival lay 2.8 ps (SS) and
+1.9 ps (FF) before the tiles' registers, and the SRAMs were 23 ps late on
+average at SS and 19 ps at FF, 49 ps at worst. The tree is about 500 ps deep
+at SS (501 ps in the cluster's sign-off run), and the 5% derates on it cost
+about 50 ps on every port path, which the port budgets count from the mean
+arrival. Hold took 2,553 buffers in the routed database of run 12.
+
+Setup is repaired at SS and hold at FF with both modes loaded, each mode
+with a slow and a fast scene, so that the reset pins' removal checks in
+shift mode are repaired too.
+
+Routing
+-------
+
+Signals route on M2 to M7 and clocks on M4 to M7, with 25% of each layer's
+capacity held back, and M8 and M9 carry supply alone. The router's buffering
+against crosstalk is turned off by the hook in the tool layer, since no
+limit asks for it and it put 11,542 buffers over the tiles in run 4 of the
+back end. Global routing must leave no real overflow.
+
+Repair at global route frees scan_en and test_mode while their trees are
+repaired, then repairs setup and hold with 10 ps of margin and legalizes.
+Repaired nets are estimated until they are routed again, so a second round
+runs on the new routes whenever setup or hold still misses. The stage stops
+before detailed routing when setup at global route is worse than -30 ps,
+because detailed routing takes most of the stage and rarely gains more.
+Detailed routing, the antenna check (which finds nothing, as the kit has no
+antenna rules), fill with all three threshold flavours and the final checks
+follow. The layout is written before extraction, and timing is reported on
+extracted wires.
+
+ECO, layout and views
+---------------------
+
+The ECO stage counts setup, hold, slew and load on the extracted routed
+cluster, with the test controls free for the last two. With nothing
+violated it copies the routed database through unchanged, as in runs 10,
+12, 15 and 17 of the back end. Otherwise it repairs, reroutes the nets whose
+pins changed, fills and checks.
+
+The GDS is streamed from the ECO DEF in KLayout and merged with the tile's
+GDS. The tile's copies of the kit cells go back to the kit's cells of the
+same name. The SRAMs have no GDS in the kit and stay black boxes, as sign-off
+takes them. The views are written one corner a session (slow, typical and
+fast), each with that corner's views of the tile, while the SRAMs' one
+typical view stands in at every corner. The slow session also writes the
+abstract LEF and the netlist, and both mode constraints are copied beside
+them.
+
+Sign-off
+--------
+
+``make signoff-cluster`` first checks that the tile's own run ended in
+SIGNOFF PASS, then runs the cluster's whole sign-off with the tile's views
+and GDS as a hardened block. As for the tile, the verdict is read from the
+log on every call, and only SIGNOFF PASS passes.

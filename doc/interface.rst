@@ -1,8 +1,8 @@
 Matale-LEA interface
 ====================
 
-This reference gives what is seen at the ports and registers of ``lea_tile``
-and ``lea_cluster``. The function behind them is in the Matale-LEA
+``lea_tile`` and ``lea_cluster`` are reached through the ports and
+registers below, and the function behind them is given in the Matale-LEA
 specification. Cycle numbers count from the cycle in which a bundle is
 presented at the tile's south port (cycle 0).
 
@@ -21,7 +21,7 @@ Tile ports
      - in
      - 1
      - south, centre
-     - core clock; the shift clock in shift mode
+     - core clock, and the shift clock in shift mode
    * - core_rst_n
      - in
      - 1
@@ -46,7 +46,7 @@ Tile ports
      - in
      - 128
      - south
-     - the bundle (see the specification, Bundle)
+     - the bundle (Matale-LEA specification, Bundle)
    * - bnd_word
      - in
      - 64
@@ -71,12 +71,12 @@ Tile ports
      - out
      - 8
      - east, southern half
-     - the bundle's vs_addr; holds through bubbles
+     - the bundle's vs_addr, held through bubbles
    * - exp_word
      - out
      - 64
      - east, southern half
-     - merged result of lane exp_lane; holds through bubbles
+     - merged result of lane exp_lane, held through bubbles
    * - flag_unknown, flag_changed
      - out
      - 4 each
@@ -194,11 +194,11 @@ second. A transfer that gets an error has no effect.
 
 A transfer gets an error response when any of these holds:
 
-* ahb_hsize is not 2 (word), or ahb_haddr[1:0] is not 0;
-* the address is not mapped;
+* ahb_hsize is not 2 (word), or ahb_haddr[1:0] is not 0,
+* the address is not mapped,
 * the address is in an SRAM window while the sequencer is not stopped or MBIST
-  is busy;
-* it is a write to CTRL, PROG or STEPS that the register table refuses;
+  is busy,
+* it is a write to CTRL, PROG or STEPS that the register table refuses,
 * the core domain is in reset.
 
 Address map
@@ -212,9 +212,9 @@ Address map
    * - 0x0000 to 0x0027
      - control and status registers
    * - 0x4000 to 0x5FFF
-     - value stores: haddr[12:11] column, haddr[10:3] entry, haddr[2] plane (0 value, 1 unknown)
+     - value stores, with haddr[12:11] the column, haddr[10:3] the entry and haddr[2] the plane (0 value, 1 unknown)
    * - 0x8000 to 0xFFFF
-     - programs: haddr[14:12] tile index 4r+c, haddr[11:4] entry, haddr[3:2] word (word 0 is bundle bits 31:0)
+     - programs, with haddr[14:12] the tile index 4r+c, haddr[11:4] the entry and haddr[3:2] the word (word 0 is bundle bits 31:0)
    * - anything else
      - not mapped
 
@@ -236,7 +236,7 @@ Registers
      - CTRL
      - W
      - 0
-     - [0] START, [1] STOP, [2] MBIST_START; reads as 0
+     - [0] START, [1] STOP, [2] MBIST_START, all read as 0
    * - 0x04
      - PROG
      - RW
@@ -246,7 +246,7 @@ Registers
      - STEPS
      - RW
      - 0
-     - [15:0] steps in a run; 0 runs until STOP
+     - [15:0] steps in a run, with 0 running until STOP
    * - 0x0C
      - STATUS
      - R, W1C
@@ -308,7 +308,7 @@ plane SRAMs.
      - error response
    * - STOP
      - running
-     - the run ends after the step in progress; a run waiting in a gap ends at once
+     - The run ends after the step in progress. A run waiting in a gap ends at once.
    * - STOP
      - stopped
      - no effect, OKAY
@@ -342,7 +342,7 @@ Exchange streams
    * - xin_valid and xin_ready both 1
      - xin_data is taken
    * - xin_ready
-     - a register; 0 in reset and while the input FIFO could not hold every word that may still arrive before it updates
+     - a register, 0 in reset and while the input FIFO could not hold every word that may still arrive before it updates
    * - xout_valid and xout_ready both 1
      - the word is taken, and the next FIFO word, if any, is in xout_data in the next cycle
    * - xout_valid 1, xout_ready 0
@@ -373,7 +373,7 @@ Outcomes where requests meet in the cluster
    * - AHB access to an SRAM window while running or in MBIST
      - error response, no effect
    * - AHB access to a control register while running
-     - carried out; writes to PROG and STEPS refused
+     - carried out, except that writes to PROG and STEPS are refused
    * - two AHB transfers
      - taken in order, one at a time
 
@@ -386,20 +386,21 @@ Resets
    * - reset
      - effect at the ports
    * - core_rst_n at 0
-     - xin_ready 0, xout_valid 0; every AHB transfer gets an error response until the core domain has left reset; irq 0; a run in progress is abandoned; SRAMs keep their contents
+     - xin_ready and xout_valid are 0, and so is irq. Every AHB transfer gets an error response until the core domain has left reset. A run in progress is abandoned. SRAMs keep their contents.
    * - fabric_rst_n at 0
-     - ahb_hreadyout 1, ahb_hresp 0, transfers ignored; irq 0; a transfer in flight is dropped, and the core side of the bridge finishes any access it has begun and returns to idle; the sequencer and the streams run on
+     - ahb_hreadyout is 1, ahb_hresp and irq are 0, and transfers are ignored. A transfer in flight is dropped, and the core side of the bridge finishes any access it has begun and returns to idle. The sequencer and the streams run on.
    * - both
      - as each alone
 
-Each reset must be held for at least 20 ns. The core domain leaves reset two
+Each reset must be held for the minimum length given in the Matale-LEA
+specification (Resets). The core domain leaves reset two
 core_clk edges after core_rst_n rises, so an xin word offered in the first
 cycle after the rise is not taken (xin_ready is still 0), and an AHB transfer
 in that window gets an error response.
 
 The fabric side leaves reset at the second fabric_clk edge after fabric_rst_n
 rises. Until then ahb_hreadyout is 1 and ahb_hresp 0, as AHB-Lite asks of a
-slave in reset, and a transfer offered is ignored: a write has no effect and
-a read returns 0. A master on the same reset must therefore hold IDLE for two
+slave in reset, and a transfer offered is ignored, so a write has no effect
+and a read returns 0. A master on the same reset must therefore hold IDLE for two
 cycles after the rise. A transfer offered in the first cycle after the slave
 has left reset is taken normally.

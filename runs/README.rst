@@ -94,3 +94,12 @@ decided something.
      -
      -
      -
+   * - tile spread trial
+     - tile, density 0.52 (not kept)
+     - route, ECO not needed
+     - +54.7 (+33.0 at global route)
+     - 0
+     - +2.9
+     - 2 / 0
+     -
+     - 4,106, 51.1%

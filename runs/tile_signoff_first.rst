@@ -2,8 +2,9 @@ First whole sign-off of the tile
 ================================
 
 The tile was taken through the clock tree, routing, the ECO stage, GDS and
-its abstract views, then through one whole sign-off run (runs 5 to 13 of the
-tile's back-end notes, 8 threads, sign-off 9 minutes).
+its abstract views, then through one whole sign-off run. These are runs 5 to
+13 of the tile's back-end notes, with 8 threads, and the sign-off took
+9 minutes.
 
 Clock tree
 ----------
@@ -12,12 +13,12 @@ With BUFx4, BUFx8 and BUFx12 the tree reached 254 to 263 ps of insertion at
 SS, because the register file's twenty clock gates add a level. Six trees
 were tried on one placement. BUFx8, BUFx12 and BUFx16f with a BUFx12 root
 gave 214 to 232 ps, 17.8 ps of skew and the fewest hold buffers (668), and
-was kept.
+were kept.
 
 Electrical faults
 -----------------
 
-The first sign-off of timing and layout failed ``electrical``::
+The first sign-off of timing and layout (run 10) failed ``electrical``::
 
     fail slew/func/SS: 13 pins over; worst u_regfile.g_entry[4].u_clock_gate.u_icg/SE 0.3425 ns (at most 0.32)
     fail port_buffers: 1 ports meet logic with no buffer or pad between: bundle_valid
@@ -36,8 +37,8 @@ Result
    :header-rows: 1
 
    * - check
-     - before
-     - after
+     - run 10, timing and layout
+     - run 13, whole sign-off
    * - electrical
      - 10 of 13
      - 13 of 13
@@ -60,8 +61,11 @@ Result
      -
      - 10.55 mW
 
-The run failed ``structure`` on the unread header bits bundle_data[113:112]
+Run 13 failed ``structure`` on the unread header bits bundle_data[113:112]
 (bnd_src, which the cluster's boundary select applies before the tile) and
 ``record``, for want of a row in runs/signoff.csv. Its IR figure, 0.275%, was
-taken with every M6 pin as an ideal source, not at the cluster's M7
-landings, and so does not yet cover finding R11.
+taken with every M6 pin as an ideal source rather than at the cluster's M7
+landings, and so did not cover finding R11. An allowance for the two header
+bits in the sign-off configuration, the row in the run table and the feed
+points at the landings followed. The run at commit 1583c9a then ended in
+SIGNOFF PASS with the same setup and hold and an IR drop of 0.284%.

@@ -84,23 +84,34 @@ foreach inst [$block getInsts] {
     }
 }
 
+# tile clock pins
+# Left on the clock net, the tiles join the builder's macro tree five
+# buffers deep, and the spine's registers then wait a tile's insertion delay
+# behind it. The tiles get a branch of their own from the port instead, built
+# once the register tree stands.
+set tile_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_cell} {
+        set pin [$inst findITerm core_clk]
+        lappend tile_clock_pins $pin
+        $pin disconnect
+    }
+}
+
 # clock trees
-# The builder balances the spine's registers against the tiles' pins plus
-# the tile's own insertion delay, which the tile's view gives as its clock
-# tree path.
 set cts_buffers {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_max_skew 30
 set cts_max_slew 50
+set cts_leaf_size 40
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -max_skew $cts_max_skew -max_slew $cts_max_slew
+    -max_skew $cts_max_skew -max_slew $cts_max_slew -sink_clustering_size $cts_leaf_size
 report_cts -out_file $reports/cts_tree.rpt
 
 # register tree leaves
 # Nets reached from core_clk through buffers alone, with register clock
-# pins on them, are the ungated leaves of the register tree. The tiles hang
-# on leaves of their own, a tile's insertion delay earlier.
+# pins on them, are the ungated leaves of the register tree.
 proc ungated_leaves {block port} {
     set leaves {}
     set front [list [[$block findBTerm $port] getNet]]
@@ -173,6 +184,72 @@ dict for {name pin} $sram_clock_pins {
         [$leaf_buffer getName] [ord::dbu_to_microns $best_distance]]
     incr sram_index
 }
+
+# tile branch
+# A buffer at the spine's top edge, under the channel from the port, drives
+# both the register tree and a branch to the tiles. The branch has a root
+# at the spine's centre, a buffer for each half and one for each column,
+# which drives the column's two tile pins.
+set tile_branch_buffer BUFx16f_ASAP7_75t_R
+proc place_clock_buffer {block master name input x y} {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    return $net
+}
+
+set die [$block getDieArea]
+set centre_x [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+set pin_ys [lmap pin $tile_clock_pins {ord::dbu_to_microns [lindex [$pin getAvgXY] 2]}]
+set spine_top [tcl::mathfunc::max {*}$pin_ys]
+set centre_y [expr {([tcl::mathfunc::min {*}$pin_ys] + $spine_top) / 2}]
+
+set port_net [[$block findBTerm core_clk] getNet]
+set register_loads [lmap iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+}]
+set port_buffer_net [place_clock_buffer $block $tile_branch_buffer clkbuf_port $port_net $centre_x [expr {$spine_top - 2.0}]]
+foreach load $register_loads {
+    $load disconnect
+    $load connect $port_buffer_net
+}
+set tile_root_net [place_clock_buffer $block $tile_branch_buffer clkbuf_tile_root $port_buffer_net $centre_x $centre_y]
+
+set columns {}
+foreach pin $tile_clock_pins {
+    dict lappend columns [lindex [$pin getAvgXY] 1] $pin
+}
+foreach half {west east} {
+    set column_xs [lmap x [lsort -integer [dict keys $columns]] {
+        if {($half eq "west") != ([ord::dbu_to_microns $x] < $centre_x)} continue
+        set x
+    }]
+    set half_x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$column_xs] / [llength $column_xs]}]]
+    set half_net [place_clock_buffer $block $tile_branch_buffer clkbuf_tile_$half $tile_root_net $half_x $centre_y]
+    foreach x $column_xs {
+        set column [lsearch [lsort -integer [dict keys $columns]] $x]
+        set column_net [place_clock_buffer $block $tile_branch_buffer clkbuf_tile_column_$column $half_net \
+            [ord::dbu_to_microns $x] $centre_y]
+        foreach pin [dict get $columns $x] {
+            $pin connect $column_net
+        }
+    }
+}
+
+# The branch's spans run 45 to 170 um, where wire delay dominates, so its
+# nets are routed at twice the width and spacing.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net [$block getNets] {
+    if {[$net getName] eq "core_clk" || [string match clkbuf_port* [$net getName]]
+            || [string match clkbuf_tile_* [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+}
 detailed_placement
 
 # Port delays are measured from the mean register arrival once the tree
@@ -189,29 +266,6 @@ foreach mode {shift func} {
     set_propagated_clock [all_clocks]
 }
 estimate_parasitics -placement
-
-# test control trees
-# Both modes hold scan_en and test_mode constant, and repair leaves
-# constant nets alone, so the case analysis is lifted while slew and load
-# are repaired.
-set slew_margin 10
-set test_controls [get_ports {scan_en test_mode}]
-unset_case_analysis $test_controls
-repair_design -case_ports -slew_margin $slew_margin
-set_case_analysis 0 $test_controls
-
-# timing repair at both corners
-set setup_margin 10
-set hold_margin 10
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
-
-# reports
-estimate_parasitics -placement
-report_clock_latency -digits 1 > $reports/cts_latency.rpt
-report_clock_skew -digits 1 > $reports/cts_skew.rpt
 
 # insertion delay
 # The tile's own insertion delay is its view's max_clock_tree_path at the
@@ -247,9 +301,133 @@ proc spread {values} {
 }
 
 set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == $tile_cell" *] -filter "name == core_clk"]
+set tile_libs [dict create slow [lindex $::env(MACRO_LIBS) 0] fast [lindex $::env(FAST_MACRO_LIBS) 0]]
+proc tile_register_arrivals {corner} {
+    global tile_pins tile_libs
+    set slew_side [expr {$corner eq "slow" ? "slew_max_rise" : "slew_min_rise"}]
+    lmap pin $tile_pins {
+        expr {[pin_arrival $pin $corner] + [clock_tree_path [dict get $tile_libs $corner] [get_property $pin $slew_side]]}
+    }
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# spine registers' mean arrival less the tiles' registers'
+proc branch_offset {corner} {
+    set registers [dict values [dict get [::clock_arrival::sinks core_clk] $corner]]
+    expr {[mean $registers] - [mean [tile_register_arrivals $corner]]}
+}
+
+# branch balance
+# Buffers go ahead of whichever branch is early, one at a time, until the
+# offset at the slow corner changes sign; the last is kept only if it
+# brought the two closer.
+set delay_buffer BUFx8_ASAP7_75t_R
+set balance_steps 12
+proc delay_ahead {block net loads name} {
+    set master [[ord::get_db] findMaster $::delay_buffer]
+    set inst [odb::dbInst_create $block $master $name]
+    set delayed [odb::dbNet_create $block "${name}_net"]
+    $delayed setSigType CLOCK
+    set xs [lmap load $loads {lindex [$load getAvgXY] 1}]
+    set ys [lmap load $loads {lindex [$load getAvgXY] 2}]
+    foreach load $loads {
+        $load disconnect
+        $load connect $delayed
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $delayed
+    $inst setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc undo_delay {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach load [$output getITerms] {
+        if {[$load getInst] eq $inst} continue
+        $load disconnect
+        $load connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+set port_buffer_net [[[$block findInst clkbuf_port] findITerm Y] getNet]
+set tile_head [[$block findInst clkbuf_tile_root] findITerm A]
+proc balance_error {} {
+    expr {max(abs([branch_offset slow]), abs([branch_offset fast]))}
+}
+set balance_log [open $reports/cts_balance.rpt w]
+detailed_placement
+estimate_parasitics -placement
+set offset [branch_offset slow]
+set error [balance_error]
+puts $balance_log [format "start: spine - tile %.1f ps slow, %.1f ps fast" $offset [branch_offset fast]]
+for {set step 0} {$step < $balance_steps} {incr step} {
+    if {$offset > 0} {
+        set inst [delay_ahead $block $port_buffer_net [list $tile_head] clkbuf_tile_delay_$step]
+        set tile_head [$inst findITerm A]
+    } else {
+        set loads [lmap iterm [$port_buffer_net getITerms] {
+            if {$iterm eq $tile_head || ![$iterm isInputSignal]} continue
+            set iterm
+        }]
+        set inst [delay_ahead $block $port_buffer_net $loads clkbuf_register_delay_$step]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set next [branch_offset slow]
+    set next_error [balance_error]
+    puts $balance_log [format "%s: spine - tile %.1f ps slow, %.1f ps fast" [$inst getName] $next [branch_offset fast]]
+    if {$next_error >= $error} {
+        if {[string match clkbuf_tile_delay_* [$inst getName]]} {
+            set tile_head [lindex [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+                if {[$iterm getInst] eq $inst} continue
+                set iterm
+            }] 0]
+        }
+        set name [$inst getName]
+        undo_delay $inst
+        detailed_placement
+        estimate_parasitics -placement
+        puts $balance_log "$name taken back"
+        break
+    }
+    set offset $next
+    set error $next_error
+}
+puts $balance_log [format "end: spine - tile %.1f ps slow, %.1f ps fast" [branch_offset slow] [branch_offset fast]]
+close $balance_log
+
+# test control trees
+# Both modes hold scan_en and test_mode constant, and repair leaves
+# constant nets alone, so the case analysis is lifted while slew and load
+# are repaired.
+set slew_margin 10
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
+repair_design -case_ports -slew_margin $slew_margin
+set_case_analysis 0 $test_controls
+
+# timing repair at both corners
+set setup_margin 10
+set hold_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# reports
+estimate_parasitics -placement
+report_clock_latency -digits 1 > $reports/cts_latency.rpt
+report_clock_skew -digits 1 > $reports/cts_skew.rpt
+
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name == $program_cell || ref_name == $store_cell" *] \
     -filter "name == clk"]
-set tile_libs [dict create slow [lindex $::env(MACRO_LIBS) 0] fast [lindex $::env(FAST_MACRO_LIBS) 0]]
 set insertion [open $reports/cts_insertion.rpt w]
 puts $insertion [format "%-6s %-26s %6s %6s %6s" corner "arrival, ps" min mean max]
 foreach corner {slow fast} slew_side {slew_max_rise slew_min_rise} {
