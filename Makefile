@@ -34,7 +34,7 @@ export BUILD_DIR = $(TILE_BUILD)
 export SYNTH_NETLIST = $(TILE_BUILD)/synth/synth.v
 export SDC_FUNC = $(TILE_SDC_FUNC)
 
-# Each stage runs when the hash of its inputs changes, not when their dates
+# each stage runs when the hash of its inputs changes, not when their dates
 # do, so that a fresh checkout does not redo a stage that is up to date.
 # $(call input_hash,STAMP,FILES,WORDS)
 define input_hash
@@ -181,7 +181,7 @@ $(TILE_BUILD)/views/lea_tile_slow.lib: $(TILE_BUILD)/stamps/views.hash
 # sign-off
 # A failed run leaves its report, and the verdict is read from its log on
 # every call, so that make fails until the inputs change and the run passes.
-# Only SIGNOFF PASS passes: OPEN, PARTIAL and FAIL all stop make.
+# only SIGNOFF PASS passes: OPEN, PARTIAL and FAIL all stop make.
 signoff-tile: $(TILE_SIGNOFF)/report.json
 	@scripts/verdict.sh lea_tile $(TILE_BUILD)/logs/signoff.log
 $(TILE_SIGNOFF)/report.json: $(TILE_BUILD)/stamps/signoff.hash
@@ -342,7 +342,7 @@ ci:
 	scripts/ci.sh $(CI_STEPS)
 
 # cluster back end: scan, clock tree, routing, eco, layout, views and sign-off
-# The fast corner takes the tile's fast view, and the SRAMs' one typical view
+# the fast corner takes the tile's fast view, and the SRAMs' one typical view
 # stands in at both corners.
 CLUSTER_FAST_MACRO_LIBS = $(TILE_VIEWS)/lea_tile_fast.lib $(foreach cell,$(SRAM_CELLS),$(LIB_DIR)/$(cell).lib)
 CLUSTER_TYPICAL_MACRO_LIBS = $(TILE_VIEWS)/lea_tile_typical.lib $(foreach cell,$(SRAM_CELLS),$(LIB_DIR)/$(cell).lib)
@@ -427,7 +427,7 @@ $(CLUSTER_BUILD)/views/lea_cluster_slow.lib: $(CLUSTER_BUILD)/stamps/views.hash
 	@ls $(CLUSTER_BUILD)/views
 
 # sign-off
-# As for the tile, the verdict is read from the log on every call. The
+# as for the tile, the verdict is read from the log on every call. the
 # cluster's run reads the tile's, which must have passed.
 signoff-cluster: $(CLUSTER_SIGNOFF)/report.json
 	@scripts/verdict.sh lea_cluster $(CLUSTER_BUILD)/logs/signoff.log
@@ -523,7 +523,7 @@ ir-instances-bad:
 	@echo "the IR check failed on a tile 10% low, as it must"
 
 # every level rebuilt to GDS, its whole sign-off, and the project's own checks
-# Each step prints its result, and the levels their verdicts. make fails
+# each step prints its result, and the levels their verdicts. make fails
 # unless both levels give SIGNOFF PASS and every step passes.
 OWN_CHECKS = check-floorplan check-placed-tile check-cluster-floorplan check-placed-cluster equiv-tile \
 	scan-tile scan-cluster xcheck flat-timing ir-instances slvt-tile slvt-cluster \

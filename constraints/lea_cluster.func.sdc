@@ -18,7 +18,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # sram views
-# The SRAMs' Liberty has a typical corner only, so their delays take 10% either way.
+# the SRAMs' Liberty has a typical corner only, so their delays take 10% either way.
 set srams [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 set_timing_derate -early -cell_delay 0.90 $srams
 set_timing_derate -late -cell_delay 1.10 $srams
@@ -54,7 +54,7 @@ set_output_delay {*}$core_outside -max 510 $exchange_outputs
 set_output_delay {*}$core_outside -min 0 $exchange_outputs
 
 # scan ports
-# They carry no functional data but stay timed, at the shift budget's share of each period.
+# they carry no functional data but stay timed, at the shift budget's share of each period.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 16} {incr chain} {

@@ -1,7 +1,7 @@
 set shift_period 10000
 
 # shift clocks
-# The tester drives both clock pins at the shift rate, still with no phase relation between them.
+# the tester drives both clock pins at the shift rate, still with no phase relation between them.
 create_clock -name core_clk -period $shift_period [get_ports core_clk]
 set_clock_uncertainty -setup 300 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
@@ -16,7 +16,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # sram views
-# The SRAMs' Liberty has a typical corner only, so their delays take 10% either way.
+# the SRAMs' Liberty has a typical corner only, so their delays take 10% either way.
 set srams [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 set_timing_derate -early -cell_delay 0.90 $srams
 set_timing_derate -late -cell_delay 1.10 $srams
@@ -59,7 +59,7 @@ set_output_delay {*}$core_outside -max $tester_delay $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # reset pins
-# In test mode each reset pin reaches registers of both clocks through the synchronizer bypass, so it is timed against both.
+# in test mode each reset pin reaches registers of both clocks through the synchronizer bypass, so it is timed against both.
 set reset_pins [get_ports {core_rst_n fabric_rst_n}]
 set_input_delay {*}$core_outside -max $tester_delay $reset_pins
 set_input_delay {*}$core_outside -min 0 $reset_pins

@@ -1,6 +1,6 @@
-# The timing views take the functional constraints without set_driving_cell,
+# the timing views take the functional constraints without set_driving_cell,
 # because the timing model would count the driving cell of the clock port
-# into every arc. The cluster gives the real drivers.
+# into every arc. the cluster gives the real drivers.
 set func_channel [open constraints/lea_tile.func.sdc]
 set func_lines [split [read $func_channel] "\n"]
 close $func_channel

@@ -425,22 +425,29 @@ logic drives. core_clk and fabric_clk enter their trees, and scan_en and
 test_mode get trees of their own. Timing repair would remove a port buffer
 as a buffer that gains nothing, so every buffer alone at a port is kept.
 
-The tree builder balances the spine's registers against the tiles' clock
-pins plus the tile's own insertion delay, which the tile's slow view gives
-as about 208 ps. It uses BUFx8, BUFx12 and BUFx16f with a BUFx12 root, at
-most 30 ps of skew and a slew aim of 50 ps. The SRAMs' clock pins are taken
-off the clock net before the tree is built, because the builder would
-otherwise put them on the tiles' macro tree, ahead of the spine's registers.
+The tiles' and the SRAMs' clock pins are taken off the clock net before the
+tree is built. Left on it, the tiles went onto the builder's macro tree five
+buffers deep (308 ps at SS), and the spine's registers then waited a tile's
+insertion delay of about 208 ps behind them, so the tree was about 500 ps
+deep. The builder now makes the register tree alone, with BUFx8, BUFx12 and
+BUFx16f, a BUFx12 root, at most 30 ps of skew, a slew aim of 50 ps and leaves
+of up to 40 registers.
+
+A BUFx16f at the spine's top edge, under the channel from the port, then
+drives the register tree and a branch to the tiles. The branch has a root at
+the spine's centre, a buffer for each half and one for each column, which
+drives the column's two tile pins, all BUFx16f. Its nets are routed at twice
+the width and spacing, because wire delay dominates their 45 to 170 um spans.
+BUFx8 delay buffers then go ahead of whichever branch is early, one at a
+time, for as long as the worse of the slow and fast offsets between the
+spine's mean register arrival and the tiles' (pin arrival plus the view's
+clock tree path) shrinks. reports/cts_balance.rpt lists each step, and
+reports/cts_insertion.rpt the arrivals. The trials that led to this tree are
+recorded in the cluster clock trunk run record.
+
 Each SRAM clock pin then gets a buffer of its own beside it, a copy of the
 register tree's leaf buffer that passes nearest, fed from that buffer's
-input.
-
-In run 12 of the back end the spine's mean arrival lay 2.8 ps (SS) and
-1.9 ps (FF) before the tiles' registers, and the SRAMs were 23 ps late on
-average at SS and 19 ps at FF, 49 ps at worst. The tree is about 500 ps deep
-at SS (501 ps in the cluster's sign-off run), and the 5% derates on it cost
-about 50 ps on every port path, which the port budgets count from the mean
-arrival. Hold took 2,553 buffers in the routed database of run 12.
+input, so that the SRAMs are clocked with the spine's registers.
 
 Setup is repaired at SS and hold at FF with both modes loaded, each mode
 with a slow and a fast scene, so that the reset pins' removal checks in

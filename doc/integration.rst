@@ -1,84 +1,204 @@
 Integration notes
 =================
 
-Matale-LEA is delivered as one hard macro, ``lea_cluster``, with its own
-grid up to M9 and bump landing areas on M9. An accelerator places sixteen of
-them. This note lists what chip integration needs beyond the interface
-reference (Matale-LEA interface, Cluster ports).
+``lea_cluster`` is one hard macro of 503.7 x 251.9 um with its own grid up
+to M9 and supply landings on M9. It contains eight hardened ``lea_tile``
+instances and sixteen SRAMs. Signals route on M2 to M7 inside it, and M8 and
+M9 carry supply only. The port list and the register map are in the
+interface reference (Matale-LEA interface, Cluster ports). The figures below
+come from the release run named in the README.
+
+Pins
+----
+
+Every input is timed with a BUFx4 driver and every output with a 4 fF load.
+Budgets are external delays, minimum and maximum, counted from each clock's
+mean arrival at the cluster's own registers (see Clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - clock
+     - budget in functional mode
+   * - north, centre
+     - core_clk, fabric_clk, 2 um apart
+     - M5
+     -
+     -
+   * - north
+     - ahb_hsel, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hready, ahb_haddr, ahb_hwdata
+     - M5
+     - fabric_clk
+     - input 0 to 1.0 ns
+   * - north
+     - ahb_hrdata, ahb_hreadyout, ahb_hresp, irq
+     - M5
+     - fabric_clk
+     - output 0 to 1.1 ns
+   * - north
+     - fabric_rst_n
+     - M5
+     - asynchronous
+     - see Resets
+   * - west, over the spine
+     - xin_valid, xin_data
+     - M4
+     - core_clk
+     - input 0 to 470 ps
+   * - west, over the spine
+     - xin_ready
+     - M4
+     - core_clk
+     - output 0 to 510 ps
+   * - east, over the spine
+     - xout_valid, xout_data
+     - M4
+     - core_clk
+     - output 0 to 510 ps
+   * - east, over the spine
+     - xout_ready
+     - M4
+     - core_clk
+     - input 0 to 470 ps
+   * - south
+     - core_rst_n
+     - M5
+     - asynchronous
+     - see Resets
+   * - south
+     - scan_en, test_mode
+     - M5
+     - static
+     - 0 in functional mode
+   * - south
+     - scan_in[16:0], scan_out[16:0]
+     - M5
+     - core_clk, fabric_clk for chain 16
+     - 30% of the period, in both modes
+
+xout_ready drives the output register's load and the output FIFO's read
+without a register, so the neighbour cluster's output and the chip's wire
+between them must fit the 470 ps input budget. In shift mode every port has
+30% of the 10 ns shift period in and out.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - shift period
+     - insertion delay at SS, TT, FF
+   * - core_clk
+     - 943 ps
+     - 10 ns
+     - CORE_SS, CORE_TT, CORE_FF ps
+   * - fabric_clk
+     - 2.5 ns
+     - 10 ns
+     - FABRIC_SS, FABRIC_TT, FABRIC_FF ps
+
+The insertion delay is the mean arrival at the cluster's registers, the
+tiles' registers included, from the pin. The two clocks are asynchronous and
+need not be balanced against each other. The chip's tree must deliver each
+clock to its pin at the latency that the chip's timing of these budgets
+assumes. Corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+0 C).
+
+Resets
+------
+
+core_rst_n and fabric_rst_n are asynchronous and active low. Each must be
+held low for at least 20 ns, which covers the two-edge release of every
+synchronizer in both domains. The two are independent, and either may be
+asserted while the other domain runs (Matale-LEA interface, Resets). A master on fabric_rst_n must hold the AHB bus IDLE for two fabric_clk
+cycles after the reset rises. SRAM contents survive both resets.
+
+Scan
+----
+
+In shift mode the tester drives core_clk and fabric_clk at 100 MHz with
+scan_en and test_mode at 1. Every ASAP7 scan flop passes its scan input to
+QN, so a chain of *n* flops inverts the shifted data *n* times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - flops
+   * - 4c + i (c, i = 0 to 3)
+     - scan_in[4c+i] to scan_out[4c+i]
+     - core_clk
+     - CHAIN_CORE, through chain i of tiles (0, c) and (1, c) and a spine segment
+   * - 16
+     - scan_in[16] to scan_out[16]
+     - fabric_clk
+     - CHAIN_FABRIC
+
+Supply
+------
+
+VDD and VSS land on M9 pads of 16 x 16 um on a 50 um grid over the whole
+die, the two nets alternating in a checkerboard, LANDINGS landings in all.
+Their centres are listed in signoff/lea_cluster.landings.toml. The chip's
+bump grid must feed every landing.
+
+The static drop limit of 3% per rail at 1.25 times the peak workload's power
+is held from the landings to the cells, the tiles' own grids included, as
+the specification derives (Matale-LEA specification, Power grid). The worst
+tile instance reaches IR_WORST at 1.25 times peak, so IR_LEFT of the 3% is not
+used. Drop above the landings, in the bumps and the chip's own grid, is not
+part of the analysis and must be budgeted by the chip.
 
 Views
 -----
 
-``make handoff`` collects the views below under build/handoff/. Each is made
-by the flow from the committed sources.
+``make handoff`` copies the views below into build/handoff/lea_cluster and
+build/handoff/lea_tile, and fails when any is missing.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - lea_cluster
-     - lea_tile
-   * - GDS
-     - merged with the tile and the kit's cells
-     - routed tile
-   * - LEF abstract
-     - yes
-     - yes
-   * - Liberty
-     - SS, TT and FF, each written with one corner loaded
-     - SS, TT and FF, each written with one corner loaded
+     - files
+     - corner
+   * - layout
+     - NAME.gds (the cluster merged with the tile's layout and the kit's cells)
+     - 
+   * - abstract
+     - NAME.lef
+     -
+   * - timing
+     - NAME_SS.lib, NAME_TT.lib, NAME_FF.lib, each written with one corner loaded
+     - SS, TT, FF
    * - netlist
-     - final, with scan
-     - final, with scan
-   * - SPEF
-     - from the sign-off extraction, one file per corner
-     - from the sign-off extraction, one file per corner
-   * - SDC
-     - constraints/lea_cluster.func.sdc and .shift.sdc
-     - constraints/lea_tile.func.sdc and .shift.sdc
+     - NAME.v, final, with scan
+     -
+   * - parasitics
+     - NAME_SS.spef, NAME_TT.spef, NAME_FF.spef, from the sign-off extraction
+     - SS, TT, FF
+   * - constraints
+     - NAME.func.sdc, NAME.shift.sdc
+     - functional and shift mode
 
-The SRAMs are the kit's fakeram abstracts. Their Liberty has a typical corner
-only, so the constraints derate them by 10% both ways, and every figure that
-rests on them is an estimate.
+Not checked
+-----------
 
-Clocks and resets
------------------
-
-core_clk (943 ps) and fabric_clk (2.5 ns) are asynchronous and enter at the
-north edge's centre. The chip need not balance them against each other. The
-cluster's port budgets are taken from the mean arrival of each clock at the
-cluster's registers, so the chip's clock tree must deliver both clocks to the
-pins with the latency that its own timing assumes for them.
-
-core_rst_n and fabric_rst_n are asynchronous, active low, and must each be
-held for at least 20 ns. A master on fabric_rst_n must hold the AHB bus IDLE
-for two fabric cycles after the reset rises (Matale-LEA interface, Resets).
-
-Test
-----
-
-In shift mode the tester drives both clock pins at 100 MHz, with scan_en and
-test_mode at 1. scan_in[15:0] and scan_out[15:0] are the core chains, each
-through one chain of two tiles and a spine segment. scan_in[16] and
-scan_out[16] are the fabric chain. Every scan flop of ASAP7 passes its scan
-input to QN, so a chain of *n* flops inverts the shifted data *n* times. The
-chain lengths are in build/cluster/reports/scan_chains.tsv and
-build/tile/reports/scan_chains.tsv.
-
-Power
------
-
-VDD and VSS land on 16 x 16 um pads on M9 on a 50 um checkerboard over the
-whole die, and the landing centres are in signoff/lea_cluster.landings.toml.
-The static drop limit of 3% per rail at 1.25 times the peak workload's power
-is shared with the tiles, as the specification's power grid section
-derives. The chip's bump grid must feed every landing.
-
-Exchange streams
-----------------
-
-xin_valid, xin_data, xin_ready, xout_valid and xout_data are registers at the
-pins. xout_ready drives the output register's load and the output FIFO's read
-directly, within its 470 ps input budget, so that the stream runs at one word
-per cycle. The neighbour cluster's output must therefore meet the 470 ps
-input and 510 ps output budgets across the chip's wire.
+* The SRAMs are the kit's fakeram abstracts. Their Liberty has a typical
+  corner only, which the constraints derate by 10% both ways, so every
+  timing, power and drop figure that rests on them is an estimate. Their
+  layout is an abstract, so DRC and LVS see no SRAM contents.
+* The reset synchronizers' bypass in test_mode is exercised only by the scan
+  shift check, not in capture or functional operation.
+* The kit has no antenna rules, so no antenna check was made.
+* Drop above the landings, current density and electromigration were not
+  analysed.
+* One mutant of the cluster's RTL survives the testbench (a saturated count
+  that no output compares).

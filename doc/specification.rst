@@ -594,15 +594,30 @@ of 16 x 16 um. The tile grid uses M1 and M2 rails and M5 and M6 straps, with
 its pins on the M6 straps, and leaves M3 and M4 to the register file's read
 buses.
 
-The static drop limit is 3% per rail at 1.25 times the peak workload's power,
-shared between the levels because their drops add: 2.25% for the cluster grid
-and 0.75% for the tile's own grid at 1.25 times peak, which is 1.8% and 0.6%
-at the peak power that sign-off analyses. SRAMs count 4.0 mW for each
-256 x 128 and 1.5 mW for each 256 x 32. Their Liberty views give about 3.0 mW
-each at 1.06 GHz, so 1.0 mW is added to each 256 x 128, and the 256 x 32 is
-analysed at its Liberty figure, which exceeds the requirement. The report of
-static drop gives each tile instance and rail: the cluster's drop at that
-instance's pins plus the tile's own drop, scaled by 1.25.
+Static drop is analysed at the power of the peak workload. The peak workload
+is the window of steady issue of the cluster testbench's workload run,
+between its ``workload_from_ns`` and ``workload_to_ns`` figures. In it every
+lane of every tile issues in every cycle, every instance's value toggles at
+each step, every tile's program SRAM is read in every cycle and each value
+store is accessed once a cycle. Each tile instance counts with the power
+of the tile's own sign-off run, whose workload run is the same sustained peak
+in one tile. Each 256 x 128 SRAM counts at least 4.0 mW and each 256 x 32 at
+least 1.5 mW. Their Liberty views give about 3.0 mW each at the workload's
+activity, so 1.0 mW is added to each 256 x 128, and the 256 x 32 is analysed
+at its Liberty figure, which exceeds 1.5 mW. The SRAM views are typical only,
+so every power and drop figure that includes them is an estimate.
+
+The limit is 3% of the supply per rail at 1.25 times the peak workload's
+power. The drops of the two grids add, so the limit is split between them:
+2.25% for the cluster's grid and 0.75% for the tile's own grid. Drop scales
+with current, and sign-off analyses the peak power itself, so the limits that
+each level's sign-off holds are 1.8% for the cluster and 0.6% for the tile.
+The cluster's sign-off gives the voltage at each tile instance's supply pins.
+The tile's sign-off gives the tile's own drop, with its grid fed where the
+cluster's M7 straps land on its M6 straps in corner tile (0, 0). The report of
+static drop per tile instance and rail (``make ir-instances``) adds the
+cluster's worst drop at the instance's pins to the tile's own worst drop,
+scales the sum by 1.25 and holds it to 3%.
 
 Budgets
 -------

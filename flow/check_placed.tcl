@@ -1,4 +1,3 @@
-# placed design: constraints, endpoints, macros and supplies
 set out $::env(CHECK_OUT)
 file mkdir $out
 set failures {}

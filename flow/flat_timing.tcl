@@ -1,4 +1,3 @@
-# flat timing of the cluster: its netlist and parasitics with each tile's own
 set out $::env(FLAT_OUT)
 file mkdir $out
 

@@ -1,5 +1,4 @@
 #!/bin/bash
-# runs make targets in turn, printing each one's result and sign-off verdict
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
 logs=${STEP_LOGS:-build/ci}

@@ -1,5 +1,4 @@
 #!/bin/bash
-# copies the hand-off views of one level, and fails if any is missing or empty
 # usage: handoff.sh OUT_DIR MANIFEST, with a line "view source" for each file
 out=$1
 manifest=$2

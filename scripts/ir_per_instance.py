@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Static drop of every tile instance and rail at 1.25 times the peak workload's power.
-
-usage: ir_per_instance.py TILE_SIGNOFF_DIR CLUSTER_SIGNOFF_DIR [OUT]
-
-For each rail, the cluster's worst drop at a tile instance's supply pins is
-added to the tile's own worst drop (its run is fed where the cluster's M7
-straps land on its M6), and the sum is scaled by 1.25 and held to 3%.
-"""
+# usage: ir_per_instance.py TILE_SIGNOFF_DIR CLUSTER_SIGNOFF_DIR [OUT]
 import csv
 import re
 import sys

@@ -1,13 +1,10 @@
 #!/usr/bin/env python3
-"""Share of SLVT cells in a netlist, against the specification's 25% at each level.
-
-usage: slvt_share.py NETLIST [NETLIST ...]
-Physical cells (taps, fill, decap) are left out of the count, macros too.
-"""
+# usage: slvt_share.py NETLIST [NETLIST ...]
 import re
 import sys
 
 LIMIT_PCT = 25.0
+# taps, fill and decap are left out of the count
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CELL = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(R|L|SL|SRAM))\s+\S+\s*\(", re.M)
 

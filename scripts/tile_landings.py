@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Write the tile's supply sources where the cluster's M7 straps cross its M6 straps.
-
-usage: tile_landings.py CLUSTER_DEF TILE_DEF INSTANCE OUT_TOML
-"""
+# usage: tile_landings.py CLUSTER_DEF TILE_DEF INSTANCE OUT_TOML
 import re
 import sys
 

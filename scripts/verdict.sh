@@ -1,5 +1,5 @@
 #!/bin/bash
-# prints a level's sign-off verdict, and fails unless it is SIGNOFF PASS
+# usage: verdict.sh LEVEL SIGNOFF_LOG
 level=$1
 log=$2
 

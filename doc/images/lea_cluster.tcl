@@ -4,6 +4,6 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(DEF)
 
-# Supply straps and the bump landings would hide the cells and signal
+# supply straps and the bump landings would hide the cells and signal
 # wires, so they are left out.
 save_image -resolution 0.75 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)

@@ -4,5 +4,5 @@ foreach lef $::env(CELL_LEFS) {
 }
 read_def $::env(DEF)
 
-# Supply straps would hide the cells and signal wires, so they are left out.
+# supply straps would hide the cells and signal wires, so they are left out.
 save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)

@@ -4,7 +4,7 @@ set reports $build/reports
 file mkdir $reports
 
 # design at both corners
-# The tile and the SRAMs come with a view for each corner, the SRAMs' one
+# the tile and the SRAMs come with a view for each corner, the SRAMs' one
 # typical view standing in at both.
 read_db $build/scan.odb
 define_corners slow fast
@@ -29,8 +29,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 
 # port buffers
-# An input that reaches logic other than registers, buffers and inverters
-# gets a buffer at the port, and so does an output that logic drives. The
+# an input that reaches logic other than registers, buffers and inverters
+# gets a buffer at the port, and so does an output that logic drives. the
 # clocks enter their trees, and scan_en and test_mode get trees of their own.
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set unbuffered_ports {core_clk fabric_clk scan_en test_mode}
@@ -58,7 +58,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Timing repair removes buffers that gain nothing, port buffers too, so
+# timing repair removes buffers that gain nothing, port buffers too, so
 # every buffer alone at a port is kept as it stands.
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -72,7 +72,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # sram clock pins
-# The tree builder would put the SRAMs on the tiles' macro tree, clocked
+# the tree builder would put the SRAMs on the tiles' macro tree, clocked
 # ahead of the spine's registers, so their pins leave the clock net now and
 # join the register tree once it stands.
 set sram_clock_pins {}
@@ -85,9 +85,9 @@ foreach inst [$block getInsts] {
 }
 
 # tile clock pins
-# Left on the clock net, the tiles join the builder's macro tree five
+# left on the clock net, the tiles join the builder's macro tree five
 # buffers deep, and the spine's registers then wait a tile's insertion delay
-# behind it. The tiles get a branch of their own from the port instead, built
+# behind it. the tiles get a branch of their own from the port instead, built
 # once the register tree stands.
 set tile_clock_pins {}
 foreach inst [$block getInsts] {
@@ -110,7 +110,7 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 report_cts -out_file $reports/cts_tree.rpt
 
 # register tree leaves
-# Nets reached from core_clk through buffers alone, with register clock
+# nets reached from core_clk through buffers alone, with register clock
 # pins on them, are the ungated leaves of the register tree.
 proc ungated_leaves {block port} {
     set leaves {}
@@ -138,8 +138,8 @@ proc ungated_leaves {block port} {
     return $leaves
 }
 
-# Each SRAM clock pin gets a buffer of its own beside it, a copy of the
-# leaf buffer that passes nearest, fed from that leaf buffer's input. The
+# each SRAM clock pin gets a buffer of its own beside it, a copy of the
+# leaf buffer that passes nearest, fed from that leaf buffer's input. the
 # SRAM is then clocked with the spine's registers, and the wire to a far
 # SRAM loads no leaf.
 set leaf_points {}
@@ -187,7 +187,7 @@ dict for {name pin} $sram_clock_pins {
 
 # tile branch
 # A buffer at the spine's top edge, under the channel from the port, drives
-# both the register tree and a branch to the tiles. The branch has a root
+# both the register tree and a branch to the tiles. the branch has a root
 # at the spine's centre, a buffer for each half and one for each column,
 # which drives the column's two tile pins.
 set tile_branch_buffer BUFx16f_ASAP7_75t_R
@@ -241,7 +241,7 @@ foreach half {west east} {
     }
 }
 
-# The branch's spans run 45 to 170 um, where wire delay dominates, so its
+# the branch's spans run 45 to 170 um, where wire delay dominates, so its
 # nets are routed at twice the width and spacing.
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net [$block getNets] {
@@ -252,8 +252,8 @@ foreach net [$block getNets] {
 }
 detailed_placement
 
-# Port delays are measured from the mean register arrival once the tree
-# stands, so the constraints are read again here. Shift mode gets scenes of
+# port delays are measured from the mean register arrival once the tree
+# stands, so the constraints are read again here. shift mode gets scenes of
 # its own, so that repair also sees its hold, such as the removal of the
 # reset pins at the synchronizers, which only test_mode opens.
 set ::clock_tree_built 1
@@ -268,8 +268,8 @@ foreach mode {shift func} {
 estimate_parasitics -placement
 
 # insertion delay
-# The tile's own insertion delay is its view's max_clock_tree_path at the
-# slew of the clock at its pin. Arrivals are midway between early and late,
+# the tile's own insertion delay is its view's max_clock_tree_path at the
+# slew of the clock at its pin. arrivals are midway between early and late,
 # as sign-off takes them.
 proc clock_tree_path {lib_file slew} {
     set channel [open $lib_file]
@@ -321,7 +321,7 @@ proc branch_offset {corner} {
 }
 
 # branch balance
-# Buffers go ahead of whichever branch is early, one at a time, until the
+# buffers go ahead of whichever branch is early, one at a time, until the
 # offset at the slow corner changes sign; the last is kept only if it
 # brought the two closer.
 set delay_buffer BUFx8_ASAP7_75t_R
@@ -404,7 +404,7 @@ puts $balance_log [format "end: spine - tile %.1f ps slow, %.1f ps fast" [branch
 close $balance_log
 
 # test control trees
-# Both modes hold scan_en and test_mode constant, and repair leaves
+# both modes hold scan_en and test_mode constant, and repair leaves
 # constant nets alone, so the case analysis is lifted while slew and load
 # are repaired.
 set slew_margin 10

@@ -37,7 +37,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing
 
-# Slew and load are counted with the test controls free, because sign-off
+# slew and load are counted with the test controls free, because sign-off
 # checks their trees although both modes hold them constant.
 set test_controls [get_ports {scan_en test_mode}]
 proc violations {} {
@@ -100,7 +100,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
-# Every net whose pins were added, moved or resized loses its wires, so
+# every net whose pins were added, moved or resized loses its wires, so
 # that the router lays them again from the new guides.
 set touched 0
 dict for {name pins} [net_shapes $block] {

@@ -93,7 +93,7 @@ set row_height [ord::dbu_to_microns [$site getHeight]]
 lassign [master_size $tile_cell] tile_width tile_height
 
 # outline
-# Columns repeat at the tile width plus one channel, rounded down to the site grid so that a
+# columns repeat at the tile width plus one channel, rounded down to the site grid so that a
 # channel never grows past its limit.
 set column_pitch [snap_down [expr {$tile_width + $channel_width}] $site_width]
 set column_x {}
@@ -116,7 +116,7 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # tiles by their scan chains
-# Chain 4c enters tile (0, c) from scan_in[4c], and that tile's scan_out[0] feeds tile (1, c).
+# chain 4c enters tile (0, c) from scan_in[4c], and that tile's scan_out[0] feeds tile (1, c).
 set tiles [instances_of $tile_cell]
 if {[llength $tiles] != 8} {
     error "expected 8 $tile_cell instances, found [llength $tiles]"
@@ -165,7 +165,7 @@ foreach mterm [[[ord::get_db] findMaster $tile_cell] getMTerms] {
 set bundle_centre [expr {([tcl::mathfunc::min {*}$bundle_x] + [tcl::mathfunc::max {*}$bundle_x]) / 2}]
 
 # program srams
-# Each drives its tile's bundle pins directly. Row 0's is turned (S) so that its pins face east
+# each drives its tile's bundle pins directly. row 0's is turned (S) so that its pins face east
 # and its read pins lie at its north end, row 1's stays upright (N), and the two face each other
 # across the routing gap under the bundle pins.
 lassign [master_size $program_cell] program_width program_height
@@ -187,9 +187,9 @@ foreach sram [instances_of $program_cell] {
 }
 
 # value stores
-# Column c's pair is written from its tiles' exports: the value plane from exp_word[0] and the
-# unknown plane from exp_word[32]. The pair is stacked at the west end of the column with pins
-# facing west, value plane on top. The gap keeps the unknown plane's top pin clear of the value
+# column c's pair is written from its tiles' exports: the value plane from exp_word[0] and the
+# unknown plane from exp_word[32]. the pair is stacked at the west end of the column with pins
+# facing west, value plane on top. the gap keeps the unknown plane's top pin clear of the value
 # plane's lowest supply bar on M4, which the router otherwise shorts.
 lassign [master_size $store_cell] store_width store_height
 set store_y [expr {$spine_bottom + [snap [expr {($spine_top - $spine_bottom - 2 * $store_height - $store_gap) / 2}] $row_height]}]
@@ -220,7 +220,7 @@ foreach inst [$block getInsts] {
 }
 
 # sram pin fronts
-# Rows stop 2 um short of every macro side, which clears the value stores' pin fronts. The
+# rows stop 2 um short of every macro side, which clears the value stores' pin fronts. the
 # routing gap between each program pair is blocked whole.
 for {set column 0} {$column < 4} {incr column} {
     set gap_centre [expr {[lindex $column_x $column] + $bundle_centre}]
@@ -229,7 +229,7 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # rows and taps
-# Rows in the channels and in the margins beside the tiles are too short for a tap, so they
+# rows in the channels and in the margins beside the tiles are too short for a tap, so they
 # are dropped, which keeps logic out of them.
 cut_rows -halo_width_x [lindex $row_halo 0] -halo_width_y [lindex $row_halo 1] \
     -row_min_width $row_min_width -row_min_height $row_min_height
@@ -238,7 +238,7 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
     -row_min_width $row_min_width -row_min_height $row_min_height
 
 # pins
-# The clocks sit side by side at the middle of the north edge, over the central channel. AHB
+# the clocks sit side by side at the middle of the north edge, over the central channel. AHB
 # pins gather around them, the exchange pins face the spine's ends, and test pins take the
 # south edge.
 set middle [expr {$die_width / 2}]

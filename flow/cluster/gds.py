@@ -9,7 +9,7 @@ technology = pya.Technology()
 technology.load(environment["KLAYOUT_TECH"])
 
 # reader options from the platform's layer map
-# The reader takes LEF paths relative to the DEF's folder, so every LEF is
+# the reader takes LEF paths relative to the DEF's folder, so every LEF is
 # given here with its full path.
 options = technology.load_layout_options
 config = options.lefdef_config
@@ -30,8 +30,8 @@ layout = pya.Layout()
 layout.read(environment["DEF"], options)
 top = layout.top_cell()
 
-# The tile's GDS holds its own copies of the kit cells, which the reader
-# brings in under new names. Their instances go back to the kit's cell of
+# the tile's GDS holds its own copies of the kit cells, which the reader
+# brings in under new names. their instances go back to the kit's cell of
 # the same name, and the copies are dropped.
 renamed = 0
 for index in list(top.each_child_cell()) + [
@@ -50,7 +50,7 @@ for index in list(top.each_child_cell()) + [
     renamed += 1
 
 # every placed cell but the SRAMs must have a layout
-# The SRAMs have no GDS in the kit and stay black boxes, as sign-off takes
+# the SRAMs have no GDS in the kit and stay black boxes, as sign-off takes
 # them.
 empty = []
 for index in top.each_child_cell():

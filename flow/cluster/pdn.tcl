@@ -21,7 +21,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # bump array
-# The 50 um array is centred on the die, and a bump is VDD where its column and row indexes
+# the 50 um array is centred on the die, and a bump is VDD where its column and row indexes
 # add up to an even number, which gives the checkerboard.
 set columns [expr {int(($die_width - $landing_size) / $bump_pitch) + 1}]
 set rows [expr {int(($die_height - $landing_size) / $bump_pitch) + 1}]
@@ -36,9 +36,9 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 
 # bump landings
-# Each bump gets a 16 um square of M9 bars on its own net, which is also the net's pin there.
+# each bump gets a 16 um square of M9 bars on its own net, which is also the net's pin there.
 # M9 may be at most 2 um wide, so the square is drawn as upright bars, the middle one on the
-# bump's centre, where signoff feeds the net. The checkerboard leaves no room for M9 straps
+# bump's centre, where signoff feeds the net. the checkerboard leaves no room for M9 straps
 # through a column of bumps, so the landings reach the mesh through the M8 straps beneath them.
 set m9 [[ord::get_db_tech] findLayer M9]
 set half [expr {[ord::microns_to_dbu $landing_size] / 2}]
@@ -68,8 +68,8 @@ foreach landing $landings {
 }
 
 # cluster grid
-# Rails and M5 and M6 straps serve the spine's cells, M7 joins the tiles' and the spine's M6,
-# and M8 and M9 carry the bump current across the die. The M9 straps run in the space between
+# rails and M5 and M6 straps serve the spine's cells, M7 joins the tiles' and the spine's M6,
+# and M8 and M9 carry the bump current across the die. the M9 straps run in the space between
 # bump columns.
 define_pdn_grid -name cluster -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid cluster -layer M1 -width $rail_width -followpins
@@ -92,12 +92,12 @@ define_pdn_grid -existing -name landings
 add_pdn_connect -grid landings -layers {M8 M9} -cut_pitch $cut_pitch_v8
 
 # tiles
-# Their pins are the M6 straps, which the cluster's M7 crosses.
+# their pins are the M6 straps, which the cluster's M7 crosses.
 define_pdn_grid -macro -cells $tile_cell -name tiles -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $cut_pitch_v6
 
 # srams
-# Their supply pins are M4 bars across the whole macro, reached by M5 straps of their own.
+# their supply pins are M4 bars across the whole macro, reached by M5 straps of their own.
 define_pdn_grid -macro -cells [list $program_cell $store_cell] -name srams -voltage_domains CORE \
     -starts_with POWER -halo $sram_halo
 stripe srams M5 $sram_m5

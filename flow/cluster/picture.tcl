@@ -5,7 +5,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(DEF)
 
-# Supply wires would hide the cells, so only the macros, cells and pins are drawn.
+# supply wires would hide the cells, so only the macros, cells and pins are drawn.
 set hidden {}
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] in {ROUTING CUT}} {

@@ -23,7 +23,7 @@ global_connect
 check_placement
 
 # timing at placement
-# Clocks are still ideal, and only the slow corner is loaded, with the constraints' derates.
+# clocks are still ideal, and only the slow corner is loaded, with the constraints' derates.
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
     -fields {fanout capacitance slew} -digits 1 > $reports/place_setup.rpt

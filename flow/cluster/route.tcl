@@ -30,13 +30,13 @@ if {[info exists ::env(PNR_HOOKS)]} {
 }
 
 # global route
-# Signals and clocks stay on M7 and below, and M8 and M9 carry supply alone.
+# signals and clocks stay on M7 and below, and M8 and M9 carry supply alone.
 set clock_min_routing_layer M4
 set route_layer_adjustment 0.25
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $clock_min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
-# Without -allow_congestion the router fails on any real overflow, so the
+# without -allow_congestion the router fails on any real overflow, so the
 # markers left in its report are edges over the adjusted capacity alone.
 file delete -force $reports/route_congestion.rpt
 if {[catch {global_route -congestion_report_file $reports/route_congestion.rpt} message]} {
@@ -56,7 +56,7 @@ close $channel
 
 # repair at global route
 # scan_en and test_mode are freed while their trees are repaired, as after
-# the clock tree. Repaired nets are estimated until they are routed again,
+# the clock tree. repaired nets are estimated until they are routed again,
 # and a second round mends what their new routes lose.
 set slew_margin 10
 set setup_margin 10
@@ -95,7 +95,7 @@ report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_c
     -digits 1 > $reports/groute_hold_fast.rpt
 write_db $build/groute.odb
 
-# Detailed routing takes most of the stage and rarely gains over 30 ps, so
+# detailed routing takes most of the stage and rarely gains over 30 ps, so
 # a global route that misses setup by more stops here.
 set groute_setup_floor -30
 if {[sta::worst_slack -max] < $groute_setup_floor} {
@@ -129,7 +129,7 @@ check_placement -verbose -report_file_name $reports/route_placement.rpt
 drt::check_drc -output_file $reports/route_final_drc.rpt
 report_design_area > $reports/route_area.rpt
 
-# The router's patches are lost at extraction, so the layout is written
+# the router's patches are lost at extraction, so the layout is written
 # before the timing below.
 write_db $build/final.odb
 write_def $build/final.def

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # scan twins
-# Synchronizer stages stay plain, so that no chain passes through a
+# synchronizer stages stay plain, so that no chain passes through a
 # crossing's first flop.
 set scan_keep_plain {*sync_stage* *reset_stage*}
 set scan_twins {
@@ -27,7 +27,7 @@ proc keeps_plain {name patterns} {
 }
 
 # flops by clock
-# Each clock is traced from its port through buffers, inverters and clock
+# each clock is traced from its port through buffers, inverters and clock
 # gates to the register clock pins.
 proc clocked_flops {block port} {
     set flops {}
@@ -63,7 +63,7 @@ foreach clock {core_clk fabric_clk} {
 }
 
 # swap
-# SDFH has QN only, as DFFHQN has, so no flop needs an inverter. Each twin
+# SDFH has QN only, as DFFHQN has, so no flop needs an inverter. each twin
 # takes its flop's place and column region, and detailed placement makes
 # room for the wider cell.
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -105,7 +105,7 @@ puts "scan swap: [llength [dict get $scan_flops core_clk]] core flops,\
 
 # chain order
 # A segment runs up the western half of its band and down the eastern half,
-# so that it starts and ends at the band's south end. Within a half the
+# so that it starts and ends at the band's south end. within a half the
 # flops snake across bins of four rows.
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
 set bin_height [expr {4 * $row_height}]
@@ -139,7 +139,7 @@ proc split_even {items count} {
 }
 
 # stitch
-# Each flop's SI takes the net before it, and its QN starts the next link.
+# each flop's SI takes the net before it, and its QN starts the next link.
 proc stitch {block order first_net} {
     set previous $first_net
     foreach item $order {
@@ -190,9 +190,9 @@ proc tail_buffer {block tail_net port_net name} {
 }
 
 # core segments
-# Segment 4c+i runs from the scan_out[i] pin of tile (1, c), which the RTL
+# segment 4c+i runs from the scan_out[i] pin of tile (1, c), which the RTL
 # wires to port scan_out[4c+i], through the spine flops of column c to that
-# port. Columns take equal shares of the spine's flops in order of x, and a
+# port. columns take equal shares of the spine's flops in order of x, and a
 # column's share is cut into four bands of x, one for each segment.
 set listing [open $build/reports/scan_chains.tsv w]
 puts $listing "chain\tposition\tinstance\tx_um\ty_um"
@@ -208,7 +208,7 @@ for {set column 0} {$column < 4} {incr column} {
             error "scan_out\[$chain\] is not fed by a tile's scan_out\[$index\]"
         }
 
-        # The tile pin gets a net of its own, and the net that it leaves,
+        # the tile pin gets a net of its own, and the net that it leaves,
         # which reaches the port, is driven from the segment's last flop.
         set tile_net [$tile_pin getNet]
         $tile_pin disconnect

@@ -10,13 +10,13 @@ set store_cell fakeram7_256x32
 set store_gap 1.08
 
 # synthesis
-# The reset synchronizers need DFFASRHQNx1, so unlike the tile the cluster keeps DFFASR.
+# the reset synchronizers need DFFASRHQNx1, so unlike the tile the cluster keeps DFFASR.
 set synth_dont_use {SDF*}
 set clock_gate_cell ICGx1_ASAP7_75t_R
 set slvt_max_pct 25
 
 # floorplan
-# Columns repeat at the tile's width plus one channel. The spine lies between the two rows of
+# columns repeat at the tile's width plus one channel. the spine lies between the two rows of
 # tiles, and the margins hold the pins.
 set core_margin 1.08
 set west_margin 10.0
@@ -47,8 +47,8 @@ set clock_pin_gap 2.0
 set pin_min_distance 0.384
 
 # power grid
-# Spine rails and M5 and M6 straps keep the kit's stock pattern. M7 lands on the tiles' and
-# the spine's M6, and the M8 and M9 mesh carries the bump current across the die. The sizes
+# spine rails and M5 and M6 straps keep the kit's stock pattern. M7 lands on the tiles' and
+# the spine's M6, and the M8 and M9 mesh carries the bump current across the die. the sizes
 # are derived in the cluster flow reference.
 set rail_width 0.018
 set spine_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.5}

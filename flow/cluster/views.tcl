@@ -4,16 +4,16 @@ set views $build/views
 file mkdir $views
 set corner $::env(VIEW_CORNER)
 
-# One corner a session, because with several loaded every view gets the
+# one corner a session, because with several loaded every view gets the
 # slow corner's clock to output and would hide hold at the chip level.
 read_db $build/eco.odb
 foreach lib $::env(VIEW_LIB_FILES) {
     read_liberty $lib
 }
 
-# The timing view takes the functional constraints without set_driving_cell,
+# the timing view takes the functional constraints without set_driving_cell,
 # because the timing model would count the driving cell of the clock ports
-# into every arc. The chip gives the real drivers.
+# into every arc. the chip gives the real drivers.
 set ::clock_tree_built 1
 set channel [open $::env(SDC_FUNC)]
 set lines [split [read $channel] "\n"]

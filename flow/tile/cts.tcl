@@ -44,7 +44,7 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -max_skew $cts_max_skew -max_slew $cts_max_slew
 report_cts -out_file $reports/cts_tree.rpt
 
-# Port delays are measured from the mean register arrival once the tree
+# port delays are measured from the mean register arrival once the tree
 # stands, so the constraints are read again here.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -64,7 +64,7 @@ foreach corner {slow fast} {
 close $insertion
 
 # scan enable tree
-# Both modes hold scan_en constant, and repair leaves constant nets alone,
+# both modes hold scan_en constant, and repair leaves constant nets alone,
 # so the case analysis is lifted while slew and load are repaired.
 unset_case_analysis [get_ports scan_en]
 repair_design -case_ports -slew_margin $slew_margin

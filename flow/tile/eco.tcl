@@ -23,7 +23,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing
 
-# Slew and load are counted with scan_en free, because sign-off checks its
+# slew and load are counted with scan_en free, because sign-off checks its
 # tree although both modes hold it constant.
 proc violations {} {
     set found [list setup [format %.1f [sta::worst_slack -max]] hold [format %.1f [sta::worst_slack -min]]]
@@ -83,7 +83,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
-# Every net whose pins were added, moved or resized loses its wires, so
+# every net whose pins were added, moved or resized loses its wires, so
 # that the router lays them again from the new guides.
 set touched 0
 dict for {name pins} [net_shapes $block] {

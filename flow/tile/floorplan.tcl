@@ -43,7 +43,7 @@ set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
 puts [format "scan netlist %.1f um2, core %d sites x %d rows (%.3f x %.3f um), %.1f%%" \
     $cell_area $core_sites $core_rows $core_width $core_height $utilization]
 
-# The routed cells come near 52% only from a scan netlist near 45%.
+# the routed cells come near 52% only from a scan netlist near 45%.
 if {abs($utilization - $placed_utilization) > $utilization_tolerance} {
     error [format "the scan netlist fills %.1f%% of the core, outside %.1f%% +- %.1f%%" \
         $utilization $placed_utilization $utilization_tolerance]

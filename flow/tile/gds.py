@@ -8,7 +8,7 @@ technology = pya.Technology()
 technology.load(environment["KLAYOUT_TECH"])
 
 # reader options from the platform's layer map
-# The technology file names its LEF by a path relative to the DEF, so the
+# the technology file names its LEF by a path relative to the DEF, so the
 # LEFs are given here with full paths.
 options = technology.load_layout_options
 config = options.lefdef_config

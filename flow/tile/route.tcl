@@ -22,7 +22,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $clock_min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
-# Without -allow_congestion the router fails on any real overflow, so the
+# without -allow_congestion the router fails on any real overflow, so the
 # markers left in its report are edges over the adjusted capacity alone.
 file delete -force $reports/route_congestion.rpt
 if {[catch {global_route -congestion_report_file $reports/route_congestion.rpt} message]} {
@@ -68,7 +68,7 @@ report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_c
 write_db $build/groute.odb
 
 # routed utilization
-# Only fill is added after this point, so the core's share is fixed here.
+# only fill is added after this point, so the core's share is fixed here.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set cell_area 0.0
@@ -109,7 +109,7 @@ check_placement -verbose -report_file_name $reports/route_placement.rpt
 drt::check_drc -output_file $reports/route_final_drc.rpt
 report_design_area > $reports/route_area.rpt
 
-# The router's patches are lost at extraction, so the layout is written
+# the router's patches are lost at extraction, so the layout is written
 # before the timing below.
 write_db $build/final.odb
 write_def $build/final.def

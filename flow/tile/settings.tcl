@@ -12,7 +12,7 @@ set clock_gate_cell ICGx1_ASAP7_75t_R
 set slvt_max_pct 25
 
 # floorplan
-# The core is fixed in sites and rows, as derived in the specification. The
+# the core is fixed in sites and rows, as derived in the specification. the
 # scan netlist must fill 45% of it, so that taps, the clock tree and repair
 # bring the routed cells near 52%.
 set core_aspect 1.5

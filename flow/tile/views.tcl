@@ -4,7 +4,7 @@ set views $build/views
 file mkdir $views
 set corner $::env(VIEW_CORNER)
 
-# One corner a session, because with several loaded every view gets the
+# one corner a session, because with several loaded every view gets the
 # slow corner's clock to output and would hide hold at the cluster.
 read_db $build/eco.odb
 foreach lib $::env(VIEW_LIB_FILES) {
