@@ -1,5 +1,4 @@
 #!/bin/bash
-# prove a netlist equal to the RTL with scan held off
 # usage: tools/equiv.sh TOP FILELIST NETLIST STAGES_DIR WORK_DIR "LIBS" [scan ports to drop]
 set -euo pipefail
 top=$1

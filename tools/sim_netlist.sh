@@ -1,5 +1,4 @@
 #!/bin/bash
-# runs a bench on a netlist in the simulator, with the kit's cell models for every threshold flavour
 # usage: tools/sim_netlist.sh WORK_DIR TOP "FILES" [plusargs...]
 set -euo pipefail
 work=$1
