@@ -103,3 +103,21 @@ decided something.
      - 2 / 0
      -
      - 4,106, 51.1%
+   * - cluster trunk trial
+     - cluster, tile branch, leaves of 40
+     - route, ECO not needed; sign-off slack and clocks only
+     - +37.3
+     - 0
+     - +9.0 (flat +8.4)
+     - 1208 / 0
+     -
+     - 67%, insertion 458.9 ps, port skew 31.3 ps
+   * - cluster trunk trial, setup margin 40 ps (not kept)
+     - cluster
+     - route, ECO not needed; sign-off slack and clocks only
+     - +42.9
+     - 0
+     - +6.8 (flat +6.9)
+     - 2042 / 0
+     -
+     - 68%
