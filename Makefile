@@ -572,6 +572,6 @@ verdict-bad:
 	@mkdir -p build/cases
 	sed 's/^SIGNOFF PASS lea_tile.*/SIGNOFF OPEN lea_tile (not signed off): open: timing/' \
 		$(TILE_BUILD)/logs/signoff.log > build/cases/signoff_open.log
-	@if scripts/verdict.sh lea_tile build/cases/signoff_open.log; then \
+	@if scripts/verdict.sh "open case" build/cases/signoff_open.log; then \
 		echo "the verdict passed an open run"; exit 1; fi
 	@echo "the verdict failed on an open run, as it must"

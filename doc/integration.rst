@@ -97,14 +97,15 @@ Clocks
    * - core_clk
      - 943 ps
      - 10 ns
-     - CORE_SS, CORE_TT, CORE_FF ps
+     - 459, 327, 252 ps
    * - fabric_clk
      - 2.5 ns
      - 10 ns
-     - FABRIC_SS, FABRIC_TT, FABRIC_FF ps
+     - 140, 96, 73 ps
 
-The insertion delay is the mean arrival at the cluster's registers, the
-tiles' registers included, from the pin. The two clocks are asynchronous and
+The insertion delay is the mean arrival from the pin at the cluster's own
+registers, as the cluster's sign-off measures it. The tiles' registers are
+balanced to it when the tree is built, to within 3 ps at SS and FF. The two clocks are asynchronous and
 need not be balanced against each other. The chip's tree must deliver each
 clock to its pin at the latency that the chip's timing of these budgets
 assumes. Corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
@@ -136,24 +137,24 @@ QN, so a chain of *n* flops inverts the shifted data *n* times.
    * - 4c + i (c, i = 0 to 3)
      - scan_in[4c+i] to scan_out[4c+i]
      - core_clk
-     - CHAIN_CORE, through chain i of tiles (0, c) and (1, c) and a spine segment
+     - 1,865 for chains 0 and 8, 1,866 for the others: 829 in each of chain i of tiles (0, c) and (1, c), and a spine segment
    * - 16
      - scan_in[16] to scan_out[16]
      - fabric_clk
-     - CHAIN_FABRIC
+     - 136
 
 Supply
 ------
 
 VDD and VSS land on M9 pads of 16 x 16 um on a 50 um grid over the whole
-die, the two nets alternating in a checkerboard, LANDINGS landings in all.
+die, the two nets alternating in a checkerboard, 25 landings on each net.
 Their centres are listed in signoff/lea_cluster.landings.toml. The chip's
 bump grid must feed every landing.
 
 The static drop limit of 3% per rail at 1.25 times the peak workload's power
 is held from the landings to the cells, the tiles' own grids included, as
 the specification derives (Matale-LEA specification, Power grid). The worst
-tile instance reaches IR_WORST at 1.25 times peak, so IR_LEFT of the 3% is not
+tile instance reaches 1.75% (tile (0, 0), VSS) at 1.25 times peak, so 1.25% of the 3% is not
 used. Drop above the landings, in the bumps and the chip's own grid, is not
 part of the analysis and must be budgeted by the chip.
 
@@ -187,6 +188,11 @@ build/handoff/lea_tile, and fails when any is missing.
    * - constraints
      - NAME.func.sdc, NAME.shift.sdc
      - functional and shift mode
+
+The constraints source the sign-off installation's ``sdc.tcl``
+(/opt/signoff/sdc.tcl), which refers each port budget to a register at the
+clock's mean arrival. A chip flow without that file must give the same
+reference pins.
 
 Not checked
 -----------
