@@ -6,16 +6,17 @@ Each finding below came with a failing case, and the specification was
 corrected for every one. The tables give the fix, the tests and runs that
 cover it, and how far those were run.
 
-Three runs are referred to below. The tile's sign-off run was made at commit
-1583c9a and the cluster's at commit a3a1f62, and both end in SIGNOFF PASS.
-Each runs the testbench, gate simulation of the synthesized and the routed
-netlist from three random starts and from all ones, coverage and mutants
-(signoff/reports/ holds excerpts). The project's own checks named below
-(the floorplan checks of both levels, scan shift, the four-state reset
-check, flat timing, the IR report per tile instance and the SLVT share) were
-run one by one on the same build after the cluster's sign-off run, and all
-but the cluster's scan check also on a failing case. "In full" means that every test named was run and
-passed. "In part" names what was not run.
+The runs referred to below are those of release 1.0: one ``make signoff``
+in a fresh clone of commit be85f04 with an empty build folder
+(runs/release_1_0.rst). Both levels end in SIGNOFF PASS there. Each level's
+sign-off runs the testbench, gate simulation of the synthesized and the
+routed netlist from three random starts and from all ones, coverage and
+mutants (signoff/reports/ holds excerpts). The same run then made the
+project's own checks named below (the floorplan and placed checks of both
+levels, equivalence, scan shift, the four-state reset check, flat timing,
+the IR report per tile instance and the SLVT share), and all but the
+cluster's scan check also on a failing case. "In full" means that every
+test named was run and passed. "In part" names what was not run.
 
 First review
 ------------

@@ -351,11 +351,13 @@ gave the figures below (cluster flow notes, grid sizing).
      - tile (1, 0)
      - 1.01 to 1.34%
 
-The corner tiles, (0, 0), (0, 3), (1, 0) and (1, 3), are the worst, since the
-outermost bump centres lie 26 um inside the die's edges. These figures rest
+In this analysis the corner tiles, (0, 0), (0, 3), (1, 0) and (1, 3), were
+the worst, since the outermost bump centres lie 26 um inside the die's
+edges. In the sign-off of release 1.0 only the west column is the worst on
+both rails, beside column 0's value stores and the input FIFO. These figures rest
 on the power estimate above and on the SRAMs' typical-only views. The
-cluster's sign-off run at commit a3a1f62, on the workload's power, gives
-1.26% on VDD and 1.13% on VSS. The tile's own drop adds to the cluster's at
+cluster's sign-off run of release 1.0 (commit be85f04), on the workload's
+power, gives 1.29% on VDD and 1.18% on VSS. The tile's own drop adds to the cluster's at
 each tile instance, and ``make ir-instances`` reports the sum.
 
 Budgets

@@ -121,3 +121,12 @@ decided something.
      - 2042 / 0
      -
      - 68%
+   * - release 1.0
+     - both, commit be85f04, fresh clone, 8 threads
+     - make signoff and make handoff: SIGNOFF PASS at both levels, 26 of 26 steps, 11 views each
+     - tile +53.2, cluster +37.3, flat +39.3
+     - 0
+     - tile +8.4, cluster +9.0, flat +8.4
+     -
+     - 0
+     - tile 51.2%, IR 0.284%; cluster IR 1.29%, worst instance 1.75%
