@@ -406,8 +406,8 @@ the next step.
      - the later bundle must not, for these *d*
    * - writes register *n*
      - read register *n*, for *d* = 1 or 2
-   * - forwards an export into tile (*r*, *c*+1)
-     - read the west neighbour in tile (*r*, *c*+1), for *d* = 1 to 5
+   * - forwards an export into tile (*r*, *c* + 1)
+     - read the west neighbour in tile (*r*, *c* + 1), for *d* = 1 to 5
    * - writes the value store
      - read the same value store, any address, for *d* = 1 to 6
 
@@ -439,7 +439,7 @@ Boundary word and forwarding
 bnd_src field that the spine registered in cycle 0.
 
 A forwarded export of tile (*r*, *c*) loads the forward register of tile
-(*r*, *c*+1) in cycle 6 of its bundle. bnd_src = west neighbour then gives the
+(*r*, *c* + 1) in cycle 6 of its bundle. bnd_src = west neighbour then gives the
 forward register's content. A forward register that has not been loaded since
 reset gives the all-X word.
 
