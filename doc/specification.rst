@@ -461,7 +461,7 @@ Exchange streams
 
 Both streams move one 64-bit word in each cycle in which valid and ready are
 both 1. xin_valid, xin_data and xin_ready are registers at the pins, so a word
-accepted in cycle *t* is in the input FIFO in cycle *t*+2 at the latest. xin_ready
+accepted in cycle *t* is in the input FIFO in cycle *t* + 2 at the latest. xin_ready
 is 1 only when the FIFO has room for every word that it may accept before the
 next update of xin_ready. xout_valid and xout_data are registers at the pins.
 xout_ready drives the output register's load and the FIFO read directly, so
