@@ -206,5 +206,6 @@ Not checked
 * The kit has no antenna rules, so no antenna check was made.
 * Drop above the landings, current density and electromigration were not
   analysed.
-* One mutant of the cluster's RTL survives the testbench (a saturated count
-  that no output compares).
+* One mutant of the cluster's RTL survives the testbench. It changes a
+  saturated word count in a way that no output shows while counts above 8
+  are refused.
