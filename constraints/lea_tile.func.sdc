@@ -1,4 +1,8 @@
 set core_period 943
+set bundle_budget 600
+set reset_budget 600
+set west_budget 550
+set east_budget 600
 
 # core clock
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -23,16 +27,18 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # south port
-set_input_delay {*}$outside -max 600 [get_ports {bundle_valid bundle_data[*] core_rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {bundle_valid bundle_data[*] core_rst_n}]
+set_input_delay {*}$outside -max $bundle_budget [get_ports {bundle_valid bundle_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {bundle_valid bundle_data[*]}]
+set_input_delay {*}$outside -max $reset_budget [get_ports core_rst_n]
+set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 
 # west port
-set_input_delay {*}$outside -max 550 [get_ports {bnd_word[*]}]
+set_input_delay {*}$outside -max $west_budget [get_ports {bnd_word[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {bnd_word[*]}]
 
 # east port
 set east [get_ports {exp_valid exp_fwd exp_write exp_addr[*] exp_word[*] flag_unknown[*] flag_changed[*]}]
-set_output_delay {*}$outside -max 600 $east
+set_output_delay {*}$outside -max $east_budget $east
 set_output_delay {*}$outside -min 0 $east
 
 # scan ports

@@ -1,24 +1,14 @@
-include = ["signoff/lea_tile.limits.toml", "signoff/lea_tile.landings.toml"]
+include = ["signoff/lea_tile.limits.toml", "signoff/lea_tile.landings.toml", "signoff/lea_tile.common.toml"]
 design = "designs/lea_tile.json"
 
+[vars]
+build = "build/tile"
+func_sdc = "constraints/lea_tile.func.sdc"
+
 [files]
-synth = "build/tile/synth/synth.v"
-def = "build/tile/eco.def"
-gds = "build/tile/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/lea_tile.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lea_tile.shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+synth = "$build/synth/synth.v"
+def = "$build/eco.def"
+gds = "$build/final.gds"
 
 # port budgets, derived in the flow reference
 [[timing.port]]
@@ -35,31 +25,3 @@ input_ns = [0.0, 0.55]
 name = ["exp_*", "flag_*"]
 modes = ["func"]
 output_ns = [0.0, 0.6]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_pct = [0, 30]
-output_pct = [0, 30]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_pct = [0, 30]
-output_pct = [0, 30]
-
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-# the cluster's boundary select applies bnd_src before the west port
-[[allow]]
-what = "unread_input"
-names = ["bundle_data[112]", "bundle_data[113]"]
-reason = "bnd_src is decoded in the spine's boundary select, which delivers the chosen word on bnd_word; the tile has no use for it"
-
-# supply landings of the cluster's M7 straps on a corner tile, as the grid script finds them
-[[rebuilt]]
-committed = "signoff/lea_tile.landings.toml"
-built = "build/tile/landings.toml"
