@@ -18,14 +18,24 @@ SLOW_LIBS = $(foreach vt,$(VT_ORDER), \
 TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach tag,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 
+# speed grade
+# GRADE names a grade's settings (flow/tile/GRADE.tcl, flow/cluster/GRADE.tcl),
+# its generated constraints and its sign-off configurations. empty is release
+# 1.0 at 1.06 GHz.
+GRADE ?=
+GRADE_BUILD = build$(if $(GRADE),/$(GRADE))
+TILE_LEVEL = lea_tile$(if $(GRADE),_$(GRADE))
+CLUSTER_LEVEL = lea_cluster$(if $(GRADE),_$(GRADE))
+export GRADE
+
 # tile
-TILE_BUILD ?= build/tile
+TILE_BUILD ?= $(GRADE_BUILD)/tile
 TILE_FILELIST ?= rtl/tile/files.f
 TILE_PARAMS ?= RF_DEPTH=20
-TILE_SDC_FUNC = constraints/lea_tile.func.sdc
+TILE_SDC_FUNC = constraints/$(TILE_LEVEL).func.sdc
 TILE_SDC_SHIFT = constraints/lea_tile.shift.sdc
 TILE_RTL = $(shell cat $(TILE_FILELIST) 2>/dev/null)
-TILE_STAGE_SCRIPTS = flow/tile/settings.tcl
+TILE_STAGE_SCRIPTS = flow/tile/settings.tcl $(if $(GRADE),flow/tile/$(GRADE).tcl)
 
 export THREADS PLATFORM_DIR TECH_LEF
 export LIB_FILES = $(SLOW_LIBS)
@@ -60,8 +70,9 @@ $(TILE_BUILD)/stamps/place.hash: $(TILE_BUILD)/pdn.odb FORCE
 synth-tile: $(TILE_BUILD)/synth/synth.v
 $(TILE_BUILD)/synth/synth.v: $(TILE_BUILD)/stamps/synth.hash
 	@test -f $(TILE_FILELIST) || { echo "$(TILE_FILELIST) is missing"; exit 1; }
+	$(if $(GRADE),@python3 scripts/grade_files.py $(GRADE) --check)
 	@mkdir -p $(TILE_BUILD)/logs
-	@echo "synthesis of lea_tile ($(TILE_PARAMS))"
+	@echo "synthesis of $(TILE_LEVEL) ($(TILE_PARAMS))"
 	@SYNTH_TOP=lea_tile SYNTH_OUT=$(TILE_BUILD)/synth SYNTH_FILES=$(TILE_FILELIST) \
 	SYNTH_PARAMS="$(TILE_PARAMS)" SYNTH_SDC=$(TILE_SDC_FUNC) SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_SETTINGS=flow/tile/settings.tcl \
@@ -98,7 +109,7 @@ check-floorplan-bad: $(TILE_BUILD)/placed.def
 	grep "FAIL: pin bnd_word\[0\] is on the south edge" $(TILE_BUILD)/cases/west_pin_on_south_edge.log
 
 early-tile: $(TILE_BUILD)/placed.def
-	signoff run signoff/lea_tile.toml --early $< --out $(TILE_BUILD)/signoff/early -j $(THREADS)
+	signoff run signoff/$(TILE_LEVEL).toml --early $< --out $(TILE_BUILD)/signoff/early -j $(THREADS)
 
 # later stages
 corner_libs = $(foreach vt,$(VT_ORDER), \
@@ -113,8 +124,9 @@ export FAST_LIB_FILES = $(FAST_LIBS)
 TILE_SDC_VIEWS = constraints/lea_tile.views.sdc
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
-TILE_SIGNOFF = build/signoff/lea_tile
-TILE_SIGNOFF_INPUTS = signoff/lea_tile.toml signoff/lea_tile.limits.toml designs/lea_tile.json \
+TILE_SIGNOFF = build/signoff/$(TILE_LEVEL)
+TILE_SIGNOFF_INPUTS = signoff/$(TILE_LEVEL).toml signoff/$(TILE_LEVEL).limits.toml signoff/lea_tile.common.toml \
+	signoff/lea_tile.landings.toml designs/$(TILE_LEVEL).json \
 	$(TILE_SDC_FUNC) $(TILE_SDC_SHIFT) $(TILE_RTL) model/lea_ref_pkg.sv $(wildcard tb/tile/*.sv signoff/pending)
 
 .PHONY: cts-tile route-tile eco-tile gds-tile views-tile signoff-tile picture-tile
@@ -182,28 +194,31 @@ $(TILE_BUILD)/views/lea_tile_slow.lib: $(TILE_BUILD)/stamps/views.hash
 # A failed run leaves its report, and the verdict is read from its log on
 # every call, so that make fails until the inputs change and the run passes.
 # only SIGNOFF PASS passes: OPEN, PARTIAL and FAIL all stop make.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
+SIGNOFF_FLAGS ?=
 signoff-tile: $(TILE_SIGNOFF)/report.json
-	@scripts/verdict.sh lea_tile $(TILE_BUILD)/logs/signoff.log
+	@scripts/verdict.sh $(TILE_LEVEL) $(TILE_BUILD)/logs/signoff.log
 $(TILE_SIGNOFF)/report.json: $(TILE_BUILD)/stamps/signoff.hash
 	@mkdir -p $(TILE_BUILD)/logs
-	signoff run signoff/lea_tile.toml --out $(TILE_SIGNOFF) -j $(THREADS) > $(TILE_BUILD)/logs/signoff.log 2>&1 || true
+	signoff run signoff/$(TILE_LEVEL).toml --out $(TILE_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) > $(TILE_BUILD)/logs/signoff.log 2>&1 || true
 	@test -f $@
 
 # picture of the routed tile
 picture-tile: $(TILE_BUILD)/eco.odb
-	QT_QPA_PLATFORM=offscreen DEF=$(TILE_BUILD)/eco.def PICTURE=doc/images/lea_tile.png \
+	QT_QPA_PLATFORM=offscreen DEF=$(TILE_BUILD)/eco.def PICTURE=doc/images/$(TILE_LEVEL).png \
 	openroad -exit -no_init -no_splash doc/images/lea_tile.tcl > $(TILE_BUILD)/logs/picture.log
 
 # cluster
 # lea_tile enters as a hardened block: its Liberty view takes the place of its RTL in
 # synthesis, and its LEF abstract is placed eight times.
-CLUSTER_BUILD ?= build/cluster
+CLUSTER_BUILD ?= $(GRADE_BUILD)/cluster
 CLUSTER_FILELIST ?= rtl/cluster/files.f
-CLUSTER_SDC_FUNC = constraints/lea_cluster.func.sdc
+CLUSTER_SDC_FUNC = constraints/$(CLUSTER_LEVEL).func.sdc
 CLUSTER_SDC_SHIFT = constraints/lea_cluster.shift.sdc
 CLUSTER_RTL = $(shell cat $(CLUSTER_FILELIST) 2>/dev/null)
-CLUSTER_STAGE_SCRIPTS = flow/cluster/settings.tcl
-TILE_VIEWS ?= build/tile/views
+CLUSTER_STAGE_SCRIPTS = flow/cluster/settings.tcl $(if $(GRADE),flow/cluster/$(GRADE).tcl)
+TILE_VIEWS ?= $(TILE_BUILD)/views
 SRAM_CELLS = fakeram_256x128 fakeram7_256x32
 CLUSTER_MACRO_LEFS = $(foreach cell,$(SRAM_CELLS),$(LEF_DIR)/$(cell).lef) $(TILE_VIEWS)/lea_tile.lef
 CLUSTER_MACRO_LIBS = $(TILE_VIEWS)/lea_tile_slow.lib $(foreach cell,$(SRAM_CELLS),$(LIB_DIR)/$(cell).lib)
@@ -228,7 +243,7 @@ $(CLUSTER_BUILD)/synth/synth.v: $(CLUSTER_BUILD)/stamps/synth.hash
 	@test -f $(CLUSTER_FILELIST) || { echo "$(CLUSTER_FILELIST) is missing"; exit 1; }
 	@test -f $(TILE_VIEWS)/lea_tile_slow.lib || { echo "$(TILE_VIEWS)/lea_tile_slow.lib is missing"; exit 1; }
 	@mkdir -p $(CLUSTER_BUILD)/logs
-	@echo "synthesis of lea_cluster"
+	@echo "synthesis of $(CLUSTER_LEVEL)"
 	@SYNTH_TOP=lea_cluster SYNTH_OUT=$(CLUSTER_BUILD)/synth SYNTH_FILES=$(CLUSTER_FILELIST) \
 	SYNTH_PARAMS="" SYNTH_SDC=$(CLUSTER_SDC_FUNC) SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_LIBS="$(SLOW_LIBS) $(CLUSTER_MACRO_LIBS)" SYNTH_SETTINGS=flow/cluster/settings.tcl \
@@ -270,7 +285,7 @@ check-cluster-floorplan-bad: $(CLUSTER_BUILD)/placed.def
 	grep "FAIL: tile .* is N, not FS" $(CLUSTER_BUILD)/cases/cluster_tile_unmirrored.log
 
 early-cluster: $(CLUSTER_BUILD)/placed.def
-	signoff run signoff/lea_cluster.toml --early $< --out $(CLUSTER_BUILD)/signoff/early -j $(THREADS)
+	signoff run signoff/$(CLUSTER_LEVEL).toml --early $< --out $(CLUSTER_BUILD)/signoff/early -j $(THREADS)
 
 # equivalence of the placed tile to its RTL, and once on a netlist with one gate changed
 .PHONY: equiv-tile equiv-tile-bad
@@ -337,7 +352,7 @@ signoff-ci-cluster:
 CI_STEPS = signoff-ci-tile signoff-ci-cluster place-tile check-placed-tile check-placed-tile-bad \
 	check-floorplan check-floorplan-bad equiv-tile equiv-tile-bad scan-tile scan-tile-bad slvt-tile slvt-tile-bad early-tile \
 	views-tile place-cluster check-placed-cluster check-cluster-floorplan check-cluster-floorplan-bad \
-	early-cluster xcheck xcheck-bad
+	early-cluster xcheck xcheck-bad grade-files grade-files-bad
 ci:
 	scripts/ci.sh $(CI_STEPS)
 
@@ -350,9 +365,10 @@ CLUSTER_BACKEND_ENV = $(CLUSTER_ENV) SDC_SHIFT=$(CLUSTER_SDC_SHIFT) FAST_MACRO_L
 	PNR_HOOKS=tools/pnr_hooks.tcl
 CLUSTER_BACKEND_INPUTS = $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC_FUNC) $(CLUSTER_SDC_SHIFT) $(CLUSTER_MACRO_LIBS) \
 	$(CLUSTER_FAST_MACRO_LIBS) tools/pnr_hooks.tcl
-CLUSTER_SIGNOFF = build/signoff/lea_cluster
-CLUSTER_SIGNOFF_INPUTS = signoff/lea_cluster.toml signoff/lea_cluster.limits.toml \
-	signoff/lea_cluster.landings.toml design.json $(CLUSTER_SDC_FUNC) $(CLUSTER_SDC_SHIFT) $(CLUSTER_RTL) \
+CLUSTER_SIGNOFF = build/signoff/$(CLUSTER_LEVEL)
+CLUSTER_DESIGN = $(if $(GRADE),designs/$(CLUSTER_LEVEL).json,design.json)
+CLUSTER_SIGNOFF_INPUTS = signoff/$(CLUSTER_LEVEL).toml signoff/$(CLUSTER_LEVEL).limits.toml signoff/lea_cluster.common.toml \
+	signoff/lea_cluster.landings.toml $(CLUSTER_DESIGN) $(CLUSTER_SDC_FUNC) $(CLUSTER_SDC_SHIFT) $(CLUSTER_RTL) \
 	$(TILE_VIEWS)/lea_tile.lef $(TILE_VIEWS)/lea_tile_slow.lib $(TILE_VIEWS)/lea_tile_typical.lib \
 	$(TILE_VIEWS)/lea_tile_fast.lib $(TILE_BUILD)/final.gds \
 	$(wildcard tb/cluster/*.sv tb/common/*.sv model/*.sv signoff/pending)
@@ -430,16 +446,16 @@ $(CLUSTER_BUILD)/views/lea_cluster_slow.lib: $(CLUSTER_BUILD)/stamps/views.hash
 # as for the tile, the verdict is read from the log on every call. the
 # cluster's run reads the tile's, which must have passed.
 signoff-cluster: $(CLUSTER_SIGNOFF)/report.json
-	@scripts/verdict.sh lea_cluster $(CLUSTER_BUILD)/logs/signoff.log
+	@scripts/verdict.sh $(CLUSTER_LEVEL) $(CLUSTER_BUILD)/logs/signoff.log
 $(CLUSTER_SIGNOFF)/report.json: $(CLUSTER_BUILD)/stamps/signoff.hash $(TILE_SIGNOFF)/report.json
-	@scripts/verdict.sh lea_tile $(TILE_BUILD)/logs/signoff.log
+	@scripts/verdict.sh $(TILE_LEVEL) $(TILE_BUILD)/logs/signoff.log
 	@mkdir -p $(CLUSTER_BUILD)/logs
-	signoff run signoff/lea_cluster.toml --out $(CLUSTER_SIGNOFF) -j $(THREADS) > $(CLUSTER_BUILD)/logs/signoff.log 2>&1 || true
+	signoff run signoff/$(CLUSTER_LEVEL).toml --out $(CLUSTER_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) > $(CLUSTER_BUILD)/logs/signoff.log 2>&1 || true
 	@test -f $@
 
 # picture of the routed cluster
 picture-cluster: $(CLUSTER_BUILD)/eco.odb
-	QT_QPA_PLATFORM=offscreen DEF=$(CLUSTER_BUILD)/eco.def PICTURE=doc/images/lea_cluster.png \
+	QT_QPA_PLATFORM=offscreen DEF=$(CLUSTER_BUILD)/eco.def PICTURE=doc/images/$(CLUSTER_LEVEL).png \
 	MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" openroad -exit -no_init -no_splash doc/images/lea_cluster.tcl \
 		> $(CLUSTER_BUILD)/logs/picture.log
 
@@ -495,15 +511,15 @@ flat-timing: $(addprefix flat-timing-,$(FLAT_CASES))
 $(addprefix flat-timing-,$(FLAT_CASES)): flat-timing-%:
 	$(eval mode := $(word 1,$(subst -, ,$*)))
 	$(eval corner := $(word 2,$(subst -, ,$*)))
-	LIB_FILES="$(call corner_libs,$(corner)) $(SRAM_LIBS)" FLAT_OUT=build/flat/$* \
-	TILE_NETLIST=build/signoff/lea_tile/layout/final.v TILE_SPEF=build/signoff/lea_tile/parasitics/$(corner).spef \
-	CLUSTER_NETLIST=build/signoff/lea_cluster/layout/final.v CLUSTER_SPEF=build/signoff/lea_cluster/parasitics/$(corner).spef \
-	FLAT_SDC=constraints/lea_cluster.$(mode).sdc $(PNR_RUN) flow/flat_timing.tcl
+	LIB_FILES="$(call corner_libs,$(corner)) $(SRAM_LIBS)" FLAT_OUT=$(GRADE_BUILD)/flat/$* \
+	TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$(corner).spef \
+	CLUSTER_NETLIST=$(CLUSTER_SIGNOFF)/layout/final.v CLUSTER_SPEF=$(CLUSTER_SIGNOFF)/parasitics/$(corner).spef \
+	FLAT_SDC=$(if $(filter func,$(mode)),$(CLUSTER_SDC_FUNC),$(CLUSTER_SDC_SHIFT)) $(PNR_RUN) flow/flat_timing.tcl
 
 flat-timing-bad:
-	@if LIB_FILES="$(SLOW_LIBS) $(SRAM_LIBS)" FLAT_OUT=build/flat/bad \
-		TILE_NETLIST=build/signoff/lea_tile/layout/final.v TILE_SPEF=build/signoff/lea_tile/parasitics/SS.spef \
-		CLUSTER_NETLIST=build/signoff/lea_cluster/layout/final.v CLUSTER_SPEF=build/signoff/lea_cluster/parasitics/SS.spef \
+	@if LIB_FILES="$(SLOW_LIBS) $(SRAM_LIBS)" FLAT_OUT=$(GRADE_BUILD)/flat/bad \
+		TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v TILE_SPEF=$(TILE_SIGNOFF)/parasitics/SS.spef \
+		CLUSTER_NETLIST=$(CLUSTER_SIGNOFF)/layout/final.v CLUSTER_SPEF=$(CLUSTER_SIGNOFF)/parasitics/SS.spef \
 		FLAT_SDC=tests/cases/flat_short_period.sdc $(PNR_RUN) flow/flat_timing.tcl; then \
 		echo "flat timing passed a core clock at half its period"; exit 1; fi
 	@echo "flat timing failed on a core clock at half its period, as it must"
@@ -512,13 +528,13 @@ flat-timing-bad:
 # tile's supply doctored 10% low
 .PHONY: ir-instances ir-instances-bad
 ir-instances:
-	python3 scripts/ir_per_instance.py $(TILE_SIGNOFF) $(CLUSTER_SIGNOFF) build/ir_per_instance.txt
+	python3 scripts/ir_per_instance.py $(TILE_SIGNOFF) $(CLUSTER_SIGNOFF) $(GRADE_BUILD)/ir_per_instance.txt
 
 ir-instances-bad:
-	@rm -rf build/cases/ir && mkdir -p build/cases/ir/ir
-	sed '/^g_tile\\\[3\\\]\.u_tile,/s/,[0-9.]*$$/,0.630000/' $(CLUSTER_SIGNOFF)/ir/VDD.voltage.csv > build/cases/ir/ir/VDD.voltage.csv
-	cp $(CLUSTER_SIGNOFF)/ir/VSS.voltage.csv build/cases/ir/ir/
-	@if python3 scripts/ir_per_instance.py $(TILE_SIGNOFF) build/cases/ir; then \
+	@rm -rf $(GRADE_BUILD)/cases/ir && mkdir -p $(GRADE_BUILD)/cases/ir/ir
+	sed '/^g_tile\\\[3\\\]\.u_tile,/s/,[0-9.]*$$/,0.630000/' $(CLUSTER_SIGNOFF)/ir/VDD.voltage.csv > $(GRADE_BUILD)/cases/ir/ir/VDD.voltage.csv
+	cp $(CLUSTER_SIGNOFF)/ir/VSS.voltage.csv $(GRADE_BUILD)/cases/ir/ir/
+	@if python3 scripts/ir_per_instance.py $(TILE_SIGNOFF) $(GRADE_BUILD)/cases/ir; then \
 		echo "the IR check passed a tile 10% low"; exit 1; fi
 	@echo "the IR check failed on a tile 10% low, as it must"
 
@@ -528,50 +544,79 @@ ir-instances-bad:
 OWN_CHECKS = check-floorplan check-placed-tile check-cluster-floorplan check-placed-cluster equiv-tile \
 	scan-tile scan-cluster xcheck flat-timing ir-instances slvt-tile slvt-cluster \
 	check-floorplan-bad check-placed-tile-bad check-cluster-floorplan-bad equiv-tile-bad scan-tile-bad \
-	xcheck-bad flat-timing-bad ir-instances-bad slvt-tile-bad handoff-bad verdict-bad
+	xcheck-bad flat-timing-bad ir-instances-bad slvt-tile-bad handoff-bad verdict-bad grade-files grade-files-bad
 .PHONY: signoff
 signoff:
-	STEP_LOGS=build/signoff_steps scripts/ci.sh signoff-tile tile-landings signoff-cluster $(OWN_CHECKS)
+	STEP_LOGS=$(GRADE_BUILD)/signoff_steps scripts/ci.sh signoff-tile tile-landings signoff-cluster $(OWN_CHECKS)
 
 # hand-off views of both levels, from the signed-off runs
-HANDOFF = build/handoff
+# $(call handoff_manifest,LEVEL,VIEW_NAME,BUILD,NETLIST,SIGNOFF,FUNC_SDC,SHIFT_SDC,MANIFEST)
+HANDOFF = $(GRADE_BUILD)/handoff
 CORNER_VIEWS = SS:slow TT:typical FF:fast
 define handoff_manifest
-	@{ echo "$(1).gds $(2)/final.gds"; \
-	   echo "$(1).lef $(2)/views/$(1).lef"; \
-	   echo "$(1).v $(3)"; \
+	@{ echo "$(1).gds $(3)/final.gds"; \
+	   echo "$(1).lef $(3)/views/$(2).lef"; \
+	   echo "$(1).v $(4)"; \
 	   for pair in $(CORNER_VIEWS); do \
-	     echo "$(1)_$${pair%:*}.lib $(2)/views/$(1)_$${pair#*:}.lib"; \
-	     echo "$(1)_$${pair%:*}.spef $(4)/parasitics/$${pair%:*}.spef"; \
+	     echo "$(1)_$${pair%:*}.lib $(3)/views/$(2)_$${pair#*:}.lib"; \
+	     echo "$(1)_$${pair%:*}.spef $(5)/parasitics/$${pair%:*}.spef"; \
 	   done; \
-	   for mode in func shift; do echo "$(1).$$mode.sdc constraints/$(1).$$mode.sdc"; done; } > $(5)
+	   echo "$(1).func.sdc $(6)"; \
+	   echo "$(1).shift.sdc $(7)"; } > $(8)
 endef
+TILE_MANIFEST_ARGS = $(TILE_LEVEL),lea_tile,$(TILE_BUILD),$(TILE_BUILD)/eco.v,$(TILE_SIGNOFF),$(TILE_SDC_FUNC),$(TILE_SDC_SHIFT)
+CLUSTER_MANIFEST_ARGS = $(CLUSTER_LEVEL),lea_cluster,$(CLUSTER_BUILD),$(CLUSTER_BUILD)/views/lea_cluster.v,$(CLUSTER_SIGNOFF),$(CLUSTER_SDC_FUNC),$(CLUSTER_SDC_SHIFT)
 
 .PHONY: handoff handoff-bad
 handoff: $(TILE_SIGNOFF)/report.json $(CLUSTER_SIGNOFF)/report.json gds-tile views-tile gds-cluster views-cluster
-	@scripts/verdict.sh lea_tile $(TILE_BUILD)/logs/signoff.log
-	@scripts/verdict.sh lea_cluster $(CLUSTER_BUILD)/logs/signoff.log
+	@scripts/verdict.sh $(TILE_LEVEL) $(TILE_BUILD)/logs/signoff.log
+	@scripts/verdict.sh $(CLUSTER_LEVEL) $(CLUSTER_BUILD)/logs/signoff.log
 	@mkdir -p $(HANDOFF)
-	$(call handoff_manifest,lea_tile,$(TILE_BUILD),$(TILE_BUILD)/eco.v,$(TILE_SIGNOFF),$(HANDOFF)/lea_tile.manifest)
-	$(call handoff_manifest,lea_cluster,$(CLUSTER_BUILD),$(CLUSTER_BUILD)/views/lea_cluster.v,$(CLUSTER_SIGNOFF),$(HANDOFF)/lea_cluster.manifest)
-	@scripts/handoff.sh $(HANDOFF)/lea_tile $(HANDOFF)/lea_tile.manifest
-	@scripts/handoff.sh $(HANDOFF)/lea_cluster $(HANDOFF)/lea_cluster.manifest
+	$(call handoff_manifest,$(TILE_MANIFEST_ARGS),$(HANDOFF)/$(TILE_LEVEL).manifest)
+	$(call handoff_manifest,$(CLUSTER_MANIFEST_ARGS),$(HANDOFF)/$(CLUSTER_LEVEL).manifest)
+	@scripts/handoff.sh $(HANDOFF)/$(TILE_LEVEL) $(HANDOFF)/$(TILE_LEVEL).manifest
+	@scripts/handoff.sh $(HANDOFF)/$(CLUSTER_LEVEL) $(HANDOFF)/$(CLUSTER_LEVEL).manifest
 
 # the same copy with the tile's fast parasitics missing
 handoff-bad:
-	@mkdir -p build/cases/handoff
-	$(call handoff_manifest,lea_tile,$(TILE_BUILD),$(TILE_BUILD)/eco.v,$(TILE_SIGNOFF),build/cases/handoff/lea_tile.manifest)
-	sed -i 's|parasitics/FF.spef|parasitics/none.spef|' build/cases/handoff/lea_tile.manifest
-	@if scripts/handoff.sh build/cases/handoff/lea_tile build/cases/handoff/lea_tile.manifest; then \
+	@mkdir -p $(GRADE_BUILD)/cases/handoff
+	$(call handoff_manifest,$(TILE_MANIFEST_ARGS),$(GRADE_BUILD)/cases/handoff/$(TILE_LEVEL).manifest)
+	sed -i 's|parasitics/FF.spef|parasitics/none.spef|' $(GRADE_BUILD)/cases/handoff/$(TILE_LEVEL).manifest
+	@if scripts/handoff.sh $(GRADE_BUILD)/cases/handoff/$(TILE_LEVEL) $(GRADE_BUILD)/cases/handoff/$(TILE_LEVEL).manifest; then \
 		echo "the hand-off passed without the tile's fast parasitics"; exit 1; fi
 	@echo "the hand-off failed without the tile's fast parasitics, as it must"
+
+# the grade's generated constraints and design files against their sources,
+# and once with the core period changed in a copy of the grade's settings
+GRADE_FILES = flow/tile/fast.tcl flow/cluster/fast.tcl constraints/lea_tile.func.sdc constraints/lea_cluster.func.sdc \
+	constraints/lea_tile_fast.func.sdc constraints/lea_cluster_fast.func.sdc designs/lea_tile.json design.json \
+	designs/lea_tile_fast.json designs/lea_cluster_fast.json
+.PHONY: grade-files grade-files-bad
+grade-files:
+	python3 scripts/grade_files.py fast --check
+
+grade-files-bad:
+	@rm -rf $(GRADE_BUILD)/cases/grade && mkdir -p $(GRADE_BUILD)/cases/grade
+	tar cf - $(GRADE_FILES) | tar xf - -C $(GRADE_BUILD)/cases/grade
+	sed -i 's/core_period 893/core_period 880/' $(GRADE_BUILD)/cases/grade/flow/tile/fast.tcl
+	@if python3 scripts/grade_files.py fast --check --root $(GRADE_BUILD)/cases/grade; then \
+		echo "the grade check passed constraints older than their settings"; exit 1; fi
+	@echo "the grade check failed on constraints older than their settings, as it must"
 
 # a level whose run is open, as with a pending row, fails the verdict
 .PHONY: verdict-bad
 verdict-bad:
-	@mkdir -p build/cases
-	sed 's/^SIGNOFF PASS lea_tile.*/SIGNOFF OPEN lea_tile (not signed off): open: timing/' \
-		$(TILE_BUILD)/logs/signoff.log > build/cases/signoff_open.log
-	@if scripts/verdict.sh "open case" build/cases/signoff_open.log; then \
+	@mkdir -p $(GRADE_BUILD)/cases
+	sed 's/^SIGNOFF PASS $(TILE_LEVEL):.*/SIGNOFF OPEN $(TILE_LEVEL) (not signed off): open: timing/' \
+		$(TILE_BUILD)/logs/signoff.log > $(GRADE_BUILD)/cases/signoff_open.log
+	@if scripts/verdict.sh "open case" $(GRADE_BUILD)/cases/signoff_open.log; then \
 		echo "the verdict passed an open run"; exit 1; fi
 	@echo "the verdict failed on an open run, as it must"
+
+# the 1.12 GHz grade, in build/fast and build/signoff/*_fast
+.PHONY: signoff-fast handoff-fast
+signoff-fast:
+	$(MAKE) --no-print-directory GRADE=fast signoff
+
+handoff-fast:
+	$(MAKE) --no-print-directory GRADE=fast handoff

@@ -69,3 +69,9 @@ set landing_bar_pitch 2.4
 # placement
 set place_density 0.60
 set place_seed 1
+
+# speed grade
+# a grade's own settings follow release 1.0's and replace those that differ
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source flow/cluster/$::env(GRADE).tcl
+}

@@ -92,3 +92,9 @@ foreach flavour {R L SL} {
         lappend fill_cells ${base}_ASAP7_75t_$flavour
     }
 }
+
+# speed grade
+# a grade's own settings follow release 1.0's and replace those that differ
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source flow/tile/$::env(GRADE).tcl
+}

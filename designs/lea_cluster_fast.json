@@ -1,0 +1,101 @@
+{
+  "top": "lea_cluster",
+  "files": [
+    "rtl/common/lea_sync.sv",
+    "rtl/common/lea_reset_sync.sv",
+    "rtl/common/lea_clock_gate.sv",
+    "rtl/tile/lea_tile_pkg.sv",
+    "rtl/tile/lea_tile_decode.sv",
+    "rtl/tile/lea_regfile.sv",
+    "rtl/tile/lea_lane.sv",
+    "rtl/tile/lea_resolve.sv",
+    "rtl/tile/lea_tile_export.sv",
+    "rtl/tile/lea_tile.sv",
+    "rtl/cluster/lea_imem.sv",
+    "rtl/cluster/lea_vstore.sv",
+    "rtl/cluster/lea_boundary.sv",
+    "rtl/cluster/lea_xin_fifo.sv",
+    "rtl/cluster/lea_xout_fifo.sv",
+    "rtl/cluster/lea_issue.sv",
+    "rtl/cluster/lea_step_words.sv",
+    "rtl/cluster/lea_step_status.sv",
+    "rtl/cluster/lea_vs_access.sv",
+    "rtl/cluster/lea_sequencer.sv",
+    "rtl/cluster/lea_regs.sv",
+    "rtl/cluster/lea_mbist.sv",
+    "rtl/cluster/lea_ahb_slave.sv",
+    "rtl/cluster/lea_ahb_bridge.sv",
+    "rtl/cluster/lea_cluster.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.893,
+      "target_ns": 0.893
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lea_cluster_tb",
+    "files": [
+      "model/lea_ref_pkg.sv",
+      "model/lea_cluster_model.sv",
+      "tb/cluster/lea_cluster_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 12,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=access",
+      "+test=workload",
+      "+test=stream",
+      "+test=gaps",
+      "+test=admission",
+      "+test=sharing",
+      "+test=mbist",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lea_cluster_model.sv",
+  "macros": [
+    "lea_tile",
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/lea_cluster_fast.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
