@@ -67,8 +67,11 @@ set landing_bar_width 1.6
 set landing_bar_pitch 2.4
 
 # placement
+# port_regions pairs an edge (east or west) with the registers placed between
+# the spine's outermost program SRAM and that edge
 set place_density 0.60
 set place_seed 1
+set port_regions {}
 
 # speed grade
 # a grade's own settings follow release 1.0's and replace those that differ
