@@ -1,6 +1,24 @@
 Runs
 ====
 
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - levels
+     - record
+   * - 1.0, 1.06 GHz
+     - be85f04
+     - lea_tile, lea_cluster
+     - release_1_0.rst
+
+Runs
+----
+
 One row for each run that reached a stage worth keeping. Slacks are the
 flow's own figures at that stage (placement with ideal clocks, later with the
 built tree; routed with extracted wires), in ps at SS for setup and at FF for
