@@ -330,6 +330,59 @@ drives and samples every port at 30% of the 10 ns period.
 The sign-off configuration holds the same budgets as port entries, and flat
 timing across the hierarchy checks them against the cluster.
 
+Budgets at 893 ps
+~~~~~~~~~~~~~~~~~
+
+The 1.12 GHz grade (``lea_tile_fast``) leaves 863 ps for each crossing
+after the uncertainty, and its budgets were rederived from the layout of
+release 1.0 timed at 893 ps. Each crossing's slack was read twice: in flat
+timing across both levels at SS, and in the tile alone with the 1.0
+budgets. The tile uses 863 ps less its budget less its own slack, the
+cluster uses what the flat slack leaves of the rest, and the new budget
+splits the flat slack evenly between the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - flat slack
+     - tile slack at the 1.0 budget
+     - tile uses
+     - cluster uses
+     - budget at 893 ps
+   * - bundle_valid, bundle_data
+     - 165.7
+     - 53.6 (600)
+     - 209.4
+     - 488.0
+     - 570
+   * - core_rst_n
+     - 56.3
+     - 3.3 (600)
+     - 259.7
+     - 547.0
+     - 575
+   * - bnd_word
+     - 63.0
+     - 121.8 (550)
+     - 191.2
+     - 608.8
+     - 640
+   * - exp_*, flag_*
+     - 36.8
+     - 40.8 (600)
+     - 222.2
+     - 604.0
+     - 620
+
+The reset gets a budget of its own, since its buffer tree across the tile
+sets the tile's worst input, while the bundle has room on both sides. The boundary word now takes more than the bundle, because
+the spine's boundary select starts from the input fifo's count and uses
+most of the cycle. Slacks are in ps, and the worst flat path through a
+group need not be the tile's worst path from it, so the split is
+approximate. Flat timing of the grade checks the sum. The budgets are set
+in ``flow/tile/fast.tcl`` and in the grade's sign-off configuration.
+
 Scan
 ----
 
