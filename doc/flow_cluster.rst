@@ -151,6 +151,14 @@ one that scan_in[4c] enters and tile (1, *c*) as the one that its
 scan_out[0] feeds. Each tile is moved onto the tracks of its pins by a few
 nanometres, and the spine's SRAMs follow the tiles as placed.
 
+.. figure:: images/lea_cluster_floorplan.png
+   :width: 100%
+
+   The eight tiles, the sixteen SRAMs, the routing gaps and the pin groups on
+   each edge are outlined over the spine's shaded rows and cells. The picture
+   was drawn by ``doc/images/lea_cluster_floorplan.py`` from the placed
+   cluster of release 1.0 (commit be85f04).
+
 Each column's spine segment holds, from west to east:
 
 .. list-table::
