@@ -225,7 +225,7 @@ CLUSTER_MACRO_LIBS = $(TILE_VIEWS)/lea_tile_slow.lib $(foreach cell,$(SRAM_CELLS
 CLUSTER_ENV = BUILD_DIR=$(CLUSTER_BUILD) SYNTH_NETLIST=$(CLUSTER_BUILD)/synth/synth.v \
 	SDC_FUNC=$(CLUSTER_SDC_FUNC) MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" MACRO_LIBS="$(CLUSTER_MACRO_LIBS)"
 
-.PHONY: synth-cluster floorplan-cluster place-cluster picture-cluster-placed early-cluster \
+.PHONY: synth-cluster floorplan-cluster place-cluster picture-cluster-placed picture-cluster-floorplan early-cluster \
 	check-cluster-floorplan check-cluster-floorplan-bad
 
 $(CLUSTER_BUILD)/stamps/synth.hash: $(TILE_VIEWS)/lea_tile_slow.lib FORCE
@@ -271,6 +271,13 @@ $(CLUSTER_BUILD)/placed.def: $(CLUSTER_BUILD)/stamps/place.hash
 picture-cluster-placed: $(CLUSTER_BUILD)/placed.def
 	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$(CLUSTER_BUILD)/reports/placed.png \
 	MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" openroad -exit -no_init -no_splash flow/cluster/picture.tcl > $(CLUSTER_BUILD)/logs/picture.log
+
+# floorplan picture: tiles, SRAMs and pin groups outlined and labelled. Qt's
+# fonts draw the labels, so KLayout runs with -z, not -zz.
+picture-cluster-floorplan: $(CLUSTER_BUILD)/placed.def
+	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=doc/images/$(CLUSTER_LEVEL)_floorplan.png \
+	MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" CELL_LEFS="$(CELL_LEFS)" \
+	klayout -z -r doc/images/lea_cluster_floorplan.py > $(CLUSTER_BUILD)/logs/picture_floorplan.log
 
 # checks
 check-cluster-floorplan: $(CLUSTER_BUILD)/placed.def
@@ -342,14 +349,19 @@ check-placed-cluster: $(CLUSTER_BUILD)/placed.def
 # and the early sign-off of both levels
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CI_CLUSTER_CHECKS ?= lock,design,bench,coverage,mutants
-.PHONY: ci signoff-ci-tile signoff-ci-cluster
+.PHONY: ci signoff-ci-tile signoff-ci-cluster signoff-ci-fast
 signoff-ci-tile:
 	signoff run signoff/lea_tile.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_tile -j $(THREADS)
 
 signoff-ci-cluster:
 	signoff run signoff/lea_cluster.toml --only $(SIGNOFF_CI_CLUSTER_CHECKS) --out build/signoff/ci_cluster -j $(THREADS)
 
-CI_STEPS = signoff-ci-tile signoff-ci-cluster place-tile check-placed-tile check-placed-tile-bad \
+# the 1.12 GHz grade's configurations: locked limits and design files
+signoff-ci-fast:
+	signoff run signoff/lea_tile_fast.toml --only lock,design --out build/signoff/ci_tile_fast -j $(THREADS)
+	signoff run signoff/lea_cluster_fast.toml --only lock,design --out build/signoff/ci_cluster_fast -j $(THREADS)
+
+CI_STEPS = signoff-ci-tile signoff-ci-cluster signoff-ci-fast place-tile check-placed-tile check-placed-tile-bad \
 	check-floorplan check-floorplan-bad equiv-tile equiv-tile-bad scan-tile scan-tile-bad slvt-tile slvt-tile-bad early-tile \
 	views-tile place-cluster check-placed-cluster check-cluster-floorplan check-cluster-floorplan-bad \
 	early-cluster xcheck xcheck-bad grade-files grade-files-bad
@@ -564,23 +576,23 @@ define handoff_manifest
 	   echo "$(1).func.sdc $(6)"; \
 	   echo "$(1).shift.sdc $(7)"; } > $(8)
 endef
-TILE_MANIFEST_ARGS = $(TILE_LEVEL),lea_tile,$(TILE_BUILD),$(TILE_BUILD)/eco.v,$(TILE_SIGNOFF),$(TILE_SDC_FUNC),$(TILE_SDC_SHIFT)
-CLUSTER_MANIFEST_ARGS = $(CLUSTER_LEVEL),lea_cluster,$(CLUSTER_BUILD),$(CLUSTER_BUILD)/views/lea_cluster.v,$(CLUSTER_SIGNOFF),$(CLUSTER_SDC_FUNC),$(CLUSTER_SDC_SHIFT)
+tile_manifest = $(call handoff_manifest,$(TILE_LEVEL),lea_tile,$(TILE_BUILD),$(TILE_BUILD)/eco.v,$(TILE_SIGNOFF),$(TILE_SDC_FUNC),$(TILE_SDC_SHIFT),$(1))
+cluster_manifest = $(call handoff_manifest,$(CLUSTER_LEVEL),lea_cluster,$(CLUSTER_BUILD),$(CLUSTER_BUILD)/views/lea_cluster.v,$(CLUSTER_SIGNOFF),$(CLUSTER_SDC_FUNC),$(CLUSTER_SDC_SHIFT),$(1))
 
 .PHONY: handoff handoff-bad
 handoff: $(TILE_SIGNOFF)/report.json $(CLUSTER_SIGNOFF)/report.json gds-tile views-tile gds-cluster views-cluster
 	@scripts/verdict.sh $(TILE_LEVEL) $(TILE_BUILD)/logs/signoff.log
 	@scripts/verdict.sh $(CLUSTER_LEVEL) $(CLUSTER_BUILD)/logs/signoff.log
 	@mkdir -p $(HANDOFF)
-	$(call handoff_manifest,$(TILE_MANIFEST_ARGS),$(HANDOFF)/$(TILE_LEVEL).manifest)
-	$(call handoff_manifest,$(CLUSTER_MANIFEST_ARGS),$(HANDOFF)/$(CLUSTER_LEVEL).manifest)
+	$(call tile_manifest,$(HANDOFF)/$(TILE_LEVEL).manifest)
+	$(call cluster_manifest,$(HANDOFF)/$(CLUSTER_LEVEL).manifest)
 	@scripts/handoff.sh $(HANDOFF)/$(TILE_LEVEL) $(HANDOFF)/$(TILE_LEVEL).manifest
 	@scripts/handoff.sh $(HANDOFF)/$(CLUSTER_LEVEL) $(HANDOFF)/$(CLUSTER_LEVEL).manifest
 
 # the same copy with the tile's fast parasitics missing
 handoff-bad:
 	@mkdir -p $(GRADE_BUILD)/cases/handoff
-	$(call handoff_manifest,$(TILE_MANIFEST_ARGS),$(GRADE_BUILD)/cases/handoff/$(TILE_LEVEL).manifest)
+	$(call tile_manifest,$(GRADE_BUILD)/cases/handoff/$(TILE_LEVEL).manifest)
 	sed -i 's|parasitics/FF.spef|parasitics/none.spef|' $(GRADE_BUILD)/cases/handoff/$(TILE_LEVEL).manifest
 	@if scripts/handoff.sh $(GRADE_BUILD)/cases/handoff/$(TILE_LEVEL) $(GRADE_BUILD)/cases/handoff/$(TILE_LEVEL).manifest; then \
 		echo "the hand-off passed without the tile's fast parasitics"; exit 1; fi
