@@ -16,6 +16,23 @@ lea_cluster,setup_slack_ns,0.037292
 lea_cluster,synth_cells,11499
 lea_cluster,timed_endpoints,20212
 lea_cluster,wire_length_um,642787
+lea_cluster_fast,bench_cycles,768
+lea_cluster_fast,bench_tile_evals_per_cycle,128
+lea_cluster_fast,bench_workload_from_ns,11731
+lea_cluster_fast,bench_workload_to_ns,12417
+lea_cluster_fast,cell_area_um2,2884.1
+lea_cluster_fast,core_area_um2,42691.1
+lea_cluster_fast,die_area_um2,126890
+lea_cluster_fast,excepted_endpoints,1216
+lea_cluster_fast,exceptions,15
+lea_cluster_fast,hold_slack_ns,0.007713
+lea_cluster_fast,max_delays_ns,13.393
+lea_cluster_fast,period_ns,0.893
+lea_cluster_fast,power_mw,150.663
+lea_cluster_fast,setup_slack_ns,0.050776
+lea_cluster_fast,synth_cells,11476
+lea_cluster_fast,timed_endpoints,20212
+lea_cluster_fast,wire_length_um,591255
 lea_tile,bench_cycles,3026
 lea_tile,bench_port_latency_cycles,6
 lea_tile,bench_reuse_distance_cycles,3
@@ -32,3 +49,19 @@ lea_tile,setup_slack_ns,0.053224
 lea_tile,synth_cells,22609
 lea_tile,timed_endpoints,13478
 lea_tile,wire_length_um,262033
+lea_tile_fast,bench_cycles,3026
+lea_tile_fast,bench_port_latency_cycles,6
+lea_tile_fast,bench_reuse_distance_cycles,3
+lea_tile_fast,bench_tile_evals_per_cycle,128
+lea_tile_fast,cell_area_um2,4084.09
+lea_tile_fast,core_area_um2,8032.75
+lea_tile_fast,die_area_um2,8432.59
+lea_tile_fast,excepted_endpoints,0
+lea_tile_fast,exceptions,2
+lea_tile_fast,hold_slack_ns,0.008151
+lea_tile_fast,period_ns,0.893
+lea_tile_fast,power_mw,11.0072
+lea_tile_fast,setup_slack_ns,0.029161
+lea_tile_fast,synth_cells,22690
+lea_tile_fast,timed_endpoints,13478
+lea_tile_fast,wire_length_um,264620
