@@ -79,6 +79,25 @@ build redoes nothing. ``THREADS`` (4 by default) sets the thread count of
 every tool. The landings are taken from the placed cluster, so the cluster is
 synthesized and placed on the tile's views before the tile is signed off.
 
+Speed grades
+~~~~~~~~~~~~
+
+Every target also builds the 1.12 GHz grade when make is given
+``GRADE=fast``. The grade's levels are ``lea_tile_fast`` and
+``lea_cluster_fast``, its stages run in ``build/fast/tile/`` and
+``build/fast/cluster/``, and its sign-off runs in
+``build/signoff/lea_tile_fast/`` and ``build/signoff/lea_cluster_fast/``.
+Each stage script reads ``flow/tile/settings.tcl`` and then, for a grade,
+``flow/tile/fast.tcl``, which replaces the settings that differ. The tile's
+grade sets the core period, the four port budgets and a hold margin of 16 ps.
+
+The grade's functional SDC and design file are written by
+``scripts/grade_files.py`` from release 1.0's, with the figures named in the
+grade's ``sdc_figures``, and are committed. Synthesis of a grade and
+``make grade-files`` fail when a committed file differs from what the
+script writes, and ``make grade-files-bad`` sees that check fail on a copy
+whose settings were changed. The shift SDC is the same in both grades.
+
 The checks below run on the placed tile, and the picture on the routed one.
 Each of the first five also has a target ending in ``-bad``, which runs the
 check on a doctored input and must see it fail.

@@ -406,6 +406,15 @@ back-end notes, run 17). The tree and repair recover this, and the routed
 cluster meets setup with +49.1 ps at SS and hold with +9.2 ps at FF in the
 cluster's sign-off run.
 
+Before global placement, the settings' ``port_regions`` may pin named
+registers into a region between the spine's outermost program SRAM and the
+east or west edge, 1.08 um clear of the SRAM and as tall as it. Release 1.0
+names none. The 1.12 GHz grade places the output stream's 64 data
+registers, xout_valid, the read pointer, the count and the level east of
+column 3's program SRAMs (x from 463.6 to 502.6 um), next to the xout pins,
+while the fifo's entries stay beside the column 3 exports
+(runs/fast_grade.rst). Its placement then meets timing with ideal clocks.
+
 Scan
 ----
 
