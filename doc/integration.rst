@@ -194,6 +194,44 @@ The constraints source the sign-off installation's ``sdc.tcl``
 clock's mean arrival. A chip flow without that file must give the same
 reference pins.
 
+The 1.12 GHz grade
+------------------
+
+``lea_cluster_fast`` and ``lea_tile_fast`` (release 1.1) have the pins,
+layers, resets, scan chains, supply landings and outline of release 1.0,
+and the same budgets in absolute time: 1.0 and 1.1 ns at the AHB-Lite
+port, and 470 ps in and 510 ps out at the exchange streams. Only the core
+clock and its insertion differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - shift period
+     - insertion delay at SS, TT, FF
+   * - core_clk
+     - 893 ps
+     - 10 ns
+     - 464, 334, 260 ps
+   * - fabric_clk
+     - 2.5 ns
+     - 10 ns
+     - 140, 97, 73 ps
+
+Port skew at SS is 25.1 ps, against the 44.7 ps that 5% of the period
+allows. The worst tile instance drops 1.84% at 1.25 times peak power at
+893 ps (tile (0, 0), VSS), and the cluster's power at the peak workload is
+150.7 mW against 144.2 mW in release 1.0.
+
+``make handoff-fast`` copies the views of the table in Views into
+build/fast/handoff/lea_cluster_fast and build/fast/handoff/lea_tile_fast,
+each named after its level (lea_cluster_fast_SS.lib and so on). The
+functional SDC of each level is the grade's own
+(``constraints/LEVEL_fast.func.sdc``), and the shift SDC is release 1.0's.
+Release 1.0's views and the grade's must not be mixed in one chip: the tile
+views of one grade belong with the cluster views of the same grade.
+
 Not checked
 -----------
 
@@ -208,4 +246,6 @@ Not checked
   analysed.
 * One mutant of the cluster's RTL survives the testbench. It changes a
   saturated word count in a way that no output shows while counts above 8
-  are refused.
+  are refused. In the 1.12 GHz grade's run a second one
+  survives too, a lane's write of one register file entry in one tile held
+  off, which the bench's probes did not show.

@@ -15,6 +15,10 @@ Releases
      - be85f04
      - lea_tile, lea_cluster
      - release_1_0.rst
+   * - 1.1, 1.12 GHz grade
+     - a971075
+     - lea_tile_fast, lea_cluster_fast
+     - fast_grade.rst, release_1_1.rst
 
 Runs
 ----
@@ -148,3 +152,57 @@ decided something.
      -
      - 0
      - tile 51.2%, IR 0.284%; cluster IR 1.29%, worst instance 1.75%
+   * - fast grade, 1.0 layouts at 893 ps
+     - both, release 1.0's sign-off netlists and parasitics
+     - sign-off timing and flat timing, no new layout
+     - cluster -13.2, flat -10.7 (xout_ready and xout_data)
+     -
+     -
+     -
+     -
+     -
+   * - fast grade, tile at 893 ps, hold margin 10 ps
+     - lea_tile_fast
+     - route, ECO not needed; sign-off timing only
+     - +39.0
+     - 0
+     - +5.5
+     - 44 / 0
+     -
+     - 4,100, 51%
+   * - fast grade, output fifo at the east edge (not kept)
+     - lea_cluster_fast
+     - global route failed (GRT-0116)
+     - -28.6 at the tree
+     -
+     -
+     - overflow
+     -
+     - 67%
+   * - fast grade, port registers at the east edge
+     - lea_cluster_fast, tile with hold margin 10 ps
+     - route, ECO not needed; sign-off timing only
+     - +36.0 (flat +36.1)
+     - 0
+     - +9.5 (flat +9.0)
+     - 1014 / 0
+     -
+     - 67%
+   * - fast grade, whole run
+     - both, tile hold margin 16 ps
+     - make signoff-fast with --record: SIGNOFF PASS at both levels, 27 of 28 steps (handoff-bad mended after)
+     - tile +29.2, cluster +50.8, flat +35.6
+     - 0
+     - tile +8.2, cluster +7.7, flat +7.8
+     - tile 41 / 0, cluster 792 / 0
+     - 0
+     - tile 51%, IR 0.349%; cluster IR 1.40%, worst instance 1.84%
+   * - release 1.1
+     - both grades, commit a971075, fresh clone, 8 threads
+     - make signoff-fast, handoff-fast, signoff and handoff: SIGNOFF PASS at all four levels, 28 of 28 steps in each grade, 11 views each
+     - fast tile +29.2, fast cluster +50.8, flat +35.6; 1.0 as in its release
+     - 0
+     - fast tile +8.2, fast cluster +7.7, flat +7.8
+     -
+     - 0
+     - fast tile IR 0.349%; fast cluster IR 1.40%, worst instance 1.84%

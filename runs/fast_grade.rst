@@ -120,9 +120,33 @@ Leads read and not acted on
   half and column buffers) and the tile's own 230 ps behind them, and the
   balance step delayed the tile branch, not the registers
   (``cts_balance.rpt``: +17.7 ps before, -13.2 ps after at SS). A shallower
-  register tree would therefore wait for the tiles behind delay buffers,
-  with the same insertion and the same derate on the crossing paths. No
-  shallower tree was built.
+  register tree therefore gains only what the tile branch can follow. Two
+  trees were built from the grade's scan database and compared at the tree
+  stage (not kept):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - tree
+       - spine registers, SS min, mean, max
+       - tile registers, SS mean
+       - flow setup / hold at the tree
+     * - grade (leaves of 40, BUFx12 root)
+       - 481.9, 493.2, 536.4 ps
+       - 506.4 ps
+       - +10.9 / +10.0 ps
+     * - leaves of 64
+       - the same tree
+       - 506.4 ps
+       - +10.9 / +10.0 ps
+     * - leaves of 64 within 80 um, BUFx16f root
+       - 465.9, 479.2, 519.4 ps
+       - 477.3 ps
+       - +6.8 / +9.7 ps
+
+  The third tree is 14 ps shallower at the spine and 29 ps at the tiles,
+  which takes about 2 ps of derate off a crossing path, and the flow's
+  setup at the tree fell by 4 ps. Neither was worth a new layout.
 - Program SRAM read paths into the bundle pins, with the SRAMs' 10% derate,
   had +165.7 ps in flat timing of the release 1.0 layout at 893 ps, and were
   not the limit.
