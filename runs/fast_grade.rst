@@ -111,8 +111,8 @@ tile alone. The grade repairs hold with a 16 ps margin instead of 10 ps:
 routed +26.3 / +9.2 ps in the flow, and the whole sign-off of the tile gave
 setup +29.2 ps and hold +8.2 ps.
 
-Leads read and not acted on
----------------------------
+Other reports read, not acted on
+--------------------------------
 
 - Register tree depth. The grade's tree reaches the spine's registers at a
   mean of 493 ps at SS with 463 buffers (349 BUFx8, 72 BUFx12, 42 BUFx16f).
