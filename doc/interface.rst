@@ -241,7 +241,7 @@ Registers
      - PROG
      - RW
      - 0x0000_0002
-     - [8:0] PROG_LEN, [19:16] IN_COUNT, [27:24] OUT_COUNT
+     - [8:0] PROG_LEN, [19:16] IN_COUNT, [27:24] OUT_COUNT, [28] BREAK (release 1.2)
    * - 0x08
      - STEPS
      - RW
@@ -251,12 +251,12 @@ Registers
      - STATUS
      - R, W1C
      - 0
-     - [0] RUNNING, [1] MBIST_BUSY, [2] DONE, [3] MBIST_DONE, [4] MBIST_FAIL, [5] UNDERFLOW, [6] OVERFLOW, [7] COUNT_ERROR, [8] COLLISION
+     - [0] RUNNING, [1] MBIST_BUSY, [2] DONE, [3] MBIST_DONE, [4] MBIST_FAIL, [5] UNDERFLOW, [6] OVERFLOW, [7] COUNT_ERROR, [8] COLLISION, [9] BREAK (release 1.2)
    * - 0x10
      - STEP_COUNT
      - R
      - 0
-     - [15:0] steps completed since the last START
+     - [15:0] steps completed since the last START, wrapping at 65,536
    * - 0x14
      - STEP_FLAGS
      - R
@@ -266,7 +266,7 @@ Registers
      - IRQ_EN
      - RW
      - 0
-     - [0] DONE, [1] MBIST_DONE, [2] errors (STATUS bits 5 to 8)
+     - [0] DONE, [1] MBIST_DONE, [2] errors (STATUS bits 5 to 8), [3] BREAK (release 1.2)
    * - 0x1C
      - MBIST_RESULT
      - R
@@ -280,15 +280,24 @@ Registers
    * - 0x24
      - ID
      - R
-     - 0x0008_0014
-     - [7:0] RF_DEPTH, [15:8] reserved 0, [23:16] tiles (8)
+     - 0x0008_0114 (release 1.0 and 1.1: 0x0008_0014)
+     - [7:0] RF_DEPTH, [15:8] revision (release 1.2: 1; release 1.0 and 1.1: 0), [23:16] tiles (8)
 
 Unlisted bits read as 0 and writes to them are ignored.
 
 RUNNING is 1 from a START until the sequencer is stopped. MBIST_BUSY is 1
 from MBIST_START until MBIST ends. DONE, MBIST_DONE, UNDERFLOW, OVERFLOW,
-COUNT_ERROR and COLLISION are sticky and cleared by writing 1. MBIST_FAIL is
-the OR of MBIST_RESULT.
+COUNT_ERROR, COLLISION and BREAK are sticky and cleared by writing 1. An
+event in the cycle of the clearing write wins. MBIST_FAIL is the OR of
+MBIST_RESULT.
+
+Release 1.2 adds BREAK (PROG[28], STATUS[9], IRQ_EN[3]) and the revision
+field of ID. With PROG[28] at 1 a run ends after the first step that
+completes with any STEP_FLAGS[7:0] bit set, and every step waits for its
+predecessor's flags, so steps run PROG_LEN + 8 cycles apart. The function,
+the cycle timing and the outcomes where requests meet are given in the
+Matale-LEA specification (Steps, Break on unknown). With PROG[28] at 0,
+release 1.2 behaves as release 1.0 in every cycle, and only ID differs.
 
 SRAM numbering in MBIST_RESULT: 0 to 7 are the program SRAMs of tiles 0 to 7,
 8 to 11 the value plane SRAMs of columns 0 to 3, and 12 to 15 their unknown
@@ -309,6 +318,9 @@ plane SRAMs.
    * - STOP
      - running
      - The run ends after the step in progress. A run waiting in a gap ends at once.
+   * - STOP
+     - running in break mode, in the cycle of a break (release 1.2)
+     - the run ends after the breaking step; BREAK and DONE are set
    * - STOP
      - stopped
      - no effect, OKAY

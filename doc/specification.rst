@@ -390,6 +390,87 @@ A run starts with the START command and ends after STEPS steps, or after the
 step in progress when STOP is written. The sequencer is stopped when no run
 is in progress and the last bundle's writes and exports have all landed.
 
+Break on unknown (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds this subsection, the PROG, STATUS, IRQ_EN and ID fields that
+it names in the interface reference (Matale-LEA interface, Registers), and
+the section Release 1.2 ECO below. Nothing else in this document changes, and
+with BREAK at 0 the cluster behaves exactly as release 1.0 does: every step,
+gap, figure and the throughput of 128 evaluations per tile per cycle are
+unchanged.
+
+PROG[28] BREAK selects break mode for the runs that follow. PROG cannot be
+written while the sequencer is running, so BREAK is constant through a run.
+In break mode:
+
+* Each step is admitted only after its predecessor has completed and the
+  predecessor's flags have been registered. A step that completes in cycle
+  *t* (cycle 6 of its last bundle) is followed by a step whose program read
+  is made in cycle *t* + 2 at the earliest and whose first bundle issues in
+  cycle *t* + 3. Every step but the first of a run therefore follows a gap of
+  eight cycles, and a run that the exchange FIFOs never hold takes
+  PROG_LEN + 8 cycles per step. The FIFO conditions of Steps apply as
+  before, and a step that they hold waits longer.
+* A step that completes with any of STEP_FLAGS[7:0] set, that is with an X
+  or Z result in any issuing lane of any tile, breaks. The break is taken in
+  cycle *t* + 1 from the registered step flags, qualified by the registered
+  completion of that step, so STEP_FLAGS left over from an earlier run never
+  cause a break. The break ends the run: no later step is admitted, and the
+  sequencer stops when the breaking step's writes and exports have landed.
+  STATUS[9] BREAK is set at the end of cycle *t* + 1, and DONE when the
+  sequencer stops (at the end of cycle *t* + 2, or of *t* + 1 when the
+  breaking step was already the last of its run).
+* After a break, STEP_COUNT counts the breaking step as the last one
+  completed, STEP_FLAGS hold its flags, and the value stores, the register
+  files and the forward registers hold exactly the state after that step,
+  since no later bundle has issued.
+* The exchange streams keep running after a break: xin words are still
+  taken into the input FIFO and xout words still leave the output FIFO. For
+  the FIFOs the only promise is that the breaking step popped and pushed its
+  IN_COUNT and OUT_COUNT words and that no later step popped or pushed any.
+
+BREAK is set by every step of a break-mode run that completes with an
+unknown flag, including a run's last step and the step in progress when STOP
+was written; the run then ends as it would have ended anyway. BREAK is
+sticky and is cleared by writing 1 to STATUS[9]; a break in the cycle of that
+write wins, as for every sticky bit. IRQ_EN[3] enables BREAK onto irq.
+
+The break feeds only the run control and the decision to read pc 0 ahead. It
+adds no logic between the tiles' flag pins and admission, whose fan-out
+reaches the program SRAM addresses, the step counters and the columns' owner
+registers.
+
+Where requests meet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - break and STOP in one cycle
+     - the run ends after the breaking step; BREAK and DONE are set
+   * - break in the step that STEPS ends on
+     - the run ends as it would; BREAK is set with DONE, in the same cycle
+   * - break while a STOP is pending
+     - the run ends after the step in progress, as STOP asks; BREAK is set because that step had an unknown
+   * - write of 1 to STATUS[9] in the cycle that a break sets it
+     - BREAK is set: the event wins over the clear
+   * - START in the cycle after a step that breaks (possible only when that step was the run's last)
+     - BREAK is set for the finished run, and the new run starts; its first step is admitted
+   * - core reset during a break-mode run, or after a break
+     - the run is abandoned and STATUS, including BREAK, and PROG, including BREAK mode, return to reset; an AHB transfer in the first cycles after the reset gets an error response, as in Resets
+   * - fabric reset while irq is raised by BREAK
+     - irq is 0 while the fabric side is in reset; BREAK is kept in the core domain, and irq is raised again within four fabric cycles after the fabric side leaves reset
+
+STEP_COUNT is 16 bits and wraps at 65,536. In an endless run (STEPS = 0) a
+break after step 65,535 therefore reads as a small count. Software that needs
+the step number of a break in a longer run splits it into runs of at most
+65,535 steps each (STEPS > 0) and adds their counts: in break mode every
+step already follows a gap, so results are the same as in one endless run,
+under the program rules below. Alternatively it reads STEP_COUNT at least
+once in every 65,536 x (PROG_LEN + 8) core cycles and counts the wraps.
+
 Program rules at step boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
