@@ -632,3 +632,27 @@ signoff-fast:
 
 handoff-fast:
 	$(MAKE) --no-print-directory GRADE=fast handoff
+
+# release 1.2: a functional ECO on release 1.0's routed cluster
+# the patches in eco/ are applied to copies of rtl/, tb/ and model/ in
+# build/eco/src, so that the frozen sources keep building releases 1.0 and 1.1.
+ECO_BUILD = build/eco
+ECO_SRC = $(ECO_BUILD)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_BASE_FILES = $(shell find rtl tb model -type f 2>/dev/null | sort)
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/applied
+$(ECO_BUILD)/stamps/sources.hash: FORCE
+	$(call input_hash,$@,$(ECO_BASE_FILES) $(ECO_PATCHES),)
+
+$(ECO_SRC)/applied: $(ECO_BUILD)/stamps/sources.hash
+	@test -n "$(ECO_PATCHES)" || { echo "eco/ holds no patch"; exit 1; }
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@tar cf - rtl tb model | tar xf - -C $(ECO_SRC)
+	@for patch in $(ECO_PATCHES); do \
+		patch -p1 -d $(ECO_SRC) --batch --forward --no-backup-if-mismatch < $$patch > $(ECO_SRC)/$$(basename $$patch).log 2>&1 \
+		|| { cat $(ECO_SRC)/$$(basename $$patch).log; echo "$$patch does not apply"; exit 1; }; \
+		! grep -q "fuzz\|offset" $(ECO_SRC)/$$(basename $$patch).log || echo "$$patch applies with offsets: refresh it"; \
+	done
+	@echo "$(ECO_PATCHES)" > $@
