@@ -28,6 +28,22 @@ TILE_LEVEL = lea_tile$(if $(GRADE),_$(GRADE))
 CLUSTER_LEVEL = lea_cluster$(if $(GRADE),_$(GRADE))
 export GRADE
 
+# functional ECO of release 1.2
+# ECO=1 builds lea_cluster_eco in build/eco from release 1.0's routed
+# cluster and the patched sources in build/eco/src. the tile is release
+# 1.0's, in build/tile.
+ECO ?=
+SOURCE_PREFIX =
+CLUSTER_DESIGN = $(if $(GRADE),designs/$(CLUSTER_LEVEL).json,design.json)
+ifeq ($(ECO),1)
+GRADE_BUILD = build/eco
+TILE_BUILD = build/tile
+CLUSTER_LEVEL = lea_cluster_eco
+CLUSTER_FILELIST = build/eco/files.f
+CLUSTER_DESIGN = designs/lea_cluster_eco.json
+SOURCE_PREFIX = build/eco/src/
+endif
+
 # tile
 TILE_BUILD ?= $(GRADE_BUILD)/tile
 TILE_FILELIST ?= rtl/tile/files.f
@@ -378,12 +394,11 @@ CLUSTER_BACKEND_ENV = $(CLUSTER_ENV) SDC_SHIFT=$(CLUSTER_SDC_SHIFT) FAST_MACRO_L
 CLUSTER_BACKEND_INPUTS = $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC_FUNC) $(CLUSTER_SDC_SHIFT) $(CLUSTER_MACRO_LIBS) \
 	$(CLUSTER_FAST_MACRO_LIBS) tools/pnr_hooks.tcl
 CLUSTER_SIGNOFF = build/signoff/$(CLUSTER_LEVEL)
-CLUSTER_DESIGN = $(if $(GRADE),designs/$(CLUSTER_LEVEL).json,design.json)
 CLUSTER_SIGNOFF_INPUTS = signoff/$(CLUSTER_LEVEL).toml signoff/$(CLUSTER_LEVEL).limits.toml signoff/lea_cluster.common.toml \
 	signoff/lea_cluster.landings.toml $(CLUSTER_DESIGN) $(CLUSTER_SDC_FUNC) $(CLUSTER_SDC_SHIFT) $(CLUSTER_RTL) \
 	$(TILE_VIEWS)/lea_tile.lef $(TILE_VIEWS)/lea_tile_slow.lib $(TILE_VIEWS)/lea_tile_typical.lib \
 	$(TILE_VIEWS)/lea_tile_fast.lib $(TILE_BUILD)/final.gds \
-	$(wildcard tb/cluster/*.sv tb/common/*.sv model/*.sv signoff/pending)
+	$(wildcard $(addprefix $(SOURCE_PREFIX),tb/cluster/*.sv tb/common/*.sv model/*.sv) signoff/pending)
 
 .PHONY: cts-cluster route-cluster eco-cluster gds-cluster views-cluster signoff-cluster picture-cluster
 
@@ -393,8 +408,10 @@ $(CLUSTER_BUILD)/stamps/cts.hash: $(CLUSTER_BUILD)/placed.def FORCE
 $(CLUSTER_BUILD)/stamps/route.hash: $(CLUSTER_BUILD)/cts.odb FORCE
 	$(call input_hash,$@,$< flow/cluster/route.tcl $(CLUSTER_BACKEND_INPUTS),$(SLOW_LIBS) $(FAST_LIBS))
 
+ifneq ($(ECO),1)
 $(CLUSTER_BUILD)/stamps/eco.hash: $(CLUSTER_BUILD)/final.odb FORCE
 	$(call input_hash,$@,$< flow/cluster/eco.tcl $(CLUSTER_BACKEND_INPUTS),$(SLOW_LIBS) $(FAST_LIBS))
+endif
 
 $(CLUSTER_BUILD)/stamps/gds.hash: $(CLUSTER_BUILD)/eco.odb $(TILE_BUILD)/final.gds FORCE
 	$(call input_hash,$@,$(CLUSTER_BUILD)/eco.def flow/cluster/gds.py $(KLAYOUT_TECH) $(CELL_GDS) $(TILE_BUILD)/final.gds $(CLUSTER_MACRO_LEFS),$(TECH_LEF) $(CELL_LEFS))
@@ -426,11 +443,13 @@ $(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/stamps/route.hash
 		$(CLUSTER_BUILD)/reports/route_area.rpt
 
 # repair on the routed cluster, or the routed cluster unchanged
+ifneq ($(ECO),1)
 eco-cluster: $(CLUSTER_BUILD)/eco.odb
 $(CLUSTER_BUILD)/eco.odb: $(CLUSTER_BUILD)/stamps/eco.hash
 	@mkdir -p $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/reports
 	$(CLUSTER_BACKEND_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/eco.log flow/cluster/eco.tcl > /dev/null
 	@cat $(CLUSTER_BUILD)/reports/eco_summary.txt
+endif
 
 # layout, with the tile's own GDS; the SRAMs stay black boxes
 gds-cluster: $(CLUSTER_BUILD)/final.gds
@@ -498,10 +517,10 @@ slvt-cluster:
 # four-state reset check of both levels, and once with an input left unknown after reset
 .PHONY: xcheck xcheck-bad
 xcheck:
-	SIM_RUN="$(SIM_RUN)" tests/xcheck/run.sh
+	SIM_RUN="$(SIM_RUN)" CLUSTER_FILELIST=$(CLUSTER_FILELIST) tests/xcheck/run.sh
 
 xcheck-bad:
-	SIM_RUN="$(SIM_RUN)" tests/xcheck/run.sh --bad
+	SIM_RUN="$(SIM_RUN)" CLUSTER_FILELIST=$(CLUSTER_FILELIST) tests/xcheck/run.sh --bad
 
 # scan shift through every chain of the cluster: chain 4c+i runs through chain i of
 # tiles (0, c) and (1, c) and a spine segment; chain 16 is the fabric chain
@@ -655,4 +674,50 @@ $(ECO_SRC)/applied: $(ECO_BUILD)/stamps/sources.hash
 		|| { cat $(ECO_SRC)/$$(basename $$patch).log; echo "$$patch does not apply"; exit 1; }; \
 		! grep -q "fuzz\|offset" $(ECO_SRC)/$$(basename $$patch).log || echo "$$patch applies with offsets: refresh it"; \
 	done
+	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/cluster/files.f > $(ECO_BUILD)/files.f
 	@echo "$(ECO_PATCHES)" > $@
+
+# the ECO's plan and layout
+# the plan compares release 1.0's routed netlist with the synthesis of the
+# patched sources, and lists the cells that bring each changed cone into the
+# database. the layout stage applies it to release 1.0's routed cluster.
+ECO_START_BUILD = build/cluster
+ECO_LIBS = $(SLOW_LIBS) $(CLUSTER_MACRO_LIBS)
+ifeq ($(ECO),1)
+$(CLUSTER_BUILD)/stamps/plan.hash: $(CLUSTER_BUILD)/synth/synth.v FORCE
+	$(call input_hash,$@,$(ECO_START_BUILD)/eco.v $< scripts/eco_cones.py $(CLUSTER_MACRO_LIBS),$(SLOW_LIBS))
+
+$(CLUSTER_BUILD)/plan/plan.tcl: $(CLUSTER_BUILD)/stamps/plan.hash
+	@test -f $(ECO_START_BUILD)/eco.odb || { echo "release 1.0's routed cluster is missing: make eco-cluster"; exit 1; }
+	@mkdir -p $(CLUSTER_BUILD)/plan
+	python3 scripts/eco_cones.py $(ECO_START_BUILD)/eco.v $(CLUSTER_BUILD)/synth/synth.v $@.new \
+		$(CLUSTER_BUILD)/plan/summary.json $(ECO_LIBS)
+	@mv $@.new $@
+
+$(CLUSTER_BUILD)/stamps/eco.hash: $(CLUSTER_BUILD)/plan/plan.tcl FORCE
+	$(call input_hash,$@,$(ECO_START_BUILD)/eco.odb $(ECO_START_BUILD)/reports/scan_chains.tsv $< \
+		flow/cluster/eco_function.tcl $(CLUSTER_BACKEND_INPUTS),$(SLOW_LIBS) $(FAST_LIBS))
+
+.PHONY: eco-plan eco-cluster
+eco-plan: $(CLUSTER_BUILD)/plan/plan.tcl
+eco-cluster: $(CLUSTER_BUILD)/eco.odb
+$(CLUSTER_BUILD)/eco.odb: $(CLUSTER_BUILD)/stamps/eco.hash
+	@mkdir -p $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/reports
+	cp $(ECO_START_BUILD)/landings.toml $(CLUSTER_BUILD)/landings.toml
+	ECO_START=$(ECO_START_BUILD)/eco.odb ECO_START_CHAINS=$(ECO_START_BUILD)/reports/scan_chains.tsv \
+	ECO_PLAN=$(CLUSTER_BUILD)/plan/plan.tcl $(CLUSTER_BACKEND_ENV) \
+		$(PNR_RUN) -log $(CLUSTER_BUILD)/logs/eco.log flow/cluster/eco_function.tcl > /dev/null
+	@cat $(CLUSTER_BUILD)/reports/eco_summary.txt
+endif
+
+# release 1.2: release 1.0's tile and routed cluster first, then the ECO
+# level's sign-off and own checks in build/eco
+.PHONY: signoff-eco handoff-eco
+signoff-eco:
+	$(MAKE) --no-print-directory eco-cluster signoff-tile
+	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory ECO=1 signoff
+
+handoff-eco:
+	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory ECO=1 handoff

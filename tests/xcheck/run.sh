@@ -38,7 +38,7 @@ check() {
 }
 
 check lea_tile_xcheck -f rtl/tile/files.f "$cells" tests/xcheck/lea_tile_xcheck.sv
-check lea_cluster_xcheck -f rtl/cluster/files.f "$cells" tb/common/lea_tb_pkg.sv tb/common/fakeram_256x128.sv \
+check lea_cluster_xcheck -f "${CLUSTER_FILELIST:-rtl/cluster/files.f}" "$cells" tb/common/lea_tb_pkg.sv tb/common/fakeram_256x128.sv \
   tb/common/fakeram7_256x32.sv tests/xcheck/lea_cluster_xcheck.sv
 
 exit $status
