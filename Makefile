@@ -41,6 +41,7 @@ TILE_BUILD = build/tile
 CLUSTER_LEVEL = lea_cluster_eco
 CLUSTER_FILELIST = build/eco/files.f
 CLUSTER_DESIGN = designs/lea_cluster_eco.json
+CLUSTER_SDC_FUNC = constraints/lea_cluster.func.sdc
 SOURCE_PREFIX = build/eco/src/
 endif
 
@@ -230,7 +231,7 @@ picture-tile: $(TILE_BUILD)/eco.odb
 # synthesis, and its LEF abstract is placed eight times.
 CLUSTER_BUILD ?= $(GRADE_BUILD)/cluster
 CLUSTER_FILELIST ?= rtl/cluster/files.f
-CLUSTER_SDC_FUNC = constraints/$(CLUSTER_LEVEL).func.sdc
+CLUSTER_SDC_FUNC ?= constraints/$(CLUSTER_LEVEL).func.sdc
 CLUSTER_SDC_SHIFT = constraints/lea_cluster.shift.sdc
 CLUSTER_RTL = $(shell cat $(CLUSTER_FILELIST) 2>/dev/null)
 CLUSTER_STAGE_SCRIPTS = flow/cluster/settings.tcl $(if $(GRADE),flow/cluster/$(GRADE).tcl)

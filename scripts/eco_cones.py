@@ -341,6 +341,83 @@ class Simulation:
         return found
 
 
+# random values tell functions apart only where they differ often, so a net
+# is reused only when both cones have the same leaves, few enough to be
+# simulated over every combination
+EXACT_MAX_LEAVES = 20
+
+
+def cone_leaves(sim, net):
+    leaves = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        key = sim.leaf_key(current)
+        if key is not None:
+            if not key.startswith("const"):
+                leaves.add(key)
+            continue
+        if len(leaves) > EXACT_MAX_LEAVES:
+            return None
+        inst, _ = sim.driver[current]
+        master, connections = sim.netlist.insts[inst]
+        stack.extend(n for p, n in connections.items() if sim.cells[master].get(p, ("", None))[0] == "input")
+    return leaves if len(leaves) <= EXACT_MAX_LEAVES else None
+
+
+def exhaustive_value(sim, net, patterns, mask):
+    values = {}
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in values:
+            stack.pop()
+            continue
+        key = sim.leaf_key(current)
+        if key is not None:
+            values[current] = (mask if key == "const 1" else 0) if key.startswith("const") else patterns[key]
+            stack.pop()
+            continue
+        inst, pin = sim.driver[current]
+        master, connections = sim.netlist.insts[inst]
+        inputs = {p: n for p, n in connections.items() if sim.cells[master].get(p, ("", None))[0] == "input"}
+        pending = [n for n in inputs.values() if n not in values]
+        if pending:
+            stack.extend(pending)
+            continue
+        result = sim.function(master, pin)({p: values[n] for p, n in inputs.items()})
+        values[current] = result & mask
+        stack.pop()
+    return values[net]
+
+
+def exactly_equal(first, first_net, second, second_net):
+    leaves = cone_leaves(first, first_net)
+    if leaves is None or leaves != cone_leaves(second, second_net):
+        return False
+    count = 1 << len(leaves)
+    mask = (1 << count) - 1
+    patterns = {}
+    for index, key in enumerate(sorted(leaves)):
+        word = ((1 << (1 << index)) - 1) << (1 << index)
+        length = 1 << (index + 1)
+        while length < count:
+            word |= word << length
+            length *= 2
+        patterns[key] = word & mask
+    global MASK
+    saved = MASK
+    MASK = mask
+    try:
+        return exhaustive_value(first, first_net, patterns, mask) == exhaustive_value(second, second_net, patterns, mask)
+    finally:
+        MASK = saved
+
+
 def main():
     sys.setrecursionlimit(100000)
     routed_path, new_path, plan_path, summary_path = sys.argv[1:5]
@@ -428,7 +505,7 @@ def main():
             created_nets[net] = match
             reused.add(match)
             return match
-        if value in by_value:
+        if value in by_value and exactly_equal(new, net, routed, by_value[value]):
             created_nets[net] = by_value[value]
             reused.add(by_value[value])
             return by_value[value]
@@ -521,6 +598,14 @@ def main():
             plan.write(f"    {{remove {{{inst}}}}}\n")
         plan.write("}\n")
 
+    # routed nets whose pins the plan changes: those reused by the new
+    # cones, those that the changed endpoints leave, the pins of removed
+    # cells, and each new register's clock, scan enable and chain nets
+    touched = set(reused)
+    touched.update(routed_ends[e] for e in changed)
+    for inst in dead:
+        touched.update(routed.netlist.insts[inst][1].values())
+    touched = {net for net in touched if net in routed.driver or net in routed.loads}
     summary = {
         "endpoints_compared": len(new_ends),
         "endpoints_changed": changed,
@@ -531,6 +616,7 @@ def main():
         "routed_nets_reused": len(reused),
         "cells_removed": sorted(dead),
         "cells_removed_count": len(dead),
+        "routed_nets_touched": len(touched) + 3 * len(new_flops),
     }
     with open(summary_path, "w") as handle:
         json.dump(summary, handle, indent=1)
