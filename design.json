@@ -73,7 +73,8 @@
       "+test=mbist",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=regfile"
     ]
   },
   "spec": "doc/specification.rst",

@@ -337,6 +337,17 @@ module lea_cluster_tb;
   localparam int TILE_SEEDS = 256 - TILE_LOAD;
   localparam int TILE_ROUNDS = 5;
 
+  localparam int HIGH_ADDRESSES = 32 - RF_DEPTH_DEFAULT;
+  localparam int REGFILE_BLANK = RF_DEPTH_DEFAULT + LANES * HIGH_ADDRESSES;
+  localparam int REGFILE_PROBES = (RF_DEPTH_DEFAULT + 2) / 3;
+  localparam int REGFILE_LOAD = 2 * REGFILE_BLANK + SOUTH_LATENCY;
+  localparam int REGFILE_INVERT = REGFILE_LOAD + RF_DEPTH_DEFAULT;
+  localparam int REGFILE_PROBE = REGFILE_INVERT + RF_DEPTH_DEFAULT + REUSE_DISTANCE - 1;
+  localparam int REGFILE_LEN = REGFILE_PROBE + 2 * LANES * REGFILE_PROBES + SOUTH_LATENCY;
+  localparam int REGFILE_SEEDS = REGFILE_BLANK + LANES * REGFILE_PROBES;
+  localparam int REGFILE_ROWS = 128;
+  localparam int REGFILE_ROUNDS = 2;
+
   // program images, built as class methods so that each is compiled once
   class program_image;
     logic [127:0] image [TILES][ENTRIES];
@@ -671,6 +682,65 @@ module lea_cluster_tb;
           end
           image[t][pc] = {head(bnd_src, vs_op, vs_address, probe, 1'b1, !owner),
                           lanes[3], lanes[2], lanes[1], lanes[0]};
+        end
+      end
+    endfunction
+
+    // register file program
+    // store slots alternate with the other row's, and the store is only written while
+    // no seed read is due, so that the program has no collision
+    function automatic void store_slot(int unsigned t, int unsigned pc, int unsigned slot, int unsigned lane,
+                                       logic [27:0] probe);
+      int unsigned row = t / 4;
+      logic [27:0] lanes [4] = '{default: '0};
+      lanes[lane] = probe;
+      image[t][pc] = {head(BND_NONE, VS_WRITE, REGFILE_ROWS * row + slot, lane, 1'b1),
+                      lanes[3], lanes[2], lanes[1], lanes[0]};
+    endfunction
+
+    function automatic void build_regfile();
+      clear(REGFILE_LEN);
+      for (int t = 0; t < TILES; t++) begin
+        int unsigned row = t / 4;
+
+        // all-X reads: every entry before its load, and every address at or above RF_DEPTH from every lane
+        for (int slot = 0; slot < REGFILE_BLANK; slot++) begin
+          int unsigned dst = RF_DEPTH_DEFAULT + slot % HIGH_ADDRESSES;
+          if (slot < RF_DEPTH_DEFAULT)
+            store_slot(t, 2 * slot + row, slot, slot % LANES, gate(OP_PASS, r(slot), BND, BND, dst));
+          else
+            store_slot(t, 2 * slot + row, slot, (slot - RF_DEPTH_DEFAULT) / HIGH_ADDRESSES,
+                       gate(OP_PASS, r(dst), BND, BND, dst));
+        end
+
+        // seeds: lane e % 4 loads entry e, and row 1 loads the inverse
+        for (int entry = 0; entry < RF_DEPTH_DEFAULT; entry++) begin
+          int unsigned pc = REGFILE_LOAD + entry;
+          logic [27:0] lanes [4] = '{default: '0};
+          lanes[entry % LANES] = (row == 0) ? copy(BND, entry) : invert(BND, entry);
+          image[t][pc] = {head(BND_VSTORE, (pc % 2 == row) ? VS_READ : VS_NONE, REGFILE_SEEDS + entry),
+                          lanes[3], lanes[2], lanes[1], lanes[0]};
+        end
+
+        // four inversion passes at once: in bundle i lane k inverts entry (i + 5k) % 20, so every
+        // lane writes every entry once and each entry is written every fifth bundle
+        for (int i = 0; i < RF_DEPTH_DEFAULT; i++) begin
+          logic [27:0] lanes [4];
+          foreach (lanes[k]) begin
+            int unsigned entry = (i + k * RF_DEPTH_DEFAULT / LANES) % RF_DEPTH_DEFAULT;
+            lanes[k] = invert(r(entry), entry);
+          end
+          image[t][REGFILE_INVERT + i] = {head(BND_NONE, VS_NONE), lanes[3], lanes[2], lanes[1], lanes[0]};
+        end
+
+        // the seeds are known, so a write held off inverts all 32 instances of one operand of a probe
+        // each lane reads every entry, and ports A, B and C each take a third of them
+        for (int i = 0; i < LANES * REGFILE_PROBES; i++) begin
+          int unsigned lane = i / REGFILE_PROBES;
+          int unsigned first = i % REGFILE_PROBES + lane * RF_DEPTH_DEFAULT / LANES;
+          store_slot(t, REGFILE_PROBE + 2 * i + row, REGFILE_BLANK + i, lane,
+                     gate(OP_XOR3, r(first % RF_DEPTH_DEFAULT), r((first + REGFILE_PROBES) % RF_DEPTH_DEFAULT),
+                          r((first + 2 * REGFILE_PROBES) % RF_DEPTH_DEFAULT), RF_DEPTH_DEFAULT + i % HIGH_ADDRESSES));
         end
       end
     endfunction
@@ -1605,6 +1675,26 @@ module lea_cluster_tb;
       test_tiles();
     endtask
 
+    // register file run
+    task automatic test_regfile();
+      power_up();
+      programs.build_regfile();
+      take_image();
+      load_image(0, 0);
+      for (int round = 0; round < REGFILE_ROUNDS; round++) begin
+        for (int c = 0; c < COLUMNS; c++) load_stores(c, REGFILE_SEEDS, RF_DEPTH_DEFAULT);
+        start(1);
+        wait_stopped();
+        check_run(1, $sformatf("regfile, round %0d", round));
+        for (int t = 0; t < TILES; t++)
+          for (int i = 0; i < LANES * REGFILE_PROBES; i++)
+            if (has_unknown(model.vstore[t % 4][REGFILE_ROWS * (t / 4) + REGFILE_BLANK + i])) begin
+              bench_fail($sformatf("regfile: probe %0d of tile %0d carries an unknown", i, t));
+              break;
+            end
+      end
+    endtask
+
     // mbist run
     localparam int TAG_ENTRY = 8'hA7;
 
@@ -2046,6 +2136,7 @@ module lea_cluster_tb;
       "reset_core":   tests.test_reset_core();
       "reset_fabric": tests.test_reset_fabric();
       "reset_both":   tests.test_reset_both();
+      "regfile":      tests.test_regfile();
       default:        bench_fail($sformatf("unknown test '%s'", test_name));
     endcase
     tests.core_cycles(20);
