@@ -271,9 +271,12 @@ legalize
 # a round repairs and legalizes first, then routes what changed and fills.
 # buffers added after detailed routing would have no wires, so nothing is
 # repaired once a round has routed.
+# the margins are those of the release's repair, except for hold: paths of
+# the start that hold by a few picoseconds are left as they are, and only
+# what the change breaks is repaired
 set slew_margin 10
 set setup_margin 10
-set hold_margin 10
+set hold_margin 3
 set summary [open $reports/eco_summary.txt w]
 set fill_cells {}
 foreach flavour {R L SL} {
@@ -288,7 +291,14 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         global_route -start_incremental
     }
     set round_shapes [net_shapes $block]
-    estimate_parasitics -global_routing
+
+    # routed nets carry their extracted parasitics, and new nets have none
+    # until they are routed, so the round's check after routing decides
+    extract_parasitics -for_timing
+    report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 \
+        > $reports/eco_hold_before_$round.rpt
+    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 \
+        > $reports/eco_setup_before_$round.rpt
     unset_case_analysis $test_controls
     repair_design -case_ports -slew_margin $slew_margin
     set_case_analysis 0 $test_controls
