@@ -297,7 +297,8 @@ completes with any STEP_FLAGS[7:0] bit set, and every step waits for its
 predecessor's flags, so steps run PROG_LEN + 8 cycles apart. The function,
 the cycle timing and the outcomes where requests meet are given in the
 Matale-LEA specification (Steps, Break on unknown). With PROG[28] at 0,
-release 1.2 behaves as release 1.0 in every cycle, and only ID differs.
+release 1.2 behaves as release 1.0 in every cycle. Only the register reads
+differ: ID, and PROG[28] and IRQ_EN[3] after a write of 1 to them.
 
 SRAM numbering in MBIST_RESULT: 0 to 7 are the program SRAMs of tiles 0 to 7,
 8 to 11 the value plane SRAMs of columns 0 to 3, and 12 to 15 their unknown

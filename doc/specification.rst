@@ -420,7 +420,8 @@ In break mode:
   sequencer stops when the breaking step's writes and exports have landed.
   STATUS[9] BREAK is set at the end of cycle *t* + 1, and DONE when the
   sequencer stops (at the end of cycle *t* + 2, or of *t* + 1 when the
-  breaking step was already the last of its run).
+  breaking step was already the last of its run, because STEPS ended there
+  or a STOP was pending).
 * After a break, STEP_COUNT counts the breaking step as the last one
   completed, STEP_FLAGS hold its flags, and the value stores, the register
   files and the forward registers hold exactly the state after that step,
@@ -456,8 +457,8 @@ Where requests meet:
      - the run ends after the step in progress, as STOP asks; BREAK is set because that step had an unknown
    * - write of 1 to STATUS[9] in the cycle that a break sets it
      - BREAK is set: the event wins over the clear
-   * - START in the cycle after a step that breaks (possible only when that step was the run's last)
-     - BREAK is set for the finished run, and the new run starts; its first step is admitted
+   * - START acting in cycle *t* + 2 after the last step of a run broke (the earliest, since RUNNING first reads 0 in *t* + 1)
+     - BREAK stays set for the finished run, and the new run starts; its first step is admitted, with its program read in cycle *t* + 3
    * - core reset during a break-mode run, or after a break
      - the run is abandoned and STATUS, including BREAK, and PROG, including BREAK mode, return to reset; an AHB transfer in the first cycles after the reset gets an error response, as in Resets
    * - fabric reset while irq is raised by BREAK
@@ -727,3 +728,54 @@ Budgets
 
 The tile's port budgets are derived in the flow reference (Matale-LEA flow,
 port budgets) and checked by flat timing across the hierarchy.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 is made as a functional ECO on release 1.0's routed cluster, the
+database that chip integration holds. The tile, the outline, the pins and
+their order, the power grid, the tiles and SRAMs and every other cell of
+release 1.0 stay where they are. The RTL change stands as a patch to the
+spine (``lea_regs``, ``lea_sequencer``, ``lea_issue``, ``lea_step_status``
+and their wiring in ``lea_cluster``).
+
+The patched RTL is synthesized as release 1.0's was, and the synthesized
+netlist is compared with release 1.0's routed netlist at every register,
+clock gate, macro input and output port. Seven registers change their next
+state (``run_active``, ``read_ahead``, the irq register of the bridge and
+read data bits 3, 8, 9 and 28) and four are added (``break_mode``,
+``break_bit``, ``irq_en[3]`` and ``step_done``). Their new fan-in cones are
+brought into the database, taking every net of the routed netlist that
+computes the same function, and the old cones' cells that no longer reach an
+endpoint are removed. The new registers are scan flops, each placed beside a
+register of its own clock, on that register's clock net and scan enable, and
+joined to its scan chain just ahead of it.
+
+The targets below were derived from the synthesized patch (the plan of the
+cones) before the first ECO layout. The sign-off configuration of
+``lea_cluster_eco`` holds them as goals on the figures of its frozen check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - derivation
+   * - cells added
+     - at most 146
+     - 75 cells of the new cones and 4 registers; 48 hold buffers for the scan chain, four for each of the three chain and functional hops that each new register makes (release 1.0's chains need at most 3 on 99.9% of their hops); 19 setup and slew buffers, a quarter of the cone cells
+   * - cells removed
+     - at most 34
+     - the old cones' cells, each named as an exception of the frozen check
+   * - cells moved or resized
+     - 0
+     - every cell of release 1.0 is locked and kept from repair
+   * - nets rerouted
+     - at most 782
+     - 79 new nets and 178 nets whose pins the plan changes, two nets for each allowed repair buffer, and as many again for neighbours that the router moves
+   * - timing, drop, SLVT share
+     - the limits of ``lea_cluster``
+     - the same locked limits at 943 ps
+
+The exceptions of the frozen check are the 34 removed cells, and the four new
+registers as new sinks of the clock tree.
