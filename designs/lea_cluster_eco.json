@@ -74,13 +74,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both",
-      "+test=break",
-      "+test=break_run",
-      "+test=break_stop",
-      "+test=break_status",
-      "+test=break_start",
-      "+test=break_reset",
-      "+test=break_stream"
+      "+test=regfile",
+      "+test=break"
     ]
   },
   "spec": "doc/specification.rst",
