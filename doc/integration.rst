@@ -194,6 +194,43 @@ The constraints source the sign-off installation's ``sdc.tcl``
 clock's mean arrival. A chip flow without that file must give the same
 reference pins.
 
+After the copy, ``make handoff-read`` reads each level's views back in the
+router as a chip flow would, in two sessions for each corner (SS, TT and FF).
+The first reads the kit's technology and cell LEFs, for the cluster also the
+SRAMs' LEFs and the tile's hand-off LEF, then the level's LEF, the corner's
+Liberty (with the SRAMs' and the tile's hand-off Liberty for the cluster),
+the netlist linked at its top module, the corner's SPEF and the functional
+SDC, and times the level with propagated clocks. The second places the
+level's Liberty view of the corner in a shell with the same ports and times
+it with the same SDC. A session fails when a view is missing or can't be
+read, when the netlist can't be linked, when a signal pin of the LEF is not
+a port of the netlist's top module or a pin of the Liberty cell, or the
+reverse, when a pin's direction differs between them, when VDD or VSS of the
+LEF is no pg_pin of the Liberty cell, or when the SPEF leaves a driver
+unannotated whose net reaches a load. The netlist has no supply ports, so
+supply pins are compared with the Liberty cell only. ``make
+handoff-read-bad`` must fail on a copy of the tile's LEF with bnd_word[0]
+renamed and on a slow Liberty view without scan_en.
+
+Each level's report (LEVEL.read/report.txt beside the copy) sets setup and
+hold at each corner, the slacks at the output budgets and each clock's mean
+arrival beside the sign-off run's figures, and marks a difference above
+2 ps. A difference is recorded and never fails the target. The router's
+level slacks lie within 1.5 ps of the sign-off's wherever an internal or
+input path is the worst. At an output budget the router takes the
+reference register's early arrival with a reconvergence credit, where the
+sign-off's timer takes its late arrival, so the router's output slacks are
+8 to 45 ps lower (record Hand-off views read back). OpenROAD gives the
+sign-off figures exactly from the same views.
+
+The budgets count from the mean arrival at the level's own registers. A
+chip that reads the Liberty view with the clock propagated to the pin and
+applies the functional SDC unchanged counts them from the pin instead, so
+every port slack moves by about that arrival. Output setup at SS then reads
+-118.9 ps for lea_tile and -402.6 ps for lea_cluster. Such a chip must move
+each budget by the clock's insertion delay (see Clocks), or time the real
+paths to its own registers.
+
 The 1.12 GHz grade
 ------------------
 
@@ -242,6 +279,8 @@ Not checked
 * The reset synchronizers' bypass in test_mode is exercised only by the scan
   shift check, not in capture or functional operation.
 * The kit has no antenna rules, so no antenna check was made.
+* The hand-off read streams no GDS, reads no shift SDC and does not compare
+  the LEF's pin shapes with the layout.
 * Drop above the landings, current density and electromigration were not
   analysed.
 * One mutant of the cluster's RTL survives the testbench. It changes a
