@@ -385,9 +385,11 @@ while {[gets $listing line] >= 0} {
     lappend rows [split $line "\t"]
 }
 close $listing
+# registers placed ahead of one neighbour stand in the order of their
+# insertion, each after the one before
 set ahead {}
 foreach insert $chain_inserts {
-    dict set ahead [lindex $insert 1] [lindex $insert 0]
+    dict lappend ahead [plain [lindex $insert 1]] [lindex $insert 0]
 }
 set chains [open $reports/scan_chains.tsv w]
 puts $chains $header
@@ -400,11 +402,13 @@ foreach row $rows {
         set position 0
     }
     if {[dict exists $ahead [plain $name]]} {
-        set flop [find_inst [dict get $ahead [plain $name]]]
-        lassign [$flop getLocation] x y
-        puts $chains [format "%s\t%d\t%s\t%.3f\t%.3f" $chain $position [$flop getName] \
-            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        incr position
+        foreach new_flop [dict get $ahead [plain $name]] {
+            set flop [find_inst $new_flop]
+            lassign [$flop getLocation] x y
+            puts $chains [format "%s\t%d\t%s\t%.3f\t%.3f" $chain $position [$flop getName] \
+                [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            incr position
+        }
         dict unset ahead [plain $name]
     }
     puts $chains [format "%s\t%d\t%s\t%s\t%s" $chain $position $name [lindex $row 3] [lindex $row 4]]
