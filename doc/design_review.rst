@@ -141,3 +141,52 @@ Second review
      - The specification gives truth tables for MUX2 and MAJ3. An unknown select gives the common value when A and B are known and equal.
      - tile bench run opcodes
      - in full
+
+Review of the release 1.2 ECO
+-----------------------------
+
+The change (break on unknown, Matale-LEA specification, Break on unknown and
+Release 1.2 ECO) was reviewed before it was made. The runs referred to are
+the ECO's (runs/release_1_2.rst): the cluster bench with the break run on
+the patched RTL, and the sign-off of ``lea_cluster_eco`` with its own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 7 24 29 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - tests and runs
+     - run
+   * - E1
+     - A break taken from the tiles' flag pins straight into admission adds a gate to paths that reach the program SRAM addresses and the owner registers across the die, where the ECO cannot move the locked cells. A break read from STEP_FLAGS alone refuses the first step of a run started after a break, because START does not clear them.
+     - high
+     - The break is taken in the cycle after completion from the registered step flags, qualified by a registered completion (``step_done``), and feeds only run control and the read-ahead register. ``admit`` is unchanged.
+     - break run (a second break-mode run after a break, with the old unknown flags still standing, admits its first step); flat timing of the changed cluster at SS and FF; equivalence and rtl checks of sign-off
+     - in full
+   * - E2
+     - Timing repair after detailed routing leaves new buffers without wires and resized cells over locked neighbours.
+     - high
+     - Each ECO round repairs and legalizes with every cell of release 1.0 locked and kept from repair, then removes the wires of the nets whose pins changed, routes them (global, then detailed) and fills. Nothing is repaired after a round has routed.
+     - sign-off's routing, lvs, placement, frozen and slack checks of lea_cluster_eco
+     - in full
+   * - E3
+     - Size goals read off the ECO's own run bound nothing.
+     - high
+     - The goals are derived from the plan of the synthesized patch (Release 1.2 ECO). The first statement of the rerouted-nets goal (391) had no allowance for neighbours that the router moves. A trial layout's frozen check then read 407, and the allowance was added at one neighbour for each changed net (782), so this one goal was revised after a layout had been seen.
+     - frozen check and goals of lea_cluster_eco
+     - in part: the revision of the rerouted-nets goal followed a trial layout
+   * - E4
+     - The exchange FIFOs cannot hold the state after the breaking step, because the streams keep running.
+     - medium
+     - The specification promises only that the breaking step popped and pushed its words and that no later step did.
+     - break run, part break_stream (both streams random, break in step 6 of an endless run, words checked against the model)
+     - in full
+   * - E5
+     - STEP_COUNT wraps at 65,536 in an endless run, so a break past it reads a small count.
+     - low
+     - The specification states the wrap and how software finds a break in a longer run.
+     - none: a test past the wrap takes about 618 us of simulation in break mode, beyond the bench's time budget
+     - not run
