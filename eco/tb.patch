@@ -1,6 +1,6 @@
 diff -ruN a/tb/cluster/README.rst b/tb/cluster/README.rst
---- a/tb/cluster/README.rst	2026-12-24 14:53:11.665799257 +0000
-+++ b/tb/cluster/README.rst	2026-12-24 14:53:11.675294422 +0000
+--- a/tb/cluster/README.rst	2026-12-24 15:13:30.544849660 +0000
++++ b/tb/cluster/README.rst	2026-12-24 15:13:30.526656575 +0000
 @@ -229,6 +229,108 @@
         word. Every lane writes every entry and reads it back, in every tile.
       - Matale-LEA specification (Register file)
@@ -110,20 +110,21 @@ diff -ruN a/tb/cluster/README.rst b/tb/cluster/README.rst
  Fault injection
  ---------------
  
-@@ -260,8 +362,8 @@
+@@ -261,8 +363,9 @@
  lines (644 of 646) and 99.6% of branches (257 of 258). The lines not covered
  are two of the AHB slave (rtl/cluster/lea_ahb_slave.sv, lines 82 and 83).
  Its mutant check caught 29 of 30 mutants, and the survivor is the one named
--under Known gaps. The cluster's RTL, this bench and the model have not
--changed since that run.
-+under Known gaps. Apart from release 1.2, the cluster's RTL, this bench
-+and the model have not changed since that run.
+-under Known gaps. The cluster's RTL and the model have not changed since that
+-run, and the bench has changed only by the regfile run.
++under Known gaps. Apart from release 1.2, the cluster's RTL and the model
++have not changed since that run, and the bench has changed only by the
++regfile run.
  
- Two checks beside the bench cover the cluster, and both were run after the
- cluster's sign-off run.
+ The regfile run was added for a control mutant that the sign-off run of the
+ 1.12 GHz grade (lea_cluster_fast) left: lane 1's write of entry 14 in tile
 diff -ruN a/tb/cluster/lea_cluster_tb.sv b/tb/cluster/lea_cluster_tb.sv
---- a/tb/cluster/lea_cluster_tb.sv	2026-12-24 14:53:11.665886681 +0000
-+++ b/tb/cluster/lea_cluster_tb.sv	2026-12-24 14:54:41.529645542 +0000
+--- a/tb/cluster/lea_cluster_tb.sv	2026-12-24 15:13:30.544957291 +0000
++++ b/tb/cluster/lea_cluster_tb.sv	2026-12-24 15:13:24.710448646 +0000
 @@ -15,7 +15,7 @@
    localparam logic [15:0] MBIST_RESULT = 16'h001C;
    localparam logic [15:0] FIFO_LEVEL = 16'h0020;
