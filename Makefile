@@ -378,7 +378,24 @@ signoff-ci-fast:
 	signoff run signoff/lea_tile_fast.toml --only lock,design --out build/signoff/ci_tile_fast -j $(THREADS)
 	signoff run signoff/lea_cluster_fast.toml --only lock,design --out build/signoff/ci_cluster_fast -j $(THREADS)
 
-CI_STEPS = signoff-ci-tile signoff-ci-cluster signoff-ci-fast place-tile check-placed-tile check-placed-tile-bad \
+# the ECO level's sources, design file, lock, design and bench
+.PHONY: signoff-ci-eco eco-design eco-design-bad
+signoff-ci-eco: eco-sources
+	signoff run signoff/lea_cluster_eco.toml --only lock,design,bench --out build/signoff/ci_cluster_eco -j $(THREADS)
+
+eco-design:
+	python3 scripts/eco_design.py --check
+
+eco-design-bad:
+	@rm -rf $(ECO_BUILD)/cases/design && mkdir -p $(ECO_BUILD)/cases/design/eco $(ECO_BUILD)/cases/design/designs
+	cp design.json $(ECO_BUILD)/cases/design/
+	cp designs/lea_cluster_eco.json $(ECO_BUILD)/cases/design/designs/
+	{ cat eco/bench_runs.txt; echo break_extra; } > $(ECO_BUILD)/cases/design/eco/bench_runs.txt
+	@if python3 scripts/eco_design.py --check --root $(ECO_BUILD)/cases/design; then \
+		echo "the design file check passed a run list that the design file lacks"; exit 1; fi
+	@echo "the design file check failed on a stale design file, as it must"
+
+CI_STEPS = signoff-ci-tile signoff-ci-cluster signoff-ci-fast signoff-ci-eco eco-design eco-design-bad place-tile check-placed-tile check-placed-tile-bad \
 	check-floorplan check-floorplan-bad equiv-tile equiv-tile-bad scan-tile scan-tile-bad slvt-tile slvt-tile-bad early-tile \
 	views-tile place-cluster check-placed-cluster check-cluster-floorplan check-cluster-floorplan-bad \
 	early-cluster xcheck xcheck-bad grade-files grade-files-bad
@@ -576,7 +593,8 @@ ir-instances-bad:
 OWN_CHECKS = check-floorplan check-placed-tile check-cluster-floorplan check-placed-cluster equiv-tile \
 	scan-tile scan-cluster xcheck flat-timing ir-instances slvt-tile slvt-cluster \
 	check-floorplan-bad check-placed-tile-bad check-cluster-floorplan-bad equiv-tile-bad scan-tile-bad \
-	xcheck-bad flat-timing-bad ir-instances-bad slvt-tile-bad handoff-bad verdict-bad grade-files grade-files-bad
+	xcheck-bad flat-timing-bad ir-instances-bad slvt-tile-bad handoff-bad verdict-bad grade-files grade-files-bad \
+	eco-design eco-design-bad
 .PHONY: signoff
 signoff:
 	STEP_LOGS=$(GRADE_BUILD)/signoff_steps scripts/ci.sh signoff-tile tile-landings signoff-cluster $(OWN_CHECKS)
@@ -608,6 +626,82 @@ handoff: $(TILE_SIGNOFF)/report.json $(CLUSTER_SIGNOFF)/report.json gds-tile vie
 	$(call cluster_manifest,$(HANDOFF)/$(CLUSTER_LEVEL).manifest)
 	@scripts/handoff.sh $(HANDOFF)/$(TILE_LEVEL) $(HANDOFF)/$(TILE_LEVEL).manifest
 	@scripts/handoff.sh $(HANDOFF)/$(CLUSTER_LEVEL) $(HANDOFF)/$(CLUSTER_LEVEL).manifest
+	@$(MAKE) --no-print-directory handoff-read handoff-read-bad
+
+# hand-off views read back as the chip reads them, two sessions a corner: the
+# netlist with its SPEF and functional SDC, and the Liberty view in a shell.
+# both fail on a view that can't be read and on a signal pin that the LEF and
+# the view do not share. the report marks figures more than HANDOFF_TOLERANCE
+# (ps) from the sign-off run's and fails only on a missing result.
+HANDOFF_READ ?= $(HANDOFF)
+HANDOFF_CASES ?= $(GRADE_BUILD)/cases/handoff_read
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_TOLERANCE ?= 2
+SRAM_LEFS = $(foreach cell,$(SRAM_CELLS),$(LEF_DIR)/$(cell).lef)
+
+# $(call handoff_session,VIEWS,LEVEL,TOP,CORNER,MACRO_LEFS,MACRO_LIBS,OUT,SCRIPT,LOG)
+define handoff_session
+	@HANDOFF_DIR=$(1) HANDOFF_LEVEL=$(2) HANDOFF_TOP=$(3) HANDOFF_CORNER=$(4) MACRO_LEFS="$(5)" \
+	LIB_FILES="$(call corner_libs,$(4)) $(6)" HANDOFF_OUT=$(7) \
+		$(PNR_RUN) $(8) > $(9) 2>&1 || { grep "^FAIL\|^Error\|ERROR" $(9); echo "see $(9)"; exit 1; }
+	@grep " from the " $(9)
+endef
+
+tile_read = $(HANDOFF_READ)/$(TILE_LEVEL).read
+cluster_read = $(HANDOFF_READ)/$(CLUSTER_LEVEL).read
+cluster_macro_lefs = $(SRAM_LEFS) $(HANDOFF)/$(TILE_LEVEL)/$(TILE_LEVEL).lef
+cluster_macro_libs = $(SRAM_LIBS) $(HANDOFF)/$(TILE_LEVEL)/$(TILE_LEVEL)_$(1).lib
+# $(call tile_session,CORNER,SCRIPT,KIND) and the same for the cluster
+tile_session = $(call handoff_session,$(HANDOFF)/$(TILE_LEVEL),$(TILE_LEVEL),lea_tile,$(1),,,$(tile_read),scripts/$(2).tcl,$(tile_read)/$(3)_$(1).log)
+cluster_session = $(call handoff_session,$(HANDOFF)/$(CLUSTER_LEVEL),$(CLUSTER_LEVEL),lea_cluster,$(1),$(cluster_macro_lefs),$(call cluster_macro_libs,$(1)),$(cluster_read),scripts/$(2).tcl,$(cluster_read)/$(3)_$(1).log)
+
+.PHONY: handoff-read handoff-read-tile handoff-read-cluster handoff-read-bad
+handoff-read: handoff-read-tile handoff-read-cluster
+
+handoff-read-tile: $(addprefix handoff-read-tile-,$(HANDOFF_CORNERS))
+	python3 scripts/handoff_report.py $(TILE_LEVEL) $(tile_read) $(TILE_SIGNOFF)/report.json --tolerance $(HANDOFF_TOLERANCE)
+
+handoff-read-cluster: $(addprefix handoff-read-cluster-,$(HANDOFF_CORNERS))
+	python3 scripts/handoff_report.py $(CLUSTER_LEVEL) $(cluster_read) $(CLUSTER_SIGNOFF)/report.json --tolerance $(HANDOFF_TOLERANCE)
+
+.PHONY: $(addprefix handoff-read-tile-,$(HANDOFF_CORNERS)) $(addprefix handoff-read-cluster-,$(HANDOFF_CORNERS))
+$(addprefix handoff-read-tile-,$(HANDOFF_CORNERS)): handoff-read-tile-%:
+	@mkdir -p $(tile_read) && rm -f $(tile_read)/*_$*.tsv
+	$(call tile_session,$*,read_handoff,netlist)
+	$(call tile_session,$*,read_handoff_lib,liberty)
+
+$(addprefix handoff-read-cluster-,$(HANDOFF_CORNERS)): handoff-read-cluster-%:
+	@mkdir -p $(cluster_read) && rm -f $(cluster_read)/*_$*.tsv
+	$(call cluster_session,$*,read_handoff,netlist)
+	$(call cluster_session,$*,read_handoff_lib,liberty)
+
+# the tile's views once with bnd_word[0] renamed in the LEF, and once with
+# scan_en dropped from the slow Liberty; the other views are links to the copy
+# $(call bad_session,CASE,SCRIPT)
+bad_session = HANDOFF_DIR=$(HANDOFF_CASES)/$(1)/$(TILE_LEVEL) HANDOFF_LEVEL=$(TILE_LEVEL) HANDOFF_TOP=lea_tile HANDOFF_CORNER=SS \
+	MACRO_LEFS= LIB_FILES="$(SLOW_LIBS)" HANDOFF_OUT=$(HANDOFF_CASES)/$(1) $(PNR_RUN) scripts/$(2).tcl > $(HANDOFF_CASES)/$(1)/$(2).log 2>&1
+
+handoff-read-bad:
+	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)/renamed/$(TILE_LEVEL) $(HANDOFF_CASES)/dropped/$(TILE_LEVEL)
+	@for case in renamed dropped; do \
+		for view in $(HANDOFF)/$(TILE_LEVEL)/*; do ln -s $$(realpath $$view) $(HANDOFF_CASES)/$$case/$(TILE_LEVEL)/; done; \
+	done
+	rm $(HANDOFF_CASES)/renamed/$(TILE_LEVEL)/$(TILE_LEVEL).lef
+	sed 's/^\(  PIN\|  END\) bnd_word\[0\]$$/\1 bnd_word_in[0]/' $(HANDOFF)/$(TILE_LEVEL)/$(TILE_LEVEL).lef \
+		> $(HANDOFF_CASES)/renamed/$(TILE_LEVEL)/$(TILE_LEVEL).lef
+	rm $(HANDOFF_CASES)/dropped/$(TILE_LEVEL)/$(TILE_LEVEL)_SS.lib
+	sed '/^    pin("scan_en") {/,/^    }/d' $(HANDOFF)/$(TILE_LEVEL)/$(TILE_LEVEL)_SS.lib \
+		> $(HANDOFF_CASES)/dropped/$(TILE_LEVEL)/$(TILE_LEVEL)_SS.lib
+	@if $(call bad_session,renamed,read_handoff); then \
+		echo "the netlist session passed a LEF pin that the netlist lacks"; exit 1; fi
+	grep "^FAIL: pin bnd_word_in\[0\] of $(TILE_LEVEL).lef is not in $(TILE_LEVEL).v$$" $(HANDOFF_CASES)/renamed/read_handoff.log
+	@if $(call bad_session,renamed,read_handoff_lib); then \
+		echo "the Liberty session passed a LEF pin that the Liberty view lacks"; exit 1; fi
+	grep "^FAIL: pin bnd_word_in\[0\] of $(TILE_LEVEL).lef is not in $(TILE_LEVEL)_SS.lib$$" $(HANDOFF_CASES)/renamed/read_handoff_lib.log
+	@if $(call bad_session,dropped,read_handoff_lib); then \
+		echo "the Liberty session passed a Liberty view without scan_en"; exit 1; fi
+	grep "^FAIL: pin scan_en of $(TILE_LEVEL).lef is not in $(TILE_LEVEL)_SS.lib$$" $(HANDOFF_CASES)/dropped/read_handoff_lib.log
+	@echo "the hand-off read failed on a renamed LEF pin and on a dropped Liberty pin, as it must"
 
 # the same copy with the tile's fast parasitics missing
 handoff-bad:
