@@ -19,6 +19,10 @@ Releases
      - a971075
      - lea_tile_fast, lea_cluster_fast
      - fast_grade.rst, release_1_1.rst
+   * - 1.2, break on unknown (ECO)
+     - f41a589 (signed off), e3f1e6b (hand-off, CI)
+     - lea_cluster_eco, with lea_tile of release 1.0
+     - eco_cluster.rst, release_1_2.rst, handoff_views.rst
 
 Runs
 ----
