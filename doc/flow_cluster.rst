@@ -517,3 +517,29 @@ Sign-off
 SIGNOFF PASS, then runs the cluster's whole sign-off with the tile's views
 and GDS as a hardened block. As for the tile, the verdict is read from the
 log on every call, and only SIGNOFF PASS passes.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 (lea_cluster_eco) is not laid out by the stages above. It is a
+functional ECO on release 1.0's routed cluster: ``make ECO=1 eco-cluster``
+applies the plan of the patched sources to build/cluster/eco.odb with
+``flow/cluster/eco_function.tcl`` and writes the result to build/eco/cluster.
+The plan, the repair round and its figures are given in the run record
+Release 1.2 ECO on the routed cluster.
+
+The routed picture of release 1.2 cannot be told from release 1.0's, so the
+picture below marks where the change landed. Cells that are new in the ECO's
+DEF are red dots (the 75 cells of the new cones, the four new registers and
+22 hold buffers), and the 31 cells of release 1.0 with a pin moved to another
+net are blue squares.
+
+.. figure:: images/lea_cluster_eco_changes.png
+   :width: 100%
+
+   Cells added and re-connected by the release 1.2 ECO, found by comparing
+   the components and net pins of the routed cluster that was signed off at
+   commit f41a589 (build/eco/cluster/eco.def) with release 1.0's
+   (build/cluster/eco.def). Fill and decap cells are left out, because the
+   ECO replaces all fill. The picture was drawn by
+   ``doc/images/lea_cluster_eco_changes.py``.

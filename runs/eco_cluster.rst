@@ -69,12 +69,20 @@ One round closed it, in under two minutes at 8 threads.
    round 1: 262 nets routed again, setup 35.3 hold 11.2 slew 0 capacitance 0
    cells added 101, removed 34, resized 0, moved 0, nets with changed pins 262
 
-The 22 hold buffers are on the new scan hops. The break_bit and break_mode
+The 22 hold buffers are not on the new registers' hops. A comparison of the
+two routed DEFs puts 21 of them on scan inputs of release 1.0 flops in the
+input and output stream fifos and in two tiles' boundary selects, and one
+(hold15078) ahead of rebuffer22 on the fabric reset. Hold repair in the
+round placed them wherever the incremental timing showed a miss. An earlier
+version of this record said they were on the new hops, which was wrong. The break_bit and break_mode
 registers both joined chain 7 ahead of collision_bit, so the chain listing
 holds them in the order of insertion, and chain 7 grew from 1,866 to 1,870
 flops. The first listing held only the second of the two and failed the
 scan shift check (962 bits wrong); it was corrected and the check passed on
 all 17 chains.
+
+The added and re-connected cells are marked on the routed cluster in
+doc/images/lea_cluster_eco_changes.png (Matale-LEA cluster flow, Release 1.2 ECO).
 
 Checks on the ECO level
 -----------------------
