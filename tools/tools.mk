@@ -23,3 +23,6 @@ EQUIV_CHECK   = tools/equiv.sh
 
 # a bench on a netlist, with the kit's cell models
 SIM_NETLIST   = tools/sim_netlist.sh
+
+# one bench run on RTL with a dump of the design
+SIM_VCD       = tools/sim_vcd.sh
