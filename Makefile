@@ -45,6 +45,21 @@ CLUSTER_SDC_FUNC = constraints/lea_cluster.func.sdc
 SOURCE_PREFIX = build/eco/src/
 endif
 
+# lower-power build of release 1.3
+# GRADE=lp builds lea_tile_lp and lea_cluster_lp in build/lp from release
+# 1.2's patched sources with the patches in lp/ applied after them, in
+# build/lp/src.
+LP_BUILD = build/lp
+LP_SRC = $(LP_BUILD)/src
+LP_VCD = $(LP_BUILD)/power/workload.vcd
+ifeq ($(GRADE),lp)
+TILE_FILELIST = $(LP_BUILD)/tile_files.f
+CLUSTER_FILELIST = $(LP_BUILD)/files.f
+SOURCE_PREFIX = $(LP_SRC)/
+export PNR_HOOKS = tools/pnr_power_hooks.tcl
+export POWER_VCD = $(LP_VCD)
+endif
+
 # tile
 TILE_BUILD ?= $(GRADE_BUILD)/tile
 TILE_FILELIST ?= rtl/tile/files.f
@@ -52,7 +67,7 @@ TILE_PARAMS ?= RF_DEPTH=20
 TILE_SDC_FUNC = constraints/$(TILE_LEVEL).func.sdc
 TILE_SDC_SHIFT = constraints/lea_tile.shift.sdc
 TILE_RTL = $(shell cat $(TILE_FILELIST) 2>/dev/null)
-TILE_STAGE_SCRIPTS = flow/tile/settings.tcl $(if $(GRADE),flow/tile/$(GRADE).tcl)
+TILE_STAGE_SCRIPTS = flow/tile/settings.tcl $(if $(GRADE),flow/tile/$(GRADE).tcl) $(if $(filter lp,$(GRADE)),$(PNR_HOOKS) $(LP_VCD))
 
 export THREADS PLATFORM_DIR TECH_LEF
 export LIB_FILES = $(SLOW_LIBS)
@@ -467,6 +482,13 @@ $(CLUSTER_BUILD)/eco.odb: $(CLUSTER_BUILD)/stamps/eco.hash
 	@mkdir -p $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/reports
 	$(CLUSTER_BACKEND_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/eco.log flow/cluster/eco.tcl > /dev/null
 	@cat $(CLUSTER_BUILD)/reports/eco_summary.txt
+
+# the ECO's added and re-connected cells over the routed cluster
+.PHONY: picture-eco-changes
+picture-eco-changes: $(CLUSTER_BUILD)/eco.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(CLUSTER_BUILD)/eco.def START_DEF=$(ECO_START_BUILD)/eco.def \
+	PICTURE=doc/images/$(CLUSTER_LEVEL)_changes.png MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" CELL_LEFS="$(CELL_LEFS)" \
+	klayout -z -r doc/images/lea_cluster_eco_changes.py > $(CLUSTER_BUILD)/logs/picture_changes.log
 endif
 
 # layout, with the tile's own GDS; the SRAMs stay black boxes
@@ -555,6 +577,8 @@ scan-cluster:
 # parasitics by path, both modes, slow and fast corners
 SRAM_LIBS = $(foreach cell,$(SRAM_CELLS),$(LIB_DIR)/$(cell).lib)
 FLAT_CASES = func-SS func-FF shift-SS shift-FF
+# the lower-power build keeps the margins of its goals across the hierarchy
+FLAT_FLOORS = $(if $(filter lp,$(GRADE)),FLAT_SETUP_MIN=20 FLAT_HOLD_MIN=8)
 .PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_CASES))
 flat-timing: $(addprefix flat-timing-,$(FLAT_CASES))
 $(addprefix flat-timing-,$(FLAT_CASES)): flat-timing-%:
@@ -563,7 +587,50 @@ $(addprefix flat-timing-,$(FLAT_CASES)): flat-timing-%:
 	LIB_FILES="$(call corner_libs,$(corner)) $(SRAM_LIBS)" FLAT_OUT=$(GRADE_BUILD)/flat/$* \
 	TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$(corner).spef \
 	CLUSTER_NETLIST=$(CLUSTER_SIGNOFF)/layout/final.v CLUSTER_SPEF=$(CLUSTER_SIGNOFF)/parasitics/$(corner).spef \
-	FLAT_SDC=$(if $(filter func,$(mode)),$(CLUSTER_SDC_FUNC),$(CLUSTER_SDC_SHIFT)) $(PNR_RUN) flow/flat_timing.tcl
+	FLAT_SDC=$(if $(filter func,$(mode)),$(CLUSTER_SDC_FUNC),$(CLUSTER_SDC_SHIFT)) $(FLAT_FLOORS) $(PNR_RUN) flow/flat_timing.tcl
+
+# the tile's power at the workload broken down by clock network, unit and
+# threshold voltage, from its sign-off run (runs/power_breakdown.rst)
+.PHONY: power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown.py $(TILE_SIGNOFF) $(TILE_SIGNOFF)/layout/final.v \
+		$(GRADE_BUILD)/power_breakdown.json $(TYPICAL_LIBS)
+
+# routed utilization of the tile within the flow's band, and once on the
+# routed tile with most of its cells taken out
+.PHONY: check-routed-tile check-routed-tile-bad
+check-routed-tile:
+	python3 scripts/check_tile_utilization.py $(TILE_BUILD)/eco.def $(TECH_LEF) $(CELL_LEFS)
+
+check-routed-tile-bad:
+	@mkdir -p $(GRADE_BUILD)/cases
+	awk '/^COMPONENTS/ {print; inside = 1; next} /^END COMPONENTS/ {inside = 0} !inside || NR % 3 == 0' \
+		$(TILE_BUILD)/eco.def > $(GRADE_BUILD)/cases/thinned.def
+	@if python3 scripts/check_tile_utilization.py $(GRADE_BUILD)/cases/thinned.def $(TECH_LEF) $(CELL_LEFS); then \
+		echo "the utilization check passed a tile with two thirds of its cells gone"; exit 1; fi
+	@echo "the utilization check failed on a tile with two thirds of its cells gone, as it must"
+
+# the cluster's clock insertion at SS, TT and FF within 10 ps of release
+# 1.0's, with its port skew, and once against a reference 20 ps off
+.PHONY: insertion insertion-bad
+insertion:
+	python3 scripts/check_insertion.py $(CLUSTER_SIGNOFF)/report.json
+
+insertion-bad:
+	@if python3 scripts/check_insertion.py $(CLUSTER_SIGNOFF)/report.json 479 347 272; then \
+		echo "the insertion check passed a tree 20 ps off its reference"; exit 1; fi
+	@echo "the insertion check failed on a tree 20 ps off its reference, as it must"
+
+# slack of each tile port group at SS, flat and in the tile alone, from which
+# a grade's port budgets are derived (doc/flow.rst, Port budgets)
+.PHONY: crossing-slack
+crossing-slack:
+	@mkdir -p $(GRADE_BUILD)/flat
+	LIB_FILES="$(SLOW_LIBS) $(SRAM_LIBS)" CROSSING_OUT=$(GRADE_BUILD)/flat/crossing_slack.txt \
+	TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v TILE_SPEF=$(TILE_SIGNOFF)/parasitics/SS.spef \
+	CLUSTER_NETLIST=$(CLUSTER_SIGNOFF)/layout/final.v CLUSTER_SPEF=$(CLUSTER_SIGNOFF)/parasitics/SS.spef \
+	CLUSTER_SDC=$(CLUSTER_SDC_FUNC) TILE_SDC=$(TILE_SDC_FUNC) $(PNR_RUN) flow/crossing_slack.tcl
+	@cat $(GRADE_BUILD)/flat/crossing_slack.txt
 
 flat-timing-bad:
 	@if LIB_FILES="$(SLOW_LIBS) $(SRAM_LIBS)" FLAT_OUT=$(GRADE_BUILD)/flat/bad \
@@ -595,6 +662,9 @@ OWN_CHECKS = check-floorplan check-placed-tile check-cluster-floorplan check-pla
 	check-floorplan-bad check-placed-tile-bad check-cluster-floorplan-bad equiv-tile-bad scan-tile-bad \
 	xcheck-bad flat-timing-bad ir-instances-bad slvt-tile-bad handoff-bad verdict-bad grade-files grade-files-bad \
 	eco-design eco-design-bad
+# the lower-power build adds its routed utilization and the cluster's clock
+# insertion against release 1.0's
+OWN_CHECKS += $(if $(filter lp,$(GRADE)),check-routed-tile check-routed-tile-bad insertion insertion-bad)
 .PHONY: signoff
 signoff:
 	STEP_LOGS=$(GRADE_BUILD)/signoff_steps scripts/ci.sh signoff-tile tile-landings signoff-cluster $(OWN_CHECKS)
@@ -720,6 +790,7 @@ GRADE_FILES = flow/tile/fast.tcl flow/cluster/fast.tcl constraints/lea_tile.func
 .PHONY: grade-files grade-files-bad
 grade-files:
 	python3 scripts/grade_files.py fast --check
+	python3 scripts/grade_files.py lp --check
 
 grade-files-bad:
 	@rm -rf $(GRADE_BUILD)/cases/grade && mkdir -p $(GRADE_BUILD)/cases/grade
@@ -804,6 +875,50 @@ $(CLUSTER_BUILD)/eco.odb: $(CLUSTER_BUILD)/stamps/eco.hash
 		$(PNR_RUN) -log $(CLUSTER_BUILD)/logs/eco.log flow/cluster/eco_function.tcl > /dev/null
 	@cat $(CLUSTER_BUILD)/reports/eco_summary.txt
 endif
+
+# release 1.3: sources of the lower-power build
+# patches apply in order, release 1.2's first
+LP_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard lp/*.patch))
+
+.PHONY: lp-sources
+lp-sources: $(LP_SRC)/applied
+$(LP_BUILD)/stamps/sources.hash: FORCE
+	$(call input_hash,$@,$(ECO_BASE_FILES) $(LP_PATCHES),)
+
+$(LP_SRC)/applied: $(LP_BUILD)/stamps/sources.hash
+	@test -n "$(wildcard lp/*.patch)" || { echo "lp/ holds no patch"; exit 1; }
+	@rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
+	@tar cf - rtl tb model | tar xf - -C $(LP_SRC)
+	@for patch in $(LP_PATCHES); do \
+		log=$(LP_SRC)/$$(echo $$patch | tr / _).log; \
+		patch -p1 -d $(LP_SRC) --batch --forward --no-backup-if-mismatch < $$patch > $$log 2>&1 \
+		|| { cat $$log; echo "$$patch does not apply"; exit 1; }; \
+		! grep -q "fuzz\|offset" $$log || echo "$$patch applies with offsets: refresh it"; \
+	done
+	sed 's|^rtl/|$(LP_SRC)/rtl/|' $(LP_SRC)/rtl/cluster/files.f > $(LP_BUILD)/files.f
+	sed 's|^rtl/|$(LP_SRC)/rtl/|' $(LP_SRC)/rtl/tile/files.f > $(LP_BUILD)/tile_files.f
+	@echo "$(LP_PATCHES)" > $@
+
+# the tile's workload on the patched RTL, the sustained peak run of its
+# bench, whose port activity prices power in the tile's placement and repairs
+$(LP_VCD): $(LP_SRC)/applied
+	@mkdir -p $(dir $@)
+	FLOW_HOME=$(FLOW_HOME) $(SIM_VCD) $@ lea_tile_tb \
+		"$$(cat $(LP_BUILD)/tile_files.f) $(LP_SRC)/model/lea_ref_pkg.sv $(LP_SRC)/tb/tile/lea_tile_tb.sv" +test=workload
+ifeq ($(GRADE),lp)
+$(TILE_BUILD)/stamps/synth.hash: $(LP_VCD)
+endif
+
+# release 1.3: both levels of the lower-power build and every own check, in
+# build/lp
+.PHONY: signoff-lp handoff-lp
+signoff-lp:
+	$(MAKE) --no-print-directory eco-tile eco-cluster lp-sources
+	$(MAKE) --no-print-directory GRADE=lp signoff
+
+handoff-lp:
+	$(MAKE) --no-print-directory lp-sources
+	$(MAKE) --no-print-directory GRADE=lp handoff
 
 # release 1.2: release 1.0's tile and routed cluster first, then the ECO
 # level's sign-off and own checks in build/eco

@@ -33,7 +33,10 @@ set report [open $out/summary.txt w]
 puts $report $summary
 close $report
 puts "flat timing: $summary"
-if {$setup < 0 || $hold < 0} {
-    puts "FAIL: negative slack"
+# a grade may ask for margins beyond zero, in ps
+set setup_floor [expr {[info exists ::env(FLAT_SETUP_MIN)] ? $::env(FLAT_SETUP_MIN) : 0}]
+set hold_floor [expr {[info exists ::env(FLAT_HOLD_MIN)] ? $::env(FLAT_HOLD_MIN) : 0}]
+if {$setup < $setup_floor || $hold < $hold_floor} {
+    puts "FAIL: slack under setup $setup_floor ps or hold $hold_floor ps"
     exit 1
 }

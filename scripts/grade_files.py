@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """usage: grade_files.py GRADE [--check] [--root DIR]
 
-Writes a speed grade's functional constraints and design files from release
-1.0's, with the figures that the grade's settings give in sdc_figures. With
---check nothing is written, and the script fails if a committed file differs
-from what it would write.
+Writes a grade's functional constraints and design files from release 1.0's,
+with the figures that the grade's settings give in sdc_figures. A grade built
+from patched sources (SOURCES below) takes its design file from the named one,
+with every source, bench and model path moved to the grade's patched copies.
+With --check nothing is written, and the script fails if a committed file
+differs from what it would write.
 """
 import json
 import os
@@ -15,6 +17,14 @@ import sys
 LEVELS = {
     "lea_tile": ("flow/tile", "designs/lea_tile.json"),
     "lea_cluster": ("flow/cluster", "design.json"),
+}
+
+# grades on patched sources: level to (design file, path prefix, copy prefix)
+SOURCES = {
+    "lp": {
+        "lea_tile": ("designs/lea_tile.json", "", "build/lp/src/"),
+        "lea_cluster": ("designs/lea_cluster_eco.json", "build/eco/src/", "build/lp/src/"),
+    },
 }
 
 
@@ -45,8 +55,22 @@ def grade_sdc(source, settings, values):
     return "\n".join(header + lines)
 
 
-def grade_design(source, grade, level, period_ps):
+def moved(path, prefix, copy):
+    rest = path[len(prefix):] if path.startswith(prefix) else None
+    if rest is None or rest.split("/")[0] not in ("rtl", "tb", "model"):
+        return path
+    return copy + rest
+
+
+def grade_design(source, grade, level, period_ps, paths=None):
     design = json.load(open(source))
+    if paths:
+        prefix, copy = paths
+        design["files"] = [moved(path, prefix, copy) for path in design["files"]]
+        design["bench"]["files"] = [moved(path, prefix, copy) for path in design["bench"]["files"]]
+        design["model"] = moved(design["model"], prefix, copy)
+        if not any(path.startswith(copy) for path in design["files"]):
+            sys.exit(f"{source}: no source path moves to {copy}")
     period = round(float(period_ps) / 1000.0, 6)
     core = [clock for clock in design["clocks"] if clock["port"] == "core_clk"]
     if len(core) != 1:
@@ -67,13 +91,17 @@ def main():
         os.chdir(options[options.index("--root") + 1])
     outputs = {}
     for level, (folder, design) in LEVELS.items():
+        paths = None
+        if grade in SOURCES:
+            design, prefix, copy = SOURCES[grade][level]
+            paths = (prefix, copy)
         settings = f"{folder}/{grade}.tcl"
         values = figures(settings)
         if "core_period" not in values:
             sys.exit(f"{settings}: sdc_figures gives no core_period")
         sdc = f"constraints/{level}.func.sdc"
         outputs[f"constraints/{level}_{grade}.func.sdc"] = grade_sdc(sdc, settings, values)
-        outputs[f"designs/{level}_{grade}.json"] = grade_design(design, grade, level, values["core_period"])
+        outputs[f"designs/{level}_{grade}.json"] = grade_design(design, grade, level, values["core_period"], paths)
     stale = []
     for path, text in outputs.items():
         try:

@@ -17,6 +17,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $cts_wire_layer
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}
 
 # input buffers
 # an input that reaches logic other than registers, buffers and inverters

@@ -17,6 +17,9 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use_cells
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $clock_min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
@@ -34,7 +37,7 @@ proc violations {} {
 }
 
 proc clean {found} {
-    expr {[dict get $found setup] >= 0 && [dict get $found hold] >= 0
+    expr {[dict get $found setup] >= $::eco_setup_floor && [dict get $found hold] >= $::eco_hold_floor
         && [dict get $found slew] == 0 && [dict get $found capacitance] == 0}
 }
 

@@ -11,6 +11,9 @@ read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}
 
 # global placement
 global_placement -timing_driven -density $place_density

@@ -17,6 +17,9 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use_cells
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}
 
 # global route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \

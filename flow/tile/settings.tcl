@@ -79,6 +79,9 @@ set cts_insertion_target 240
 set setup_margin 10
 set hold_margin 10
 set slew_margin 10
+# slack below which the routed tile is repaired by the eco stage
+set eco_setup_floor 0
+set eco_hold_floor 0
 set unbuffered_inputs {core_clk scan_en}
 
 # routing
