@@ -393,6 +393,12 @@ signoff-ci-fast:
 	signoff run signoff/lea_tile_fast.toml --only lock,design --out build/signoff/ci_tile_fast -j $(THREADS)
 	signoff run signoff/lea_cluster_fast.toml --only lock,design --out build/signoff/ci_cluster_fast -j $(THREADS)
 
+# the lower-power build's sources, locked limits and design files
+.PHONY: signoff-ci-lp
+signoff-ci-lp: lp-sources
+	signoff run signoff/lea_tile_lp.toml --only lock,design --out build/signoff/ci_tile_lp -j $(THREADS)
+	signoff run signoff/lea_cluster_lp.toml --only lock,design --out build/signoff/ci_cluster_lp -j $(THREADS)
+
 # the ECO level's sources, design file, lock, design and bench
 .PHONY: signoff-ci-eco eco-design eco-design-bad
 signoff-ci-eco: eco-sources
@@ -410,7 +416,7 @@ eco-design-bad:
 		echo "the design file check passed a run list that the design file lacks"; exit 1; fi
 	@echo "the design file check failed on a stale design file, as it must"
 
-CI_STEPS = signoff-ci-tile signoff-ci-cluster signoff-ci-fast signoff-ci-eco eco-design eco-design-bad place-tile check-placed-tile check-placed-tile-bad \
+CI_STEPS = signoff-ci-tile signoff-ci-cluster signoff-ci-fast signoff-ci-eco signoff-ci-lp eco-design eco-design-bad place-tile check-placed-tile check-placed-tile-bad \
 	check-floorplan check-floorplan-bad equiv-tile equiv-tile-bad scan-tile scan-tile-bad slvt-tile slvt-tile-bad early-tile \
 	views-tile place-cluster check-placed-cluster check-cluster-floorplan check-cluster-floorplan-bad \
 	early-cluster xcheck xcheck-bad grade-files grade-files-bad
