@@ -190,3 +190,51 @@ the patched RTL, and the sign-off of ``lea_cluster_eco`` with its own checks.
      - The specification states the wrap and how software finds a break in a longer run.
      - none: a test past the wrap takes about 618 us of simulation in break mode, beyond the bench's time budget
      - not run
+
+Review of the power recovery plan
+---------------------------------
+
+The plan of the lower-power build was reviewed by reading it with the
+records of releases 1.0 to 1.2, with no run. Each finding below names the
+run that tests it (runs/release_1_3.rst, runs/power_recovery.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 7 24 29 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - tests and runs
+     - run
+   * - P1
+     - At 943 ps the cluster's side of the boundary path takes 608.8 ps against the tile's 550 ps budget, and of the export path 604.0 ps against 600 ps. Flat timing passes only because the tile's west-port paths use 191.2 ps, and sizing recovery that spends them to the tile's +20 ps goal would leave flat slack at 913 - 608.8 - 343 = -38.8 ps after the tile is frozen.
+     - high
+     - lea_tile_lp's budgets were rederived at 943 ps from release 1.2's flat crossing slack before any power work (Matale-LEA flow, Budgets at 943 ps): 605, 610, 675 and 645 ps for bundle, reset, west and east.
+     - flat timing of lea_tile_lp in lea_cluster_lp at SS and FF in both modes, failing under +20 ps setup or +8 ps hold (make flat-timing GRADE=lp)
+     - in full
+   * - P2
+     - A changed tile tree moves the cluster's balance in BUFx8 steps of 29.8 ps (SS) and 15.8 ps (FF), which can take flat hold under +8 ps or move the insertion that the integration notes give to the chip.
+     - high
+     - The cluster's insertion must stay within 10 ps of 459, 327 and 252 ps. The lower-power tile's tree is 10 ps deeper, the balance's step was not taken, and the tiles' registers stand about 14 ps (SS) after the spine's; finer steps that moved the insertion were rejected.
+     - make insertion GRADE=lp (sign-off's mean arrival and port skew at SS, TT and FF, failing more than 10 ps off), flat hold at FF
+     - in full
+   * - P3
+     - The cluster goal was not the sum of its parts: 8 x 9.49 + 59.8 = 135.7 mW, with nothing for the rebuilt spine.
+     - medium
+     - The cluster goal is 136.0 mW, which leaves 0.3 mW for the spine.
+     - the power figures of both levels, with the spine's own power (power less macro power) beside release 1.2's in the release record
+     - in full
+   * - P4
+     - Downsizing against a fixed outline can take the tile below 49% utilization.
+     - medium
+     - Clock, gating and wire levers came first, and no bulk downsizing was done. The routed tile stays in the 49% to 55% band.
+     - make check-routed-tile GRADE=lp on the routed tile, with its failing case
+     - in full
+   * - P5
+     - Clock gates at the leaves raise power at the peak workload, since the buffers behind a gate then switch every cycle.
+     - low
+     - No gate was moved to the leaves. Each new gate drives a group of 11 to 64 registers from the tree's upper levels, as the register file's do.
+     - the clock network of the breakdown before and after (runs/power_recovery.rst)
+     - in full

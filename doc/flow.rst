@@ -402,6 +402,57 @@ group need not be the tile's worst path from it, so the split is
 approximate. Flat timing of the grade checks the sum. The budgets are set
 in ``flow/tile/fast.tcl`` and in the grade's sign-off configuration.
 
+Budgets at 943 ps, lower-power build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's budgets left the cluster over its share of the boundary and
+export crossings, and flat timing passed only because the tile's port paths
+were fast. Before any power work, the budgets of ``lea_tile_lp`` were
+rederived in the same way as those at 893 ps, from release 1.2's routed
+cluster with release 1.0's tile at 943 ps (913 ps for each crossing after
+the uncertainty). ``make crossing-slack ECO=1`` reads both slacks at SS
+(flow/crossing_slack.tcl). Each budget is rounded down to 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - flat slack
+     - tile slack at the 1.0 budget
+     - tile uses
+     - cluster uses
+     - budget at 943 ps
+   * - bundle_valid, bundle_data
+     - 194.5
+     - 103.6 (600)
+     - 209.4
+     - 509.1
+     - 605
+   * - core_rst_n
+     - 80.3
+     - 53.3 (600)
+     - 259.7
+     - 573.0
+     - 610
+   * - bnd_word
+     - 92.2
+     - 171.8 (550)
+     - 191.2
+     - 629.6
+     - 675
+   * - exp_*, flag_*
+     - 86.8
+     - 90.8 (600)
+     - 222.2
+     - 604.0
+     - 645
+
+The budgets are set in ``flow/tile/lp.tcl`` and in the level's sign-off
+configuration. The west port keeps 238 ps for the tile, of which its hold
+buffers take about 125 ps at SS, so the boundary word's compare (Matale-LEA
+specification, Lower-power build) is made a byte at a time to keep that path
+short.
+
 Scan
 ----
 

@@ -779,3 +779,104 @@ cones) before the first ECO layout. The sign-off configuration of
 
 The exceptions of the frozen check are the 34 removed cells, and the four new
 registers as new sinks of the clock tree.
+
+Lower-power build (release 1.3)
+-------------------------------
+
+Release 1.3 is a new layout of the 1.06 GHz block that draws less at the
+peak workload and carries release 1.2's function (break on unknown, ID
+revision 1). Its levels, ``lea_tile_lp`` and ``lea_cluster_lp``, keep the
+modes, clocks, port prefixes, period, outline, pins and pin order, bumps,
+grid and SRAMs of ``lea_tile`` and ``lea_cluster``, so that chip integration
+can exchange its views for those of release 1.0 or 1.2 and change nothing
+else. The sign-off configuration of each level checks the outline, pins and
+pin order against release 1.0's routed DEF of that level.
+
+Of the cluster's 144.2 mW at the peak workload, the eight tiles draw
+84.4 mW, the sixteen SRAMs 55.9 mW and the spine's logic 3.9 mW, so the
+tile is the lever. A breakdown of release 1.0's routed tile (runs,
+power_breakdown.rst) puts 4.35 of its 10.55 mW in the clock network, of
+which 2.94 mW are flop clock pins. About 1.0 mW of that is drawn by
+registers that load, in nearly every cycle, the value that they already
+hold: the b and c operand registers, the read selects, the gate functions
+and, through the operands read from it, the boundary word. Leakage is
+0.007 mW, so threshold voltage recovery has nothing to gain at the typical
+corner.
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - figure
+     - target
+     - derivation
+   * - tile power at the peak workload
+     - at most 9.49 mW
+     - 10% below release 1.0's 10.55 mW
+   * - cluster power at the peak workload
+     - at most 136.0 mW
+     - eight tiles at 9.49 mW, the SRAMs' 55.9 mW and the spine's 3.9 mW give 135.7 mW, which leaves 0.3 mW for the rebuilt spine
+   * - setup slack at SS, each level and flat
+     - at least +20 ps
+     - margin kept while power is recovered
+   * - hold slack at FF, each level and flat
+     - at least +8 ps
+     - release 1.0's thinnest margin
+   * - cluster clock insertion at SS, TT and FF
+     - within 10 ps of 459, 327 and 252 ps
+     - release 1.0's, which the chip's tree was balanced to
+   * - tile routed utilization
+     - 49% to 55%
+     - the flow's band, with the outline fixed
+   * - drop per tile instance and rail at 1.25 times peak
+     - at most 3%
+     - as release 1.0
+   * - SLVT share, throughput, latency, reuse distance, outline
+     - as release 1.0
+     - the mission's
+
+Power is measured as release 1.0's: func mode, the typical corner, and the
+window of the sustained peak run of the tile's bench.
+
+Changes for power
+~~~~~~~~~~~~~~~~~
+
+The change to the tile's RTL is a patch of its own (``lp/rtl.patch``),
+applied after release 1.2's patches. Every register that it touches loads
+the same values in the same cycles as far as any port or other register can
+tell, and nothing changes at the ports or in the interface reference. Each
+group of registers named below loads through a clock gate of its own, as
+each register file entry does.
+
+* Each lane's a, b and c operand registers load only for an issuing lane,
+  and only when the operand's word can differ from the one that the
+  register holds: its read select has just changed, the selected entry has
+  been written since the register last loaded, or the port reads the
+  boundary word and that word has changed since then. Reset marks every
+  operand stale, so the first issue after reset always loads.
+* A read port's select registers load only for an issuing lane whose
+  select differs from the one held, and the decode and lane function
+  registers only for an issuing lane whose function differs. The first
+  issue after reset always loads, so that a register that reset leaves
+  unknown is never compared.
+* The boundary word is compared with its register at the west port a byte
+  at a time, into eight flags that tell the operand logic that the word
+  changed at the last clock edge.
+
+A lane that does not issue gives the all-Z word and writes nothing
+(Resolve), so its operands are never seen, and holding them is not
+visible. The operand logic counts writes and boundary changes that land
+while its lane is idle, so an operand is never reused after its source
+changed.
+
+The tile's placement and repairs price the power of the tile's workload,
+its port activity played through the netlist, and give slack beyond their
+margins for area and power. The margins are the sign-off goals with room for
+routing. The tile's port budgets at 943 ps are rederived from release 1.2's
+flat crossing slack (Matale-LEA flow, Port budgets).
+
+The gates put about 10 ps more into the tile's clock tree at SS. The
+cluster balances its tiles' branch against its own registers in BUFx8 steps
+of about 30 ps at SS, so the tiles' registers stand about 14 ps (SS) and
+5 ps (FF) after the spine's, and the cluster's insertion stays within a few
+ps of release 1.0's. Flat timing at SS and FF checks the crossings with that
+offset.
