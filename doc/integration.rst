@@ -269,6 +269,43 @@ functional SDC of each level is the grade's own
 Release 1.0's views and the grade's must not be mixed in one chip: the tile
 views of one grade belong with the cluster views of the same grade.
 
+The lower-power build
+---------------------
+
+``lea_cluster_lp`` and ``lea_tile_lp`` (release 1.3) carry release 1.2's
+function with the pins, pin order, layers, resets, scan chains, supply
+landings, outline, budgets at the cluster's ports and core clock of release
+1.0. Sign-off checks the ports, pins, pin order and outline of each level
+against release 1.0's routed DEF. To use them, a chip exchanges the views
+of the table in Views for the lower-power ones, those of both levels
+together, and changes nothing else: the floorplan, the bumps, the clock
+tree's balance and the timing budgets stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - shift period
+     - insertion delay at SS, TT, FF
+   * - core_clk
+     - 943 ps
+     - 10 ns
+     - 458, 329, 256 ps
+   * - fabric_clk
+     - 2.5 ns
+     - 10 ns
+     - as release 1.0
+
+Inside the cluster the tiles' registers stand about 14 ps (SS) and 5 ps
+(FF) after the spine's, where release 1.0 balanced them within 3 ps. The
+chip sees only the cluster's pins, and flat timing across both levels
+checks the crossings with that offset. The new power and drop figures are
+in the release record (runs/release_1_3.rst). ``make handoff-lp`` copies
+the views into build/lp/handoff, named after the levels. Views of the
+lower-power build and of earlier releases must not be mixed in one chip:
+the tile views belong with the cluster views of the same release.
+
 Not checked
 -----------
 

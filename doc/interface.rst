@@ -300,6 +300,11 @@ Matale-LEA specification (Steps, Break on unknown). With PROG[28] at 0,
 release 1.2 behaves as release 1.0 in every cycle. Only the register reads
 differ: ID, and PROG[28] and IRQ_EN[3] after a write of 1 to them.
 
+The lower-power build (release 1.3) has release 1.2's registers, reset
+values and ID, and behaves as release 1.2 in every cycle at every port. Its
+changes are inside the tile and are given in the Matale-LEA specification
+(Lower-power build).
+
 SRAM numbering in MBIST_RESULT: 0 to 7 are the program SRAMs of tiles 0 to 7,
 8 to 11 the value plane SRAMs of columns 0 to 3, and 12 to 15 their unknown
 plane SRAMs.
