@@ -263,8 +263,11 @@ CLUSTER_ENV = BUILD_DIR=$(CLUSTER_BUILD) SYNTH_NETLIST=$(CLUSTER_BUILD)/synth/sy
 $(CLUSTER_BUILD)/stamps/synth.hash: $(TILE_VIEWS)/lea_tile_slow.lib FORCE
 	$(call input_hash,$@,$(CLUSTER_FILELIST) $(CLUSTER_RTL) $(SYNTH_SCRIPT) $(CLUSTER_SDC_FUNC) $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_MACRO_LIBS),$(SLOW_LIBS))
 
-$(CLUSTER_BUILD)/stamps/floorplan.hash: $(CLUSTER_BUILD)/synth/synth.v FORCE
-	$(call input_hash,$@,$< flow/cluster/floorplan.tcl flow/cluster/pdn.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_MACRO_LEFS),$(CELL_LEFS))
+# the lower-power build keeps release 1.0's routed pins (pin_reference in
+# flow/cluster/lp.tcl), so their DEF is an input of its floorplan
+CLUSTER_PIN_REFERENCE = $(if $(filter lp,$(GRADE)),build/cluster/eco.def)
+$(CLUSTER_BUILD)/stamps/floorplan.hash: $(CLUSTER_BUILD)/synth/synth.v $(CLUSTER_PIN_REFERENCE) FORCE
+	$(call input_hash,$@,$< flow/cluster/floorplan.tcl flow/cluster/pdn.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_MACRO_LEFS) $(CLUSTER_PIN_REFERENCE),$(CELL_LEFS))
 
 $(CLUSTER_BUILD)/stamps/place.hash: $(CLUSTER_BUILD)/pdn.odb FORCE
 	$(call input_hash,$@,$< flow/cluster/place.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC_FUNC) $(CLUSTER_MACRO_LIBS),$(SLOW_LIBS))

@@ -82,3 +82,19 @@ lea_tile_fast,setup_slack_ns,0.029161
 lea_tile_fast,synth_cells,22690
 lea_tile_fast,timed_endpoints,13478
 lea_tile_fast,wire_length_um,264620
+lea_tile_lp,bench_cycles,3026
+lea_tile_lp,bench_port_latency_cycles,6
+lea_tile_lp,bench_reuse_distance_cycles,3
+lea_tile_lp,bench_tile_evals_per_cycle,128
+lea_tile_lp,cell_area_um2,4242.53
+lea_tile_lp,core_area_um2,8032.75
+lea_tile_lp,die_area_um2,8432.59
+lea_tile_lp,excepted_endpoints,0
+lea_tile_lp,exceptions,2
+lea_tile_lp,hold_slack_ns,0.013508
+lea_tile_lp,period_ns,0.943
+lea_tile_lp,power_mw,9.4295
+lea_tile_lp,setup_slack_ns,0.024018
+lea_tile_lp,synth_cells,23675
+lea_tile_lp,timed_endpoints,13702
+lea_tile_lp,wire_length_um,274124

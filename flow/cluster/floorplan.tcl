@@ -237,6 +237,73 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
     -halo_width_x [lindex $row_halo 0] -halo_width_y [lindex $row_halo 1] \
     -row_min_width $row_min_width -row_min_height $row_min_height
 
+# a build that keeps another layout's pins reads them from that layout's DEF:
+# each signal pin's layer and rectangle, placed where it was. a pin missing
+# from the DEF, or one that lands elsewhere, stops the floorplan.
+proc place_reference_pins {def} {
+    set block [ord::get_db_block]
+    set f [open $def]
+    set dbu 0
+    set in_pins 0
+    set name ""
+    set pins {}
+    while {[gets $f line] >= 0} {
+        set words [string map {( " " ) " " ; " "} $line]
+        if {!$in_pins} {
+            if {[lindex $words 0] eq "UNITS"} { set dbu [lindex $words 3] }
+            if {[lindex $words 0] eq "PINS"} { set in_pins 1 }
+            continue
+        }
+        if {[lindex $words 0] eq "END"} { break }
+        switch -- [lindex $words 0] {
+            "-" {
+                set name [expr {[lsearch -exact $words SPECIAL] < 0 ? [lindex $words 1] : ""}]
+            }
+            "+" {
+                if {$name eq ""} { continue }
+                switch -- [lindex $words 1] {
+                    LAYER { set rect [list [lindex $words 2] {*}[lrange $words 3 6]] }
+                    PLACED - FIXED {
+                        if {[lindex $words 4] ne "N"} {
+                            error "pin $name of $def is not placed N"
+                        }
+                        lassign [lrange $words 2 3] x y
+                        lassign $rect layer x0 y0 x1 y1
+                        dict set pins $name [list $layer [expr {$x + $x0}] [expr {$y + $y0}] \
+                            [expr {$x + $x1}] [expr {$y + $y1}]]
+                    }
+                }
+            }
+        }
+    }
+    close $f
+    if {$dbu == 0 || [dict size $pins] == 0} {
+        error "no units or no pins read from $def"
+    }
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} { continue }
+        set name [$bterm getName]
+        if {![dict exists $pins $name]} {
+            error "pin $name is not in $def"
+        }
+        lassign [dict get $pins $name] layer x0 y0 x1 y1
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+            -pin_size [list [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}]]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set placed [list [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$placed ne [list $layer $x0 $y0 $x1 $y1]} {
+            error "pin $name placed at $placed, not at $layer $x0 $y0 $x1 $y1 as in $def"
+        }
+        dict unset pins $name
+    }
+    if {[dict size $pins] > 0} {
+        error "pins of $def that the design lacks: [dict keys $pins]"
+    }
+    puts "pins: [llength [$block getBTerms]] terminals, signal pins placed as in $def"
+}
+
 # pins
 # the clocks sit side by side at the middle of the north edge, over the central channel. AHB
 # pins gather around them, the exchange pins face the spine's ends, and test pins take the
@@ -255,7 +322,11 @@ set_io_pin_constraint -pin_names [port_names [dict get $pin_edges west]] \
 set_io_pin_constraint -pin_names [port_names [dict get $pin_edges east]] \
     -region right:[expr {$spine_bottom + 2}]-[expr {$spine_top - 2}]
 set_io_pin_constraint -pin_names [port_names [dict get $pin_edges south]] -region bottom:*
-place_pins -hor_layers $side_pin_layer -ver_layers $north_pin_layer -min_distance $pin_min_distance
+if {$pin_reference eq ""} {
+    place_pins -hor_layers $side_pin_layer -ver_layers $north_pin_layer -min_distance $pin_min_distance
+} else {
+    place_reference_pins $pin_reference
+}
 
 # outline report
 file mkdir $build/reports

@@ -66,6 +66,10 @@ set landing_size 16.0
 set landing_bar_width 1.6
 set landing_bar_pitch 2.4
 
+# pin_reference names a DEF whose signal pins the floorplan keeps as placed
+# there; empty, the pin placer places them
+set pin_reference ""
+
 # placement
 # port_regions pairs an edge (east or west) with the registers placed between
 # the spine's outermost program SRAM and that edge
