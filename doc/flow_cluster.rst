@@ -243,6 +243,14 @@ Pins
      - M9
      - the bump landings
 
+The pin placer orders the pins inside each region by the netlist, so a new
+spine netlist moves them. The lower-power build keeps release 1.0's: with
+``pin_reference`` set (``flow/cluster/lp.tcl``), the floorplan places each
+signal pin on the layer and rectangle that release 1.0's routed DEF gives
+it, and stops if a pin of the design is missing there, lands elsewhere, or
+the DEF has a pin that the design lacks (seen failing on a copy of the DEF
+without ahb_haddr[0]).
+
 Power grid
 ----------
 

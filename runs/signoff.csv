@@ -50,6 +50,23 @@ lea_cluster_fast,setup_slack_ns,0.050776
 lea_cluster_fast,synth_cells,11476
 lea_cluster_fast,timed_endpoints,20212
 lea_cluster_fast,wire_length_um,591255
+lea_cluster_lp,bench_cycles,768
+lea_cluster_lp,bench_tile_evals_per_cycle,128
+lea_cluster_lp,bench_workload_from_ns,11794
+lea_cluster_lp,bench_workload_to_ns,12518
+lea_cluster_lp,cell_area_um2,2723.43
+lea_cluster_lp,core_area_um2,42691.1
+lea_cluster_lp,die_area_um2,126890
+lea_cluster_lp,excepted_endpoints,1224
+lea_cluster_lp,exceptions,15
+lea_cluster_lp,hold_slack_ns,0.009283
+lea_cluster_lp,max_delays_ns,13.443
+lea_cluster_lp,period_ns,0.943
+lea_cluster_lp,power_mw,135.129
+lea_cluster_lp,setup_slack_ns,0.051426
+lea_cluster_lp,synth_cells,11489
+lea_cluster_lp,timed_endpoints,20228
+lea_cluster_lp,wire_length_um,628996
 lea_tile,bench_cycles,3026
 lea_tile,bench_port_latency_cycles,6
 lea_tile,bench_reuse_distance_cycles,3
