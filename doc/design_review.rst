@@ -217,7 +217,7 @@ run that tests it (runs/release_1_3.rst, runs/power_recovery.rst).
    * - P2
      - A changed tile tree moves the cluster's balance in BUFx8 steps of 29.8 ps (SS) and 15.8 ps (FF), which can take flat hold under +8 ps or move the insertion that the integration notes give to the chip.
      - high
-     - The cluster's insertion must stay within 10 ps of 459, 327 and 252 ps. The lower-power tile's tree is 10 ps deeper, the balance's step was not taken, and the tiles' registers stand about 14 ps (SS) after the spine's; finer steps that moved the insertion were rejected.
+     - The cluster's insertion must stay within 10 ps of 459, 327 and 252 ps. The lower-power tile's tree is 10 ps deeper, the balance's step was not taken, and on the released layout the tiles' registers' mean clock arrival is 19 ps (SS) and 25 ps (FF) after the spine's; finer steps that moved the insertion were rejected. Insertion 461.0, 328.1 and 252.3 ps, flat hold +9.3 ps.
      - make insertion GRADE=lp (sign-off's mean arrival and port skew at SS, TT and FF, failing more than 10 ps off), flat hold at FF
      - in full
    * - P3

@@ -291,16 +291,19 @@ tree's balance and the timing budgets stay as they are.
    * - core_clk
      - 943 ps
      - 10 ns
-     - 458, 329, 256 ps
+     - 461, 328, 252 ps
    * - fabric_clk
      - 2.5 ns
      - 10 ns
      - as release 1.0
 
-Inside the cluster the tiles' registers stand about 14 ps (SS) and 5 ps
-(FF) after the spine's, where release 1.0 balanced them within 3 ps. The
-chip sees only the cluster's pins, and flat timing across both levels
-checks the crossings with that offset. The new power and drop figures are
+Inside the cluster the tiles' tree is about 10 ps deeper than release
+1.0's, and the cluster's balance, which moves in steps of about 30 ps, was
+left as it was. Flat over the released layout, the mean clock arrival of
+the tiles' registers is 19 ps (SS) and 25 ps (FF) after that of the
+spine's. The chip sees only the cluster's pins, and flat timing across both
+levels checks the crossings with that offset (setup +45.6 ps at SS, hold
++9.3 ps at FF). The new power and drop figures are
 in the release record (runs/release_1_3.rst). ``make handoff-lp`` copies
 the views into build/lp/handoff, named after the levels. Views of the
 lower-power build and of earlier releases must not be mixed in one chip:

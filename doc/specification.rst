@@ -790,7 +790,9 @@ modes, clocks, port prefixes, period, outline, pins and pin order, bumps,
 grid and SRAMs of ``lea_tile`` and ``lea_cluster``, so that chip integration
 can exchange its views for those of release 1.0 or 1.2 and change nothing
 else. The sign-off configuration of each level checks the outline, pins and
-pin order against release 1.0's routed DEF of that level.
+pin order against release 1.0's routed DEF of that level. The cluster's
+floorplan takes its signal pins from that DEF, since the pin placer would
+order them by the new spine netlist.
 
 Of the cluster's 144.2 mW at the peak workload, the eight tiles draw
 84.4 mW, the sixteen SRAMs 55.9 mW and the spine's logic 3.9 mW, so the
@@ -876,7 +878,7 @@ flat crossing slack (Matale-LEA flow, Port budgets).
 
 The gates put about 10 ps more into the tile's clock tree at SS. The
 cluster balances its tiles' branch against its own registers in BUFx8 steps
-of about 30 ps at SS, so the tiles' registers stand about 14 ps (SS) and
-5 ps (FF) after the spine's, and the cluster's insertion stays within a few
-ps of release 1.0's. Flat timing at SS and FF checks the crossings with that
+of about 30 ps at SS. No step was taken, so the tiles' registers stand
+later against the spine's than in release 1.0 (Release 1.3 run, The release
+run), and the cluster's insertion stays within a few ps of release 1.0's. Flat timing at SS and FF checks the crossings with that
 offset.

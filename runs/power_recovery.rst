@@ -166,6 +166,15 @@ stronger buffers put a BUFx16f ahead of the spine's registers, which left a
 since its input load slowed the port buffer. The tree is release 1.0's, and
 the offset is checked by flat timing.
 
+The figures above are those of the cluster's first layouts, whose pins the
+pin placer ordered by the new spine netlist. The first whole sign-off run
+failed frozen on them, and the cluster was laid out again with release
+1.0's pins (Release 1.3 run, Before the release run). On that layout the
+insertion is 461.0, 328.1 and 252.3 ps at SS, TT and FF, and flat over all
+registers the tiles' mean clock arrival is 19.1 ps (SS) and 24.6 ps (FF)
+after the spine's (a one-off script, not kept, read the arrival of every
+register clock pin in the flat scene of flat timing).
+
 Not done
 --------
 
