@@ -4,6 +4,7 @@ include tools/tools.mk
 
 # kit
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR = $(PLATFORM_DIR)/lef
