@@ -23,6 +23,10 @@ Releases
      - f41a589 (signed off), e3f1e6b (hand-off, CI)
      - lea_cluster_eco, with lea_tile of release 1.0
      - eco_cluster.rst, release_1_2.rst, handoff_views.rst
+   * - 1.3, lower-power build
+     - aa6b263
+     - lea_tile_lp, lea_cluster_lp
+     - power_breakdown.rst, power_recovery.rst, release_1_3.rst; release_1_3_baseline.rst for 1.0 to 1.2 at the release bars
 
 Runs
 ----
@@ -210,3 +214,57 @@ decided something.
      -
      - 0
      - fast tile IR 0.349%; fast cluster IR 1.40%, worst instance 1.84%
+   * - release 1.2
+     - lea_cluster_eco on lea_tile, commit f41a589, working checkout, 8 threads
+     - make signoff-eco with --release: SIGNOFF PASS, 28 of 28 steps
+     - +36.2, flat +39.1
+     - 0
+     - +11.0, flat +8.4
+     -
+     - 0
+     - IR 1.29%, worst instance 1.75%
+   * - release 1.3 baseline
+     - releases 1.0 to 1.2, commit bbd2d8a, fresh clone, 8 threads
+     - make signoff, signoff-fast, signoff-eco with --release and the three hand-offs: SIGNOFF PASS at all five levels, 30 of 30 steps each
+     - every figure equal to its release's record
+     - 0
+     - as recorded
+     -
+     - 0
+     - as recorded
+   * - lower-power tile, attempts 1 to 4
+     - lea_tile_lp
+     - attempts 1, 3 and 4 routed and read by sign-off, attempt 2 judged at the tree (power_recovery.rst); attempt 4 kept
+     - 3: +15.9; 4: +24.0
+     - 0
+     - 3: +13.1; 4: +13.5
+     -
+     - 0
+     - power 10.168 (1), 9.805 at the tree (2), 9.349 (3), 9.430 mW (4); 53.2%
+   * - lower-power cluster, pins from the pin placer (not kept)
+     - lea_cluster_lp on attempt 4's tile, commit 140eee9
+     - make signoff-lp with --record: tile SIGNOFF PASS, cluster SIGNOFF FAIL on frozen (210 pins moved)
+     - +51.5
+     - 0
+     - +8.4
+     -
+     - 0
+     - 135.17 mW, IR 1.30%
+   * - lower-power cluster, release 1.0's pins
+     - lea_cluster_lp, commit 14ab561
+     - routed; --record --only of the figures, frozen, clocks and flat timing run on it
+     - +51.4, flat +45.6
+     - 0
+     - +9.3, flat +9.3
+     -
+     -
+     - 135.13 mW; insertion 461.0, 328.1, 252.3 ps
+   * - release 1.3
+     - all seven levels, fresh clone, 8 threads
+     - make signoff (14ab561), then at aa6b263 signoff-lp, signoff-eco, handoff-lp, handoff, handoff-eco, --release: SIGNOFF PASS at five levels (lea_tile, lea_cluster, lea_tile_lp, lea_cluster_lp, lea_cluster_eco), 30, 34 and 30 of 30 steps; signoff-fast not run
+     - lp tile +24.0, lp cluster +51.4, flat +45.6; others as recorded
+     - 0
+     - lp tile +13.5, lp cluster +9.3, flat +9.3
+     -
+     - 0
+     - lp power 9.43 / 135.13 mW; IR 0.379% / 1.25%, worst instance 1.75%; 53.2%

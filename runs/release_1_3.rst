@@ -1,0 +1,260 @@
+Release 1.3 run
+===============
+
+Release 1.3 is the lower-power build of the 1.06 GHz block: levels
+``lea_tile_lp`` and ``lea_cluster_lp``, with release 1.2's function (break
+on unknown, ID revision 1), release 1.0's outline, pins, pin order, bumps,
+grid, SRAMs, modes and clocks, and the tile's RTL change for power in
+lp/rtl.patch (Matale-LEA specification, Lower-power build). Its power
+breakdown is in power_breakdown.rst, each attempt in power_recovery.rst, and
+the baseline of releases 1.0 to 1.2 at the release bars in
+release_1_3_baseline.rst. ``make signoff-lp`` and ``make handoff-lp`` build
+and sign off both levels in build/lp.
+
+Before the release run
+----------------------
+
+The record of both levels was written by whole sign-off runs with
+``--record``, since a release run compares with the record and cannot write
+it: ``make signoff-lp THREADS=8 SIGNOFF_FLAGS=--record`` in the working
+checkout at commit 140eee9, with an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - result
+   * - lea_tile_lp
+     - SIGNOFF PASS, 29 checks, 16 figures written
+   * - lea_cluster_lp
+     - SIGNOFF FAIL on frozen alone (30 checks passed): 210 pins stood
+       elsewhere than in release 1.0's routed DEF and 170 in another order,
+       for example ahb_haddr[0] at x 249.6 um on the north edge instead of
+       248.4 um (the check names the first five of each)
+
+The spine's netlist is release 1.2's, not release 1.0's, and the pin placer
+orders the pins in each region by the cells that they drive, so the same
+regions gave another order. The cluster's earlier lower-power layouts had
+been judged with ``--only`` runs that left frozen out. The fix (commit
+14ab561): with ``pin_reference`` set in flow/cluster/lp.tcl, the floorplan
+places each signal pin on the layer and rectangle of release 1.0's routed
+DEF, and stops on a pin that is missing there, lands elsewhere, or that the
+design lacks. On a copy of the DEF without ahb_haddr[0] the floorplan
+stopped with "pin ahb_haddr[0] is not in build/cluster/eco.def", as it
+must. The cluster was laid out again from its floorplan; the tile was not
+touched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lea_cluster_lp
+     - with the pin placer's pins
+     - with release 1.0's pins
+   * - frozen (ports, pins, pin order, outline)
+     - 2 of 4
+     - 4 of 4
+   * - setup at SS, hold at FF (sign-off)
+     - +51.5, +8.4 ps
+     - +51.4, +9.3 ps
+   * - flat timing, func, setup SS, hold FF
+     - not run on this layout
+     - +45.6, +9.3 ps
+   * - insertion at SS, TT, FF, port skew at SS
+     - 457.9, 329.2, 255.8 ps
+     - 461.0, 328.1, 252.3 ps; 13.2 ps
+   * - spine cell area, wire
+     - 2,900.6 um2, 635,965 um
+     - 2,723.4 um2, 628,996 um
+   * - power at the workload
+     - 135.17 mW
+     - 135.13 mW
+
+The cluster's figures were then recorded by ``signoff run
+signoff/lea_cluster_lp.toml --record --only
+bench,placement,power,slack,size,routing,exceptions,constrained`` and
+committed at aa6b263, with frozen, clocks and flat timing run on the same
+layout beside it.
+
+The release run
+---------------
+
+Commit 14ab561 was cloned afresh, ``build/`` was linked to an empty folder,
+and the targets below ran one after the other with ``THREADS=8
+SIGNOFF_FLAGS=--release``. After ``make signoff`` the clone was moved
+forward to the release commit aa6b263, which adds only lea_cluster_lp's
+record rows in runs/signoff.csv, the cluster flow reference's paragraph on
+pins and the two pictures; no input of any level's build or sign-off but
+the record changed, and no stage was redone. CI (``.ci/run``, 5 threads, a
+fresh clone of 4853443, which adds the Makefile's export of FLOW_HOME to
+aa6b263) ran beside the release run and passed 29 of 29 steps in 2,262 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target, commit
+     - result
+     - time
+   * - make signoff, 14ab561
+     - lea_tile and lea_cluster SIGNOFF PASS (29 and 31 checks, record included); 30 of 30 steps
+     - about 4,930 s (21:37 to 22:59), with CI and the lower-power cluster's layout and record beside it
+   * - make signoff-lp, aa6b263
+     - lea_tile_lp SIGNOFF PASS (30 checks), lea_cluster_lp SIGNOFF PASS (32 checks); 34 of 34 steps, among them check-routed-tile and insertion with their failing cases
+     - 5,131 s
+   * - make signoff-eco, aa6b263
+     - lea_tile SIGNOFF PASS (its run reused), lea_cluster_eco SIGNOFF PASS (32 checks); 30 of 30 steps
+     - 3,579 s
+   * - make signoff-fast, aa6b263
+     - not run: stopped 27 s after its start, so that the session could end within its time
+     - 
+   * - make handoff-lp, handoff, handoff-eco (without SIGNOFF_FLAGS), aa6b263
+     - 11 views of each of the six levels written and read back at SS, TT and FF; each target's failing cases of the read-back failed as they must
+     - 55, 50 and 47 s
+
+Release 1.1's levels (lea_tile_fast, lea_cluster_fast) were therefore not
+signed off in this clone, and ``make handoff-fast`` was not run. Their
+last run at the release bars is the baseline's, from a fresh clone of
+bbd2d8a (release_1_3_baseline.rst), and since then their inputs changed
+only in flow/cluster/settings.tcl and floorplan.tcl, where ``pin_reference``
+is empty for them and the pin placer runs as before, and in the Makefile's
+export of FLOW_HOME (after aa6b263). CI at 4853443 ran their lock and
+design checks. The sign-off times are longer than the baseline's (signoff
+2,340 s, signoff-eco 2,138 s) because CI and the lower-power cluster's work
+ran beside them.
+
+Figures against the goals
+-------------------------
+
+Each figure is from the release run's reports (signoff/reports/lea_tile_lp.txt,
+lea_cluster_lp.txt, ir_per_instance_lp.txt) and the own checks' logs of the
+same run. The goals are the specification's (Lower-power build, Targets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - release 1.3
+     - release 1.0 / 1.2
+   * - tile power at the workload
+     - at most 9.49 mW
+     - 9.4295 mW (internal 5.18, switching 4.23, leakage 0.015; clock network 1.49)
+     - 10.547 mW
+   * - cluster power at the workload
+     - at most 136.0 mW
+     - 135.13 mW
+     - 144.17 / 144.18 mW
+   * - setup at SS, tile / cluster / flat
+     - at least +20 ps
+     - +24.0 / +51.4 / +45.6 ps
+     - +53.2 / +37.3 / +39.3 ps (1.0)
+   * - hold at FF, tile / cluster / flat
+     - at least +8 ps
+     - +13.5 / +9.3 / +9.3 ps
+     - +8.4 / +9.0 / +8.4 ps (1.0)
+   * - flat timing in shift mode, setup SS / hold FF
+     - met
+     - +6,113.4 / +9.3 ps
+     - met
+   * - cluster insertion at SS, TT, FF; port skew at SS
+     - within 10 ps of 459, 327, 252; skew at most 47.2 ps
+     - 461.0, 328.1, 252.3 ps; 13.2 ps
+     - 458.9 ps at SS; 31.3 ps
+   * - tile insertion (mean of port registers at SS), port skew
+     - skew at most 47.2 ps
+     - 218.9 ps, 11.1 ps
+     - 208.0 ps, 9.6 ps
+   * - tile routed utilization
+     - 49% to 55%
+     - 53.2% (4,274.3 um2 in 8,032.7 um2)
+     - 51.2%
+   * - static drop, tile / cluster grid
+     - at most 0.6% / 1.8%
+     - 0.379% / 1.25%
+     - 0.284% / 1.29%
+   * - worst drop per tile instance and rail at 1.25 times peak
+     - at most 3%
+     - 1.75%, tile (0, 0), VSS
+     - 1.75%, tile (0, 0), VSS
+   * - SLVT share, tile (routed) / cluster
+     - at most 25%
+     - 1.4% / 7.3%
+     - 0.6% / 7.7%
+   * - cells at synthesis, tile / spine
+     - estimates
+     - 23,675 / 11,489
+     - 22,609 / 11,581 (1.2)
+   * - throughput, latency, reuse distance
+     - 128, at most 6, exactly 3
+     - 128, 6, 3
+     - 128, 6, 3
+   * - outline, ports, pins, pin order against release 1.0's routed DEF
+     - no change
+     - no change at either level
+     - not applicable
+   * - mutants, drawn and control, tile / cluster
+     - at least 85% and 70%
+     - 30 of 30, 17 of 20 / 27 of 30, 17 of 20
+     - 30 of 30, 20 of 20 / 29 of 30, 20 of 20
+
+The tile's power fell by 1.12 mW (10.6%) and the cluster's, against
+release 1.2's 144.18 mW, by 9.05 mW (6.3%), of which 8.94 mW come from the
+eight tiles and 0.11 mW from the spine. Hold at each level and flat stays above +8 ps, and the thinnest
+margin of the release is again flat hold at FF (+9.3 ps).
+
+The spine
+---------
+
+The cluster's power is its spine's logic plus each macro at its own run's
+figure (power_breakdown.rst, The spine). Less eight tiles at 9.4295 mW and
+the sixteen SRAMs at 55.864 mW (131.300 mW of macros), the spine draws
+3.829 mW, against release 1.2's 3.938 mW. Its cells take 2,723.4 um2
+against release 1.2's 2,881.6 um2: with release 1.0's pins, placement and
+repair put fewer buffers on the spine than either earlier layout did.
+
+Mutants
+-------
+
+The mutants are drawn from the RTL, so release 1.3 draws other mutants than
+release 1.0 and 1.2. Both levels pass sign-off's bars; the survivors are
+listed here because the bench is locked as released and gains no test in
+this release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mutant
+     - change
+     - reading (not proved)
+   * - tile, control 95
+     - read_load's term 'read_updated | pending' stuck at 1
+     - the operand loads on every issue; it then loads the value that it would have held, so only power changes
+   * - tile, control 102
+     - pending[3] stuck at 1
+     - as 95, for one port
+   * - tile, control 110
+     - stale_q[9] stuck at 1 in pending
+     - as 95, for one port
+   * - cluster, drawn 9
+     - the boundary byte compare stuck at 1 in tile 5
+     - operands that read the boundary word load on every issue; only power changes
+   * - cluster, drawn 11
+     - output word count saturating at 13
+     - the survivor of every release (Cluster testbench, Known gaps)
+   * - cluster, drawn 24
+     - read_updated[9] stuck at 1 in tile 5's read_load
+     - as tile control 95
+   * - cluster, control 91
+     - tile 4's select_load ignores a change of the boundary select alone
+     - a read that switches between the boundary word and an entry with the same other select bits could keep the old select: a function change that the cluster bench does not reach
+   * - cluster, control 103
+     - a reset condition in the step status's stage_first held off
+     - the bench does not observe stage_first straight after reset
+   * - cluster, control 108
+     - stale_q[9] inverted in tile 6's pending
+     - after a write to the selected entry while the lane is idle, the next issue could keep the old operand: a function change that the cluster bench does not reach
+
+Control mutants 91 and 108 show that the cluster bench does not exercise
+the lower-power operand and select gating with the sequences that would
+expose a fault in it. The tile bench, which drew other control mutants,
+caught all 30 of its drawn mutants. Neither reading above was proved, and
+the three tile survivors were not proved equivalent by sign-off.
