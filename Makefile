@@ -424,8 +424,12 @@ CI_STEPS = signoff-ci-tile signoff-ci-cluster signoff-ci-fast signoff-ci-eco sig
 	check-floorplan check-floorplan-bad equiv-tile equiv-tile-bad scan-tile scan-tile-bad slvt-tile slvt-tile-bad early-tile \
 	views-tile place-cluster check-placed-cluster check-cluster-floorplan check-cluster-floorplan-bad \
 	early-cluster xcheck xcheck-bad grade-files grade-files-bad
+# the cluster's mutants are the longest step (about 20 minutes at 8 threads):
+# they run in a lane of their own beside the rest
+CI_LANE1 = signoff-ci-cluster
+CI_LANE2 = $(filter-out $(CI_LANE1),$(CI_STEPS))
 ci:
-	scripts/ci.sh $(CI_STEPS)
+	scripts/ci_lanes.sh "$(CI_LANE1)" "$(CI_LANE2)"
 
 # cluster back end: scan, clock tree, routing, eco, layout, views and sign-off
 # the fast corner takes the tile's fast view, and the SRAMs' one typical view
