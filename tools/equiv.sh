@@ -65,6 +65,12 @@ eqcheck --config job.yaml > run.out 2>&1
 rc=$?
 set -e
 grep "Verdict" run.out | tail -1
+# exit 1 is a proved difference; any other failing exit is no answer
+if [ $rc -eq 1 ]; then
+  echo "not equivalent"
+elif [ $rc -ne 0 ]; then
+  echo "no answer"
+fi
 if [ $rc -ne 0 ]; then
   echo "equivalence failed (exit $rc)"
   exit 1
