@@ -86,6 +86,15 @@ define input_hash
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
+# a failing case passes only when its check failed for the reason planted:
+# the check's output must hold the expected failure, so that a check that
+# could not run (a missing tool or file, a crash) does not count as caught.
+# $(call planted,LOG,PATTERN)
+define planted
+	@grep -q -e '$(2)' $(1) || { tail -5 $(1); echo "the check failed, but not on the fault planted ($(2) is not in $(1))"; exit 1; }
+	@grep -m 1 -e '$(2)' $(1)
+endef
+
 .PHONY: FORCE all synth-tile floorplan-tile place-tile check-floorplan check-floorplan-bad early-tile
 all: place-tile
 FORCE:
@@ -340,8 +349,9 @@ equiv-tile-bad: $(TILE_BUILD)/placed.def
 	@mkdir -p $(TILE_BUILD)/cases
 	sed '0,/AND2x2_ASAP7_75t_R/s//OR2x2_ASAP7_75t_R/' $(TILE_BUILD)/placed.v > $(TILE_BUILD)/cases/one_gate_changed.v
 	@if $(EQUIV_CHECK) lea_tile $(TILE_FILELIST) $(TILE_BUILD)/cases/one_gate_changed.v \
-		$(TILE_BUILD)/synth/stages $(TILE_BUILD)/equiv_bad "$(SLOW_LIBS)"; then \
+		$(TILE_BUILD)/synth/stages $(TILE_BUILD)/equiv_bad "$(SLOW_LIBS)" > $(TILE_BUILD)/cases/one_gate_changed.log 2>&1; then \
 		echo "equivalence passed a netlist with one gate changed"; exit 1; fi
+	$(call planted,$(TILE_BUILD)/cases/one_gate_changed.log,^not equivalent$$)
 	@echo "equivalence failed on a netlist with one gate changed, as it must"
 
 # placed tile: constraints, endpoints, macros and supplies, and once on a constraint that matches nothing
@@ -367,9 +377,12 @@ scan-tile: $(TILE_BUILD)/placed.def
 	$(SIM_NETLIST) $(TILE_BUILD)/scan_sim lea_tile_scan_tb "$(SCAN_TILE_FILES)" $(TILE_CHAIN_LENGTHS)
 
 scan-tile-bad: $(TILE_BUILD)/placed.def
+	@mkdir -p $(TILE_BUILD)/cases
 	@if $(SIM_NETLIST) $(TILE_BUILD)/scan_sim_bad lea_tile_scan_tb "$(SCAN_TILE_FILES)" \
-		+len0=$$(( $$(grep -c '^0	' $(TILE_BUILD)/reports/scan_chains.tsv) - 1 )) $(TILE_CHAIN_LENGTHS); then \
+		+len0=$$(( $$(grep -c '^0	' $(TILE_BUILD)/reports/scan_chains.tsv) - 1 )) $(TILE_CHAIN_LENGTHS) \
+		> $(TILE_BUILD)/cases/scan_short_chain.log 2>&1; then \
 		echo "the scan check passed a chain one flop shorter than stitched"; exit 1; fi
+	$(call planted,$(TILE_BUILD)/cases/scan_short_chain.log,^SCAN FAIL: [0-9]* of [0-9]* bits wrong)
 	@echo "the scan check failed on a wrong chain length, as it must"
 
 # placed cluster: the same checks as the tile's, macros and SRAM supplies included
@@ -416,8 +429,9 @@ eco-design-bad:
 	cp design.json $(ECO_BUILD)/cases/design/
 	cp designs/lea_cluster_eco.json $(ECO_BUILD)/cases/design/designs/
 	{ cat eco/bench_runs.txt; echo break_extra; } > $(ECO_BUILD)/cases/design/eco/bench_runs.txt
-	@if python3 scripts/eco_design.py --check --root $(ECO_BUILD)/cases/design; then \
+	@if python3 scripts/eco_design.py --check --root $(ECO_BUILD)/cases/design > $(ECO_BUILD)/cases/design.log 2>&1; then \
 		echo "the design file check passed a run list that the design file lacks"; exit 1; fi
+	$(call planted,$(ECO_BUILD)/cases/design.log,differs from design.json and eco/bench_runs.txt)
 	@echo "the design file check failed on a stale design file, as it must"
 
 CI_STEPS = signoff-ci-tile signoff-ci-cluster signoff-ci-fast signoff-ci-eco signoff-ci-lp eco-design eco-design-bad place-tile check-placed-tile check-placed-tile-bad \
@@ -561,8 +575,9 @@ slvt-tile: $(TILE_BUILD)/placed.def
 slvt-tile-bad: $(TILE_BUILD)/placed.def
 	@mkdir -p $(TILE_BUILD)/cases
 	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(TILE_BUILD)/placed.v > $(TILE_BUILD)/cases/all_slvt.v
-	@if python3 scripts/slvt_share.py $(TILE_BUILD)/cases/all_slvt.v; then \
+	@if python3 scripts/slvt_share.py $(TILE_BUILD)/cases/all_slvt.v > $(TILE_BUILD)/cases/all_slvt.log 2>&1; then \
 		echo "the SLVT check passed a netlist of SLVT cells"; exit 1; fi
+	$(call planted,$(TILE_BUILD)/cases/all_slvt.log,^FAIL: .*all_slvt.v: [0-9]* SLVT of)
 	@echo "the SLVT check failed on a netlist of SLVT cells, as it must"
 
 slvt-cluster:
@@ -620,8 +635,10 @@ check-routed-tile-bad:
 	@mkdir -p $(GRADE_BUILD)/cases
 	awk '/^COMPONENTS/ {print; inside = 1; next} /^END COMPONENTS/ {inside = 0} !inside || NR % 3 == 0' \
 		$(TILE_BUILD)/eco.def > $(GRADE_BUILD)/cases/thinned.def
-	@if python3 scripts/check_tile_utilization.py $(GRADE_BUILD)/cases/thinned.def $(TECH_LEF) $(CELL_LEFS); then \
+	@if python3 scripts/check_tile_utilization.py $(GRADE_BUILD)/cases/thinned.def $(TECH_LEF) $(CELL_LEFS) \
+		> $(GRADE_BUILD)/cases/thinned.log 2>&1; then \
 		echo "the utilization check passed a tile with two thirds of its cells gone"; exit 1; fi
+	$(call planted,$(GRADE_BUILD)/cases/thinned.log,^FAIL: routed utilization outside the band)
 	@echo "the utilization check failed on a tile with two thirds of its cells gone, as it must"
 
 # the cluster's clock insertion at SS, TT and FF within 10 ps of release
@@ -631,8 +648,10 @@ insertion:
 	python3 scripts/check_insertion.py $(CLUSTER_SIGNOFF)/report.json
 
 insertion-bad:
-	@if python3 scripts/check_insertion.py $(CLUSTER_SIGNOFF)/report.json 479 347 272; then \
+	@mkdir -p $(GRADE_BUILD)/cases
+	@if python3 scripts/check_insertion.py $(CLUSTER_SIGNOFF)/report.json 479 347 272 > $(GRADE_BUILD)/cases/insertion.log 2>&1; then \
 		echo "the insertion check passed a tree 20 ps off its reference"; exit 1; fi
+	$(call planted,$(GRADE_BUILD)/cases/insertion.log,^SS: insertion .* more than 10 ps from 479)
 	@echo "the insertion check failed on a tree 20 ps off its reference, as it must"
 
 # slack of each tile port group at SS, flat and in the tile alone, from which
@@ -647,11 +666,13 @@ crossing-slack:
 	@cat $(GRADE_BUILD)/flat/crossing_slack.txt
 
 flat-timing-bad:
+	@mkdir -p $(GRADE_BUILD)/flat
 	@if LIB_FILES="$(SLOW_LIBS) $(SRAM_LIBS)" FLAT_OUT=$(GRADE_BUILD)/flat/bad \
 		TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v TILE_SPEF=$(TILE_SIGNOFF)/parasitics/SS.spef \
 		CLUSTER_NETLIST=$(CLUSTER_SIGNOFF)/layout/final.v CLUSTER_SPEF=$(CLUSTER_SIGNOFF)/parasitics/SS.spef \
-		FLAT_SDC=tests/cases/flat_short_period.sdc $(PNR_RUN) flow/flat_timing.tcl; then \
+		FLAT_SDC=tests/cases/flat_short_period.sdc $(PNR_RUN) flow/flat_timing.tcl > $(GRADE_BUILD)/flat/bad.log 2>&1; then \
 		echo "flat timing passed a core clock at half its period"; exit 1; fi
+	$(call planted,$(GRADE_BUILD)/flat/bad.log,^flat timing: setup -[0-9.]* ps)
 	@echo "flat timing failed on a core clock at half its period, as it must"
 
 # static drop of each tile instance and rail at 1.25 times peak power, and once with one
@@ -664,8 +685,9 @@ ir-instances-bad:
 	@rm -rf $(GRADE_BUILD)/cases/ir && mkdir -p $(GRADE_BUILD)/cases/ir/ir
 	sed '/^g_tile\\\[3\\\]\.u_tile,/s/,[0-9.]*$$/,0.630000/' $(CLUSTER_SIGNOFF)/ir/VDD.voltage.csv > $(GRADE_BUILD)/cases/ir/ir/VDD.voltage.csv
 	cp $(CLUSTER_SIGNOFF)/ir/VSS.voltage.csv $(GRADE_BUILD)/cases/ir/ir/
-	@if python3 scripts/ir_per_instance.py $(TILE_SIGNOFF) $(GRADE_BUILD)/cases/ir; then \
+	@if python3 scripts/ir_per_instance.py $(TILE_SIGNOFF) $(GRADE_BUILD)/cases/ir > $(GRADE_BUILD)/cases/ir.log 2>&1; then \
 		echo "the IR check passed a tile 10% low"; exit 1; fi
+	$(call planted,$(GRADE_BUILD)/cases/ir.log,^FAIL  tile (0. 3)  VDD  cluster 10.000%)
 	@echo "the IR check failed on a tile 10% low, as it must"
 
 # every level rebuilt to GDS, its whole sign-off, and the project's own checks
@@ -792,8 +814,11 @@ handoff-bad:
 	@mkdir -p $(GRADE_BUILD)/cases/handoff
 	$(call tile_manifest,$(GRADE_BUILD)/cases/handoff/$(TILE_LEVEL).manifest)
 	sed -i 's|parasitics/FF.spef|parasitics/none.spef|' $(GRADE_BUILD)/cases/handoff/$(TILE_LEVEL).manifest
-	@if scripts/handoff.sh $(GRADE_BUILD)/cases/handoff/$(TILE_LEVEL) $(GRADE_BUILD)/cases/handoff/$(TILE_LEVEL).manifest; then \
+	@if scripts/handoff.sh $(GRADE_BUILD)/cases/handoff/$(TILE_LEVEL) $(GRADE_BUILD)/cases/handoff/$(TILE_LEVEL).manifest \
+		> $(GRADE_BUILD)/cases/handoff.log 2>&1; then \
 		echo "the hand-off passed without the tile's fast parasitics"; exit 1; fi
+	$(call planted,$(GRADE_BUILD)/cases/handoff.log,^missing: $(TILE_LEVEL)_FF.spef )
+	$(call planted,$(GRADE_BUILD)/cases/handoff.log,^$(TILE_LEVEL): 1 views missing$$)
 	@echo "the hand-off failed without the tile's fast parasitics, as it must"
 
 # the grade's generated constraints and design files against their sources,
@@ -810,8 +835,9 @@ grade-files-bad:
 	@rm -rf $(GRADE_BUILD)/cases/grade && mkdir -p $(GRADE_BUILD)/cases/grade
 	tar cf - $(GRADE_FILES) | tar xf - -C $(GRADE_BUILD)/cases/grade
 	sed -i 's/core_period 893/core_period 880/' $(GRADE_BUILD)/cases/grade/flow/tile/fast.tcl
-	@if python3 scripts/grade_files.py fast --check --root $(GRADE_BUILD)/cases/grade; then \
+	@if python3 scripts/grade_files.py fast --check --root $(GRADE_BUILD)/cases/grade > $(GRADE_BUILD)/cases/grade.log 2>&1; then \
 		echo "the grade check passed constraints older than their settings"; exit 1; fi
+	$(call planted,$(GRADE_BUILD)/cases/grade.log,differ from their sources.*constraints/lea_tile_fast.func.sdc)
 	@echo "the grade check failed on constraints older than their settings, as it must"
 
 # a level whose run is open, as with a pending row, fails the verdict
@@ -820,8 +846,9 @@ verdict-bad:
 	@mkdir -p $(GRADE_BUILD)/cases
 	sed 's/^SIGNOFF PASS $(TILE_LEVEL):.*/SIGNOFF OPEN $(TILE_LEVEL) (not signed off): open: timing/' \
 		$(TILE_BUILD)/logs/signoff.log > $(GRADE_BUILD)/cases/signoff_open.log
-	@if scripts/verdict.sh "open case" $(GRADE_BUILD)/cases/signoff_open.log; then \
+	@if scripts/verdict.sh "open case" $(GRADE_BUILD)/cases/signoff_open.log > $(GRADE_BUILD)/cases/verdict.log 2>&1; then \
 		echo "the verdict passed an open run"; exit 1; fi
+	$(call planted,$(GRADE_BUILD)/cases/verdict.log,^open case: SIGNOFF OPEN $(TILE_LEVEL) )
 	@echo "the verdict failed on an open run, as it must"
 
 # the 1.12 GHz grade, in build/fast and build/signoff/*_fast

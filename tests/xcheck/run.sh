@@ -32,6 +32,10 @@ check() {
   elif [ $bad -eq 1 ] && [ $rc -eq 0 ]; then
     echo "$top: passed with an unknown input, so the check is blind"
     status=1
+  elif [ $bad -eq 1 ] && ! grep -q "XCHECK FAIL ${top%_xcheck}: [0-9]* cycles with an unknown control output" "$log"; then
+    # a failing run counts only when the unknown input was seen at an output
+    echo "$top: failed (exit $rc) without an unknown control output, log $log"
+    status=1
   else
     rm -f "$log"
   fi
