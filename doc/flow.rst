@@ -100,7 +100,12 @@ whose settings were changed. The shift SDC is the same in both grades.
 
 The checks below run on the placed tile, and the picture on the routed one.
 Each of the first five also has a target ending in ``-bad``, which runs the
-check on a doctored input and must see it fail.
+check on a doctored input and must see it fail on the fault planted: the
+check's output must hold the failure that the fault causes (a pin on the
+wrong edge, a constraint that matches nothing, "not equivalent", the short
+chain's wrong bits, the SLVT share), so that a check that could not run, for
+a missing tool, file or variable, fails its failing case too. Every other
+failing case of the project's own checks is held to the same rule.
 
 .. list-table::
    :header-rows: 1
