@@ -24,7 +24,7 @@ Releases
      - lea_cluster_eco, with lea_tile of release 1.0
      - eco_cluster.rst, release_1_2.rst, handoff_views.rst
    * - 1.3, lower-power build
-     - aa6b263
+     - aa6b263 (layouts, record), b49f9fa (release run)
      - lea_tile_lp, lea_cluster_lp
      - power_breakdown.rst, power_recovery.rst, release_1_3.rst; release_1_3_baseline.rst for 1.0 to 1.2 at the release bars
 
@@ -268,3 +268,12 @@ decided something.
      -
      - 0
      - lp power 9.43 / 135.13 mW; IR 0.379% / 1.25%, worst instance 1.75%; 53.2%
+   * - release 1.3, whole
+     - all seven levels, fresh clone of b49f9fa, 8 threads
+     - make signoff, signoff-lp, signoff-fast, signoff-eco with --release, then the four hand-offs: SIGNOFF PASS at all seven levels, 30, 34, 30 and 30 of 30 steps, every recorded figure equal
+     - lp tile +24.0, lp cluster +51.4, flat +45.6; others as recorded
+     - 0
+     - lp tile +13.5, lp cluster +9.3, flat +9.3
+     -
+     - 0
+     - as the row above

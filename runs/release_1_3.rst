@@ -78,55 +78,79 @@ layout beside it.
 The release run
 ---------------
 
-Commit 14ab561 was cloned afresh, ``build/`` was linked to an empty folder,
+Commit b49f9fa was cloned afresh, ``build/`` was linked to an empty folder,
 and the targets below ran one after the other with ``THREADS=8
-SIGNOFF_FLAGS=--release``. After ``make signoff`` the clone was moved
-forward to the release commit aa6b263, which adds only lea_cluster_lp's
-record rows in runs/signoff.csv, the cluster flow reference's paragraph on
-pins and the two pictures; no input of any level's build or sign-off but
-the record changed, and no stage was redone. CI (``.ci/run``, 5 threads, a
-fresh clone of 4853443, which adds the Makefile's export of FLOW_HOME to
-aa6b263) ran beside the release run and passed 29 of 29 steps in 2,262 s.
+SIGNOFF_FLAGS=--release``, from 02:05 to 06:30 UTC on 2026-12-25, with
+nothing else running on the machine but a CI run (``.ci/run`` at 4 and 2
+threads, lowered in priority) in its first half hour. Commit b49f9fa is
+the layouts' and record's commit aa6b263 with: the Makefile's export of
+FLOW_HOME, CI in two lanes, failing cases of the own checks that pass only
+on the failure of the fault planted (with the equivalence wrapper telling a
+proved difference from no answer), and documents, report excerpts and
+records. No layout script, constraint, RTL, patch, locked file or sign-off
+configuration changed, and every level's recorded figures came out equal to
+runs/signoff.csv. The summary of the run, written by scripts/run_summary.py
+from its make logs and reports, is signoff/reports/release_1_3_run.txt.
 
 .. list-table::
    :header-rows: 1
 
-   * - target, commit
+   * - target
      - result
      - time
-   * - make signoff, 14ab561
-     - lea_tile and lea_cluster SIGNOFF PASS (29 and 31 checks, record included); 30 of 30 steps
-     - about 4,930 s (21:37 to 22:59), with CI and the lower-power cluster's layout and record beside it
-   * - make signoff-lp, aa6b263
-     - lea_tile_lp SIGNOFF PASS (30 checks), lea_cluster_lp SIGNOFF PASS (32 checks); 34 of 34 steps, among them check-routed-tile and insertion with their failing cases
-     - 5,131 s
-   * - make signoff-eco, aa6b263
+   * - make signoff
+     - lea_tile SIGNOFF PASS (29 checks), lea_cluster SIGNOFF PASS (31 checks); 30 of 30 steps
+     - 4,616 s
+   * - make signoff-lp
+     - lea_tile_lp SIGNOFF PASS (30 checks), lea_cluster_lp SIGNOFF PASS (32 checks); 34 of 34 steps, among them check-routed-tile (53.2%) and insertion (461.0, 328.1, 252.3 ps) with their failing cases
+     - 4,949 s
+   * - make signoff-fast
+     - lea_tile_fast SIGNOFF PASS (29 checks), lea_cluster_fast SIGNOFF PASS (31 checks); 30 of 30 steps
+     - 3,530 s
+   * - make signoff-eco
      - lea_tile SIGNOFF PASS (its run reused), lea_cluster_eco SIGNOFF PASS (32 checks); 30 of 30 steps
-     - 3,579 s
-   * - make signoff-fast, aa6b263
-     - not run: stopped 27 s after its start, so that the session could end within its time
-     - 
-   * - make handoff-lp, handoff, handoff-eco (without SIGNOFF_FLAGS), aa6b263
-     - 11 views of each of the six levels written and read back at SS, TT and FF; each target's failing cases of the read-back failed as they must
-     - 55, 50 and 47 s
+     - 2,598 s
+   * - make handoff, handoff-lp, handoff-fast, handoff-eco
+     - 11 views of each of the eight level runs (seven levels, lea_tile twice) written and read back at SS, TT and FF; each target's failing cases of the read-back failed as they must
+     - 43, 44, 42 and 32 s
 
-Release 1.1's levels (lea_tile_fast, lea_cluster_fast) were therefore not
-signed off in this clone, and ``make handoff-fast`` was not run. Their
-last run at the release bars is the baseline's, from a fresh clone of
-bbd2d8a (release_1_3_baseline.rst), and since then their inputs changed
-only in flow/cluster/settings.tcl and floorplan.tcl, where ``pin_reference``
-is empty for them and the pin placer runs as before, and in the Makefile's
-export of FLOW_HOME (after aa6b263). CI at 4853443 ran their lock and
-design checks. The sign-off times are longer than the baseline's (signoff
-2,340 s, signoff-eco 2,138 s) because CI and the lower-power cluster's work
-ran beside them.
+Each sign-off ran with ``--release``, and each level's report says so.
+The own checks' figures equal those of the levels' records: flat timing in
+func mode +39.3 / +8.4 ps (1.0), +45.6 / +9.3 ps (1.3), +35.6 / +7.8 ps
+(1.1) and +39.1 / +8.4 ps (1.2), setup at SS and hold at FF; worst drop
+per tile instance and rail at 1.25 times peak 1.75%, 1.75%, 1.84% and
+1.75%, each at tile (0, 0), VSS. Every failing case failed on its planted
+fault.
+
+An earlier run of the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before it, commit 14ab561 was cloned afresh and ``make signoff`` ran there
+(lea_tile and lea_cluster SIGNOFF PASS, 30 of 30 steps, about 4,930 s);
+the clone was then moved to aa6b263, which added only lea_cluster_lp's
+record rows, a paragraph of the cluster flow reference and two pictures,
+and ``make signoff-lp`` (34 of 34 steps, 5,131 s), ``make signoff-eco``
+(30 of 30, 3,579 s), handoff-lp, handoff and handoff-eco passed there.
+``make signoff-fast`` and ``make handoff-fast`` were not run in that clone,
+for want of session time, so that run did not meet the release's
+"same clone" condition; the run above replaces it. CI at 4853443 passed 29
+of 29 steps in 2,262 s beside it. Its failing cases then passed on any
+failure of their check, including a tool that could not run: with an
+emptied environment scan-tile failed for a missing FLOW_HOME and
+scan-tile-bad still passed. Both are mended at b49f9fa.
+
+CI at b49f9fa (``.ci/run`` in a fresh clone, in two lanes at 4 and 2
+threads, lowered in priority, beside the first half hour of the release
+run) passed 1 and 28 steps in 1,699 s; the cluster's mutants took 1,406 s
+at 4 threads.
 
 Figures against the goals
 -------------------------
 
-Each figure is from the release run's reports (signoff/reports/lea_tile_lp.txt,
-lea_cluster_lp.txt, ir_per_instance_lp.txt) and the own checks' logs of the
-same run. The goals are the specification's (Lower-power build, Targets).
+Each figure is from the reports of the earlier run at aa6b263
+(signoff/reports/lea_tile_lp.txt, lea_cluster_lp.txt,
+ir_per_instance_lp.txt) and the own checks' logs of that run; the release
+run at b49f9fa gave the same figures (signoff/reports/release_1_3_run.txt). The goals are the specification's (Lower-power build, Targets).
 
 .. list-table::
    :header-rows: 1
