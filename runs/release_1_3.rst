@@ -142,7 +142,9 @@ scan-tile-bad still passed. Both are mended at b49f9fa.
 CI at b49f9fa (``.ci/run`` in a fresh clone, in two lanes at 4 and 2
 threads, lowered in priority, beside the first half hour of the release
 run) passed 1 and 28 steps in 1,699 s; the cluster's mutants took 1,406 s
-at 4 threads.
+at 4 threads. At 5f3a37d, after the release run, ``.ci/run`` in a fresh
+clone with an emptied environment and nothing else running, at its own 10
+and 5 threads, passed 1 and 28 steps in 777 s (the cluster's mutants 724 s).
 
 Figures against the goals
 -------------------------
