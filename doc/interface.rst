@@ -422,3 +422,74 @@ slave in reset, and a transfer offered is ignored, so a write has no effect
 and a read returns 0. A master on the same reset must therefore hold IDLE for two
 cycles after the rise. A transfer offered in the first cycle after the slave
 has left reset is taken normally.
+
+Deep-program derivative
+-----------------------
+
+``lea_cluster_p512`` has the ports, the transfers and the resets of
+``lea_cluster_lp``. Its registers differ in PROG, ID and the new PAGE, and
+its program window shows one of two pages. Everything else is given above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x04
+     - PROG
+     - RW
+     - 0x0000_0002
+     - [9:0] PROG_LEN, even, 2 to 512; [19:16] IN_COUNT, [27:24] OUT_COUNT, [28] BREAK as before
+   * - 0x24
+     - ID
+     - R
+     - 0x0108_0114
+     - [7:0] RF_DEPTH, [15:8] revision (1), [23:16] tiles (8), [27:24] program pages of 256 bundles above the first (1; 0 in releases 1.0 to 1.3)
+   * - 0x28
+     - PAGE
+     - RW
+     - 0
+     - [0] page of every tile's program that the window shows: 0 for bundles 0 to 255, 1 for bundles 256 to 511
+
+PAGE can be read and written at any time, also while the sequencer runs or
+MBIST is busy. It affects only the program window, never the steps. Control
+registers occupy 0x0000 to 0x002B, and an address from 0x002C to 0x3FFF is
+not mapped.
+
+.. list-table:: Program window
+   :header-rows: 1
+
+   * - address bits
+     - meaning
+   * - haddr[15]
+     - 1
+   * - haddr[14:12]
+     - tile index 4r+c
+   * - haddr[11:4]
+     - bundle 256 x PAGE + haddr[11:4]
+   * - haddr[3:2]
+     - word of the bundle (word 0 is bundle bits 31:0)
+
+.. list-table:: Refused writes that differ from release 1.3
+   :header-rows: 1
+
+   * - write
+     - state
+     - outcome
+   * - PROG
+     - PROG_LEN odd, below 2 or above 512, or a count above 8
+     - error response, PROG unchanged
+   * - PROG
+     - PROG_LEN even from 258 to 512, counts at most 8, stopped
+     - carried out (refused in release 1.3)
+
+PROG[9] is part of PROG_LEN here, so a write that release 1.3 took with bit 9
+set and ignored sets a longer program or is refused.
+
+A write to a program word changes only that word. The core side reads the
+row that holds the bundle, merges the word and writes the row back. The
+outcome of a reset in the middle of it is given in the Matale-LEA
+specification (Deep-program derivative, Where requests meet).

@@ -882,3 +882,141 @@ of about 30 ps at SS. No step was taken, so the tiles' registers stand
 later against the spine's than in release 1.0 (Release 1.3 run, The release
 run), and the cluster's insertion stays within a few ps of release 1.0's. Flat timing at SS and FF checks the crossings with that
 offset.
+
+Deep-program derivative (release 1.4)
+-------------------------------------
+
+``lea_cluster_p512`` holds programs of up to 512 bundles per tile, so that one
+cluster evaluates twice as many gates per step with the same tiles and value
+stores. Its tiles are release 1.3's ``lea_tile_lp`` as released, with its
+routed database, views and sign-off run reused. The modes, clocks, port
+prefixes, ports, period, outline, pins and pin order, bumps, grid, value
+stores and tile places are those of ``lea_cluster_lp``, so that a chip can
+take the derivative into the same floorplan slot. The change to the spine is
+a patch of its own (``p512/rtl.patch``), applied after release 1.3's
+patches.
+
+The function is release 1.3's in every cycle with three exceptions. PROG_LEN
+is even from 2 to 512, a register PAGE selects which half of every tile's
+program the program window shows, and ID gives the program depth. A program
+of at most 256 bundles loaded with PAGE at 0 runs exactly as it does on
+release 1.3, cycle for cycle, and every figure of Throughput holds with
+PROG_LEN 512. The registers and the address map are given in the interface
+reference (Matale-LEA interface, Deep-program derivative).
+
+Program memory
+~~~~~~~~~~~~~~
+
+Each tile's program is one fakeram7_256x256 in ``lea_imem``. Row *r* holds
+bundle 2\ *r* in bits 127:0 and bundle 2\ *r* + 1 in bits 255:128. A step
+starts at bundle 0 and PROG_LEN is even, so every pair of bundles is issued
+from one row, and the row is read once, for the even bundle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle of the step
+     - program memory
+   * - 2\ *r* - 1
+     - the sequencer reads row *r* (the SRAM's ce_in at 1)
+   * - 2\ *r*
+     - bundle_data is rd_out[127:0]; at the end of the cycle rd_out[255:128] is loaded into the hold register beside the SRAM
+   * - 2\ *r* + 1
+     - bundle_data is the hold register; the SRAM is not read unless row *r* + 1 follows
+   * - after a step's last bundle
+     - the SRAM is read only for pc 0 of a step that may follow, as in release 1.3
+
+Each tile's bundle_data is the output of a 2:1 multiplexer per bit, driven by
+the half select, a register that is 1 in the cycle of an odd bundle and 0
+otherwise. rd_out is used only in a cycle that follows a read, because the
+SRAM's output is unknown after a clock edge without a read. The spine's own
+fields of the bundle (vs_op, vs_addr and bnd_src) are taken from the same
+multiplexer. The SRAM clock is not gated, since ce_in holds the array.
+
+A program word write reads the row, replaces one of its eight 32-bit words
+and writes the row back in the next cycle. The merge is made beside each SRAM
+from its own output, so that only the 32-bit word, the row address and the
+word index cross the spine. A program word read reads the row and returns
+the addressed word. The access takes the cycles of release 1.3's.
+
+MBIST runs March C- over the sixteen SRAMs as in release 1.3, with the
+all-zero and all-one words of 256 bits as the program SRAMs' backgrounds.
+Each program SRAM's background is generated and its read compared beside the
+SRAM, so that one fail bit per SRAM returns to the controller. MBIST takes
+the cycles of release 1.3's and leaves every SRAM holding zeros.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - PAGE written while the sequencer runs or MBIST is busy
+     - carried out; the program window is refused then as before, and the steps read rows 0 to PROG_LEN/2 - 1 whatever PAGE holds
+   * - PAGE written beside a window access
+     - the bridge carries one transfer at a time, so an access uses PAGE as written by every earlier transfer and never by a later one
+   * - PROG written with PROG_LEN odd, below 2 or above 512, or a count above 8
+     - error response; PROG keeps its value
+   * - STOP, or a break, with the stop in either half of the program
+     - the run ends after the step in progress, as in release 1.3; a step always ends on an odd bundle, which comes from the hold register
+   * - core reset during a run
+     - the run is abandoned as in release 1.3; the half select returns to 0, and the next step reads row 0 afresh
+   * - core reset in a program word write, between the row's read and its write-back
+     - the row's other seven words never change. The addressed word holds the new word if the write-back cycle began before the reset, and its old content otherwise. A write answered with OKAY has landed, and one answered with an error may have landed or not
+   * - fabric reset in a program word write
+     - the core side finishes the write, as in release 1.3
+   * - core reset
+     - PAGE returns to 0 with the other registers; the programs survive
+
+Floorplan and budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline, pins, tile places and column pitch are release 1.0's, and every
+shortage is solved inside the outline. Each fakeram7_256x256 is 33.25 x 84 um
+with its 523 signal pins on one vertical edge of M4 and its read pins in the
+lower 37 um. Each pair still faces across a routing gap under its tiles'
+bundle pins (24.8 um of M5 centred on each tile's south edge), and each SRAM
+grows by 16.5 um away from it. The gap is opened to cells for the
+multiplexers, hold registers and merges and widened as far as the strips
+allow. In columns 1 to 3 the strip west of the program pair narrows from
+about 20 um to about 7 um, and the east logic strip from about 42 um to about
+25 um (22.5 um in column 3, which also holds the output FIFO). Column 0's
+program pair moves east, off centre under the bundle pins, to open a strip of
+at least 14 um for the input FIFO's read side and column 0's boundary
+selects, within about 30 um of the column 0 tiles' west pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - bundle, SRAM clock to tile south flop
+     - the SRAM's 240 ps with derate, the multiplexer and the spine wire, in about 96 ps more than release 1.2's 509 ps on the cluster's side; the tile's input budget of 605 ps is fixed with the tile
+   * - odd bundle, hold register to tile south flop
+     - shorter than the even bundle's path
+   * - boundary word, cluster side
+     - release 1.2 used 629.6 ps of the tile's 675 ps budget; its worst path starts at the input FIFO's count and runs through column 0's boundary selects
+   * - half select, merge and MBIST compare
+     - start at flops and have most of a cycle
+   * - cluster's own cells
+     - about 17,000 at synthesis; ceiling 34,000
+
+Flat timing of ``lea_tile_lp`` inside ``lea_cluster_p512`` reports the
+boundary word and bundle crossings against the tile's budgets of 675 and
+605 ps at SS and FF in both modes.
+
+Power and IR
+~~~~~~~~~~~~
+
+Each fakeram7_256x256 counts at least 4.0 mW (estimate): twice a 256 x 128's
+bits per read at half its read rate. Its Liberty view gives about 3.0 mW at
+1.06 GHz with the clock running, so 1.0 mW is added to each. The peak
+workload is the sustained run at PROG_LEN 512, in which every lane of every
+tile issues in every cycle, every program SRAM is read once every two cycles
+and each value store is accessed once a cycle. The static drop per tile
+instance and rail at 1.25 times that power is at most 3%, with 1.8% for the
+cluster's grid as in release 1.0. The derivative has no power goal. Its power
+at the peak is reported beside release 1.3's 135.1 mW, with the program
+SRAMs' share.
