@@ -70,6 +70,24 @@ TILE_SDC_SHIFT = constraints/lea_tile.shift.sdc
 TILE_RTL = $(shell cat $(TILE_FILELIST) 2>/dev/null)
 TILE_STAGE_SCRIPTS = flow/tile/settings.tcl $(if $(GRADE),flow/tile/$(GRADE).tcl) $(if $(filter lp,$(GRADE)),$(PNR_HOOKS) $(LP_VCD))
 
+# deep-program derivative of release 1.4
+# GRADE=p512 builds lea_cluster_p512 in build/p512 from the lower-power
+# build's sources with the patches in p512/ applied after them, in
+# build/p512/src. its tile is release 1.3's lea_tile_lp as released, in
+# build/lp/tile, and is never built here: the tile's stage stamps must come
+# out as GRADE=lp computes them, so the variables that they hash take lp's
+# values (make p512-tile-stamps checks that they do).
+P512_BUILD = build/p512
+P512_SRC = $(P512_BUILD)/src
+ifeq ($(GRADE),p512)
+TILE_BUILD = $(LP_BUILD)/tile
+TILE_LEVEL = lea_tile_lp
+TILE_FILELIST = $(LP_BUILD)/tile_files.f
+TILE_STAGE_SCRIPTS = flow/tile/settings.tcl flow/tile/lp.tcl tools/pnr_power_hooks.tcl $(LP_VCD)
+CLUSTER_FILELIST = $(P512_BUILD)/files.f
+SOURCE_PREFIX = $(P512_SRC)/
+endif
+
 export THREADS PLATFORM_DIR TECH_LEF
 export LIB_FILES = $(SLOW_LIBS)
 export CELL_LEFS
@@ -585,11 +603,12 @@ slvt-cluster:
 
 # four-state reset check of both levels, and once with an input left unknown after reset
 .PHONY: xcheck xcheck-bad
+XCHECK_SRAM = $(if $(filter p512,$(GRADE)),PROGRAM_SRAM_MODEL=$(P512_SRC)/tb/common/fakeram7_256x256.sv)
 xcheck:
-	SIM_RUN="$(SIM_RUN)" CLUSTER_FILELIST=$(CLUSTER_FILELIST) tests/xcheck/run.sh
+	SIM_RUN="$(SIM_RUN)" CLUSTER_FILELIST=$(CLUSTER_FILELIST) $(XCHECK_SRAM) tests/xcheck/run.sh
 
 xcheck-bad:
-	SIM_RUN="$(SIM_RUN)" CLUSTER_FILELIST=$(CLUSTER_FILELIST) tests/xcheck/run.sh --bad
+	SIM_RUN="$(SIM_RUN)" CLUSTER_FILELIST=$(CLUSTER_FILELIST) $(XCHECK_SRAM) tests/xcheck/run.sh --bad
 
 # scan shift through every chain of the cluster: chain 4c+i runs through chain i of
 # tiles (0, c) and (1, c) and a spine segment; chain 16 is the fabric chain
@@ -700,7 +719,7 @@ OWN_CHECKS = check-floorplan check-placed-tile check-cluster-floorplan check-pla
 	eco-design eco-design-bad
 # the lower-power build adds its routed utilization and the cluster's clock
 # insertion against release 1.0's
-OWN_CHECKS += $(if $(filter lp,$(GRADE)),check-routed-tile check-routed-tile-bad insertion insertion-bad)
+OWN_CHECKS += $(if $(filter lp,$(GRADE)),check-routed-tile check-routed-tile-bad insertion insertion-bad wrap wrap-bad)
 .PHONY: signoff
 signoff:
 	STEP_LOGS=$(GRADE_BUILD)/signoff_steps scripts/ci.sh signoff-tile tile-landings signoff-cluster $(OWN_CHECKS)
@@ -961,6 +980,17 @@ handoff-lp:
 	$(MAKE) --no-print-directory lp-sources
 	$(MAKE) --no-print-directory GRADE=lp handoff
 
+# a break after STEP_COUNT wraps, too long for sign-off's bench: the lower-power
+# build's cluster bench, or the derivative's with WRAP_LEVEL=p512, and once
+# expecting a wrong count
+WRAP_LEVEL ?= $(if $(filter p512,$(GRADE)),p512,lp)
+.PHONY: wrap wrap-bad
+wrap: build/$(WRAP_LEVEL)/src/applied
+	FLOW_HOME=$(FLOW_HOME) SIM_THREADS=$(THREADS) WRAP_LEVEL=$(WRAP_LEVEL) tests/wrap/run.sh
+
+wrap-bad: build/$(WRAP_LEVEL)/src/applied
+	FLOW_HOME=$(FLOW_HOME) SIM_THREADS=$(THREADS) WRAP_LEVEL=$(WRAP_LEVEL) tests/wrap/run.sh --bad
+
 # release 1.2: release 1.0's tile and routed cluster first, then the ECO
 # level's sign-off and own checks in build/eco
 .PHONY: signoff-eco handoff-eco
@@ -972,3 +1002,145 @@ signoff-eco:
 handoff-eco:
 	$(MAKE) --no-print-directory eco-sources
 	$(MAKE) --no-print-directory ECO=1 handoff
+
+# release 1.4: the deep-program derivative lea_cluster_p512
+# its sources are release 1.3's, with the patches in p512/ applied after
+# lp/'s, in build/p512/src. the tile is lea_tile_lp as released, built by
+# GRADE=lp where it is missing and never by GRADE=p512; the cluster is laid
+# out in build/p512/cluster and signed off in build/signoff/lea_cluster_p512.
+P512_PATCHES = $(LP_PATCHES) $(sort $(wildcard p512/*.patch))
+
+.PHONY: p512-sources
+p512-sources: $(P512_SRC)/applied
+$(P512_BUILD)/stamps/sources.hash: FORCE
+	$(call input_hash,$@,$(ECO_BASE_FILES) $(P512_PATCHES),)
+
+$(P512_SRC)/applied: $(P512_BUILD)/stamps/sources.hash
+	@test -f p512/rtl.patch || { echo "p512/rtl.patch is missing"; exit 1; }
+	@rm -rf $(P512_SRC) && mkdir -p $(P512_SRC)
+	@tar cf - rtl tb model | tar xf - -C $(P512_SRC)
+	@for patch in $(P512_PATCHES); do \
+		log=$(P512_SRC)/$$(echo $$patch | tr / _).log; \
+		patch -p1 -d $(P512_SRC) --batch --forward --no-backup-if-mismatch < $$patch > $$log 2>&1 \
+		|| { cat $$log; echo "$$patch does not apply"; exit 1; }; \
+		! grep -q "fuzz\|offset" $$log || echo "$$patch applies with offsets: refresh it"; \
+	done
+	sed 's|^rtl/|$(P512_SRC)/rtl/|' $(P512_SRC)/rtl/cluster/files.f > $(P512_BUILD)/files.f
+	@echo "$(P512_PATCHES)" > $@
+
+# the level's design file and constraints against lea_cluster_lp's, the
+# patched file list and p512/bench_runs.txt, and once with a run list that the
+# design file lacks
+.PHONY: p512-files p512-files-bad
+p512-files: $(P512_SRC)/applied
+	python3 scripts/p512_files.py --check
+
+p512-files-bad: $(P512_SRC)/applied
+	@rm -rf $(P512_BUILD)/cases/files && mkdir -p $(P512_BUILD)/cases/files
+	tar cf - $$(python3 scripts/p512_files.py --inputs) | tar xf - -C $(P512_BUILD)/cases/files
+	mkdir -p $(P512_BUILD)/cases/files/p512
+	{ cat p512/bench_runs.txt 2>/dev/null; echo break_extra; } > $(P512_BUILD)/cases/files/p512/bench_runs.txt
+	@if python3 scripts/p512_files.py --check --root $(P512_BUILD)/cases/files > $(P512_BUILD)/cases/files.log 2>&1; then \
+		echo "the file check passed a run list that the design file lacks"; exit 1; fi
+	$(call planted,$(P512_BUILD)/cases/files.log,differs from its sources.*designs/lea_cluster_p512.json)
+	@echo "the file check failed on a stale design file, as it must"
+
+ifeq ($(GRADE),p512)
+SRAM_CELLS = fakeram7_256x256 fakeram7_256x32
+CLUSTER_SDC_SHIFT = constraints/lea_cluster_p512.shift.sdc
+CLUSTER_PIN_REFERENCE = build/cluster/eco.def
+$(CLUSTER_BUILD)/stamps/floorplan.hash: $(CLUSTER_PIN_REFERENCE)
+
+# the shared floorplan script places release 1.3's program pairs, matched by
+# a direct wire from rd_out to bundle_data, so the level has a floorplan of
+# its own (make warns that this recipe replaces the shared one). the
+# power grid script serves as it is.
+P512_FLOORPLAN_SCRIPTS = flow/cluster/p512_floorplan.tcl
+$(CLUSTER_BUILD)/stamps/p512_floorplan.hash: FORCE
+	$(call input_hash,$@,$(P512_FLOORPLAN_SCRIPTS),)
+
+$(CLUSTER_BUILD)/pdn.odb: $(CLUSTER_BUILD)/stamps/floorplan.hash $(CLUSTER_BUILD)/stamps/p512_floorplan.hash
+	@mkdir -p $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/reports
+	$(CLUSTER_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/floorplan.log flow/cluster/p512_floorplan.tcl > /dev/null
+	$(CLUSTER_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/pdn.log flow/cluster/pdn.tcl > /dev/null
+	@cat $(CLUSTER_BUILD)/reports/floorplan.rpt | head -1
+	@cmp -s $(CLUSTER_BUILD)/landings.toml signoff/lea_cluster.landings.toml || \
+		{ echo "the bump landings differ from signoff/lea_cluster.landings.toml: copy the new file there"; exit 1; }
+
+# the bench and checks name the program SRAM's model
+SCAN_CLUSTER_FILES = $(TILE_BUILD)/eco.v $(CLUSTER_BUILD)/final.v tb/common/lea_tb_pkg.sv \
+	$(P512_SRC)/tb/common/fakeram7_256x256.sv tb/common/fakeram7_256x32.sv tests/scan/lea_scan_checker.sv tests/scan/lea_cluster_scan_tb.sv
+
+# the level's own checks: the tile's are lea_tile_lp's, signed off in
+# release 1.3
+OWN_CHECKS = check-placed-cluster scan-cluster flat-timing ir-instances slvt-cluster insertion \
+	flat-timing-bad ir-instances-bad insertion-bad handoff-bad verdict-bad p512-files p512-files-bad p512-tile-stamps p512-tile-stamps-bad \
+	xcheck xcheck-bad wrap wrap-bad check-cluster-floorplan check-cluster-floorplan-bad crossing-slack
+endif
+
+# the program SRAM's area and the spine's strips and gaps at placement and
+# global route, and the flat slack of the tile crossings on the placed or
+# routed cluster, with the tile's views (runs/p512_floorplan_trial.rst)
+P512_JUDGE_DB ?= placed
+.PHONY: p512-judge p512-picture
+p512-judge:
+	@mkdir -p $(CLUSTER_BUILD)/reports
+	$(CLUSTER_ENV) JUDGE_DB=$(P512_JUDGE_DB) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/judge_$(P512_JUDGE_DB).log \
+		flow/cluster/p512_judge.tcl > /dev/null
+	@cat $(CLUSTER_BUILD)/reports/judge_$(P512_JUDGE_DB).rpt
+
+# the tiles' register clock against the spine's on the routed cluster, SS and FF
+.PHONY: p512-insertion
+p512-insertion:
+	$(CLUSTER_BACKEND_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/insertion.log flow/cluster/p512_insertion.tcl > /dev/null
+	@cat $(CLUSTER_BUILD)/reports/route_insertion.rpt
+
+p512-picture:
+	QT_QPA_PLATFORM=offscreen DEF=$(CLUSTER_BUILD)/$(P512_JUDGE_DB).def PICTURE=doc/images/$(CLUSTER_LEVEL)_$(P512_JUDGE_DB).png \
+	MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" openroad -exit -no_init -no_splash flow/cluster/picture.tcl > $(CLUSTER_BUILD)/logs/picture.log
+
+# the tile's stage stamps as GRADE=p512 would compute them, against GRADE=lp's:
+# each stamp's recipe as make -n expands it, with its inputs held old so that
+# nothing is remade or written. they must be equal, or p512 would rebuild the
+# released tile.
+P512_TILE_STAGES = synth floorplan place cts route eco gds views signoff
+P512_TILE_OLD = $(addprefix -o $(LP_BUILD)/tile/,synth/synth.v pdn.odb placed.def cts.odb final.odb eco.odb \
+	final.gds landings.toml) -o $(LP_VCD)
+.PHONY: p512-tile-stamps
+p512-tile-stamps:
+	@rm -rf $(P512_BUILD)/cases/tile_stamps && mkdir -p $(P512_BUILD)/cases/tile_stamps
+	@for stage in $(P512_TILE_STAGES); do \
+		for grade in lp p512; do \
+			$(MAKE) --no-print-directory -n GRADE=$$grade $(P512_TILE_OLD) $$([ $$grade = p512 ] && echo '$(P512_TILE_BAD)') \
+				$(LP_BUILD)/tile/stamps/$$stage.hash \
+				| tr -s ' ' > $(P512_BUILD)/cases/tile_stamps/$$stage.$$grade || exit 1; \
+		done; \
+		grep -q sha256sum $(P512_BUILD)/cases/tile_stamps/$$stage.lp || { echo "FAIL: no recipe for the $$stage stamp"; exit 1; }; \
+		cmp -s $(P512_BUILD)/cases/tile_stamps/$$stage.lp $(P512_BUILD)/cases/tile_stamps/$$stage.p512 || \
+			{ echo "FAIL: the tile's $$stage stamp differs under GRADE=p512:"; \
+			  diff $(P512_BUILD)/cases/tile_stamps/$$stage.lp $(P512_BUILD)/cases/tile_stamps/$$stage.p512; exit 1; }; \
+	done
+	@echo "the tile's $(words $(P512_TILE_STAGES)) stage stamps expand alike under GRADE=lp and GRADE=p512"
+
+# the same with the tile's parameters changed under GRADE=p512 alone
+.PHONY: p512-tile-stamps-bad
+p512-tile-stamps-bad:
+	@mkdir -p $(P512_BUILD)/cases
+	@if $(MAKE) --no-print-directory p512-tile-stamps P512_TILE_BAD=TILE_PARAMS=RF_DEPTH=12 \
+		> $(P512_BUILD)/cases/tile_stamps.log 2>&1; then \
+		echo "the stamp check passed a tile synthesized with other parameters"; exit 1; fi
+	$(call planted,$(P512_BUILD)/cases/tile_stamps.log,^FAIL: the tile.s synth stamp differs under GRADE=p512)
+	@echo "the stamp check failed on a tile synthesized with other parameters, as it must"
+
+# signoff and hand-off: release 1.0's routed cluster (the pin reference),
+# lea_tile_lp's sign-off where it is missing, then the level
+.PHONY: signoff-p512 handoff-p512
+signoff-p512:
+	$(MAKE) --no-print-directory eco-tile eco-cluster lp-sources
+	$(MAKE) --no-print-directory GRADE=lp signoff-tile gds-tile views-tile
+	$(MAKE) --no-print-directory p512-sources
+	$(MAKE) --no-print-directory GRADE=p512 signoff
+
+handoff-p512:
+	$(MAKE) --no-print-directory lp-sources p512-sources
+	$(MAKE) --no-print-directory GRADE=p512 handoff

@@ -551,3 +551,71 @@ net are blue squares.
    (build/cluster/eco.def). Fill and decap cells are left out, because the
    ECO replaces all fill. The picture was drawn by
    ``doc/images/lea_cluster_eco_changes.py``.
+
+Deep-program derivative (release 1.4)
+-------------------------------------
+
+``lea_cluster_p512`` is built with ``GRADE=p512`` in ``build/p512``: its
+sources are release 1.3's with the patches in ``p512/`` applied after
+``lp/``'s (``make p512-sources``, in ``build/p512/src``), and its tile is
+``lea_tile_lp`` as released, read from ``build/lp/tile`` and
+``build/signoff/lea_tile_lp``. Under ``GRADE=p512`` the tile's stage stamps
+expand as under ``GRADE=lp`` (``make p512-tile-stamps``, which fails on a
+tile parameter changed for p512 alone), so the level never rebuilds the
+tile. ``make signoff-p512`` builds release 1.0's routed cluster and
+``lea_tile_lp``'s sign-off where they are missing, then the level and its
+own checks; ``make handoff-p512`` writes and reads back its hand-off views.
+
+The stages are the shared ones with ``flow/cluster/p512.tcl`` as the grade's
+settings, except the floorplan, ``flow/cluster/p512_floorplan.tcl``, which
+replaces the shared script for this level only (make warns that the
+recipe of ``build/p512/cluster/pdn.odb`` is replaced). The pins are release
+1.0's, placed from ``build/cluster/eco.def``. The design file and both mode
+constraints are written from release 1.3's by ``scripts/p512_files.py``,
+with the program SRAM in the typical-only derate, and ``make p512-files``
+checks them.
+
+Each fakeram7_256x256 is 33.25 x 84 um with its pins on one edge, and a
+program SRAM is matched to its tile through the cone of its rd_out[0], which
+reaches bundle_data through the half-select multiplexer. The pairs keep
+release 1.3's orientations and face each other across a gap that is open to
+cells for the multiplexers, hold registers and merges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - columns 1 to 3
+     - column 0
+   * - strip west of the program pair
+     - 2.16 um, behind the value stores' pins, no rows
+     - 18.65 um, 14.3 um of rows for the input stream's read side and the
+       boundary selects
+   * - gap
+     - 19.13 um: release 1.3's east side, widened west over the strip
+     - 15.73 um, from x 70.29 to 86.02 um
+   * - east strip
+     - 27.78 um (24.69 um in column 3, to the core's edge)
+     - 14.65 um, 10.3 um of rows at column 1's value stores' pin front
+
+Column 0's east strip holds column 1's boundary selects and forward
+registers, so row pieces down to 10 um are kept (``row_min_width``), which
+still drops the channels and side margins beside the tiles. The strips are
+written to ``reports/strips.tsv``, and ``make p512-judge`` reports the cells,
+rows and global-route congestion of each strip and gap and the tile
+crossings against their budgets, at placement or, with
+``P512_JUDGE_DB=groute``, at global route. ``make p512-insertion`` reports
+the tiles' register clock against the spine's on the routed cluster. The
+trials that set this floorplan are recorded in the p512 floorplan trial run
+record.
+
+.. figure:: images/lea_cluster_p512_placed.png
+   :width: 100%
+
+   The placed cluster of release 1.4, drawn by ``make GRADE=p512
+   p512-picture``.
+
+The sign-off configuration carries the entries of
+``signoff/lea_cluster.common.toml`` itself, since that file's shift mode
+reads the shared shift constraints, whose typical-only derate names
+fakeram_256x128 and not fakeram7_256x256, and a mode cannot be named twice.

@@ -65,7 +65,9 @@ read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
 
 set report [open $out w]
-puts $report "group flat_slack_ps tile_slack_ps"
+# the tile's slack is taken at its input budget, so flat less tile is the
+# cluster's side against that budget
+puts $report "group flat_slack_ps tile_slack_ps budget_margin_ps"
 foreach {group patterns} $groups {
     set ports {}
     foreach pattern $patterns {
@@ -77,7 +79,7 @@ foreach {group patterns} $groups {
         puts "FAIL: no path through $group"
         exit 1
     }
-    puts $report [format "%s %.1f %.1f" $group $flat_slack $tile_slack]
+    puts $report [format "%s %.1f %.1f %.1f" $group $flat_slack $tile_slack [expr {$flat_slack - $tile_slack}]]
 }
 close $report
 puts "crossing slacks written to $out"

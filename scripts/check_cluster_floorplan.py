@@ -6,7 +6,6 @@ import subprocess
 import sys
 
 TILE = "lea_tile"
-PROGRAM = "fakeram_256x128"
 STORE = "fakeram7_256x32"
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PINS_WEST = {"N", "FS"}
@@ -62,6 +61,13 @@ def main():
     def_path, settings_path, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
     channel_width, max_layer, pin_edges = read_settings(settings_path)
     sizes = read_sizes(lefs)
+
+    # the program SRAM is the one other fakeram among the LEFs given
+    programs_given = sorted(name for name in sizes if name.startswith("fakeram") and name != STORE)
+    if len(programs_given) != 1:
+        print(f"FAIL: the LEFs give {len(programs_given)} program SRAM cells, not 1: {' '.join(programs_given)}")
+        return 1
+    program_cell = programs_given[0]
     text = open(def_path).read()
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / scale for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
@@ -73,7 +79,7 @@ def main():
     macros = []
     for entry in parts["COMPONENTS"].split(";"):
         match = re.search(r"- (\S+) (\S+) .*?\+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", entry, re.S)
-        if match and match.group(2) in (TILE, PROGRAM, STORE):
+        if match and match.group(2) in (TILE, program_cell, STORE):
             name, master, x, y, orient = match.groups()
             name = name.replace("\\", "")
             macros.append((name, master, int(x) / scale, int(y) / scale, orient))
@@ -105,7 +111,7 @@ def main():
             failures.append(f"row {row} is not aligned with row 0")
 
     # srams
-    srams = [m for m in macros if m[1] in (PROGRAM, STORE)]
+    srams = [m for m in macros if m[1] in (program_cell, STORE)]
     if len(srams) != 16:
         failures.append(f"{len(srams)} SRAMs, not 16")
     for name, master, x, y, orient in srams:
@@ -117,7 +123,7 @@ def main():
         right = columns[column + 1] if column + 1 < len(columns) else width
         inside = [m for m in srams if left - 1e-6 <= m[2] < right - 1e-6]
         stores = [m for m in inside if m[1] == STORE]
-        programs = sorted((m for m in inside if m[1] == PROGRAM), key=lambda m: m[2])
+        programs = sorted((m for m in inside if m[1] == program_cell), key=lambda m: m[2])
         if len(stores) != 2 or len(programs) != 2:
             failures.append(f"column {column} has {len(stores)} value store and {len(programs)} program SRAMs")
             continue
@@ -131,7 +137,7 @@ def main():
         west, east = programs
         if west[4] not in PINS_EAST or east[4] not in PINS_WEST:
             failures.append(f"program SRAMs {west[0]} ({west[4]}) and {east[0]} ({east[4]}) do not face each other")
-        if west[2] + sizes[PROGRAM][0] >= east[2]:
+        if west[2] + sizes[program_cell][0] >= east[2]:
             failures.append(f"program SRAMs of column {column} leave no gap")
 
     # pins

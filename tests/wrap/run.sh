@@ -1,7 +1,8 @@
 #!/bin/bash
-# the wrap run of the cluster bench on the lower-power sources (build/lp/src): a
-# break-mode run breaks in step 65,537, after STEP_COUNT has wrapped. --bad runs it
-# with a wrong expected count and passes only when the bench fails on that count.
+# the wrap run of the cluster bench on the lower-power sources (build/lp/src), or
+# on the derivative's with WRAP_LEVEL=p512: a break-mode run breaks in step 65,537,
+# after STEP_COUNT has wrapped. --bad runs it with a wrong expected count and passes
+# only when the bench fails on that count.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -10,9 +11,15 @@ if [ "${1:-}" = "--bad" ]; then
   bad=1
 fi
 
-src=build/lp/src
-work=build/lp/wrap
-design=designs/lea_cluster_lp.json
+level=${WRAP_LEVEL:-lp}
+case $level in
+  lp) program_sram=fakeram_256x128 ;;
+  p512) program_sram=fakeram7_256x256 ;;
+  *) echo "FAIL wrap: unknown level $level"; exit 1 ;;
+esac
+src=build/$level/src
+work=build/$level/wrap
+design=designs/lea_cluster_$level.json
 limit=${WRAP_TIMEOUT:-600}
 planted="BENCH FAIL wrap: STEP_COUNT after the wrap: 0010 reads 00000001, expected 00000002"
 name=wrap$([ $bad -eq 1 ] && echo " --bad")
@@ -22,10 +29,10 @@ fail() {
   exit 1
 }
 
-test -f $src/applied || fail "$src is missing: make lp-sources"
+test -f $src/applied || fail "$src is missing: make $level-sources"
 period=$(python3 -c "import json, sys; print(next(c['period_ns'] for c in json.load(open(sys.argv[1]))['clocks'] if c['port'] == 'core_clk'))" $design) \
   || fail "no core_clk period in $design"
-files="$(cat build/lp/files.f) $src/tb/common/lea_tb_pkg.sv $src/tb/common/fakeram_256x128.sv \
+files="$(cat build/$level/files.f) $src/tb/common/lea_tb_pkg.sv $src/tb/common/$program_sram.sv \
   $src/tb/common/fakeram7_256x32.sv $src/model/lea_ref_pkg.sv $src/model/lea_cluster_model.sv $src/tb/cluster/lea_cluster_tb.sv"
 plusargs=(+test=wrap +period_ns=$period)
 log=$work/wrap.log

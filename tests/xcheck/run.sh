@@ -42,7 +42,8 @@ check() {
 }
 
 check lea_tile_xcheck -f rtl/tile/files.f "$cells" tests/xcheck/lea_tile_xcheck.sv
-check lea_cluster_xcheck -f "${CLUSTER_FILELIST:-rtl/cluster/files.f}" "$cells" tb/common/lea_tb_pkg.sv tb/common/fakeram_256x128.sv \
+# the derivative names its own program SRAM model
+check lea_cluster_xcheck -f "${CLUSTER_FILELIST:-rtl/cluster/files.f}" "$cells" tb/common/lea_tb_pkg.sv ${PROGRAM_SRAM_MODEL:-tb/common/fakeram_256x128.sv} \
   tb/common/fakeram7_256x32.sv tests/xcheck/lea_cluster_xcheck.sv
 
 exit $status
