@@ -284,3 +284,52 @@ the lower-power operand and select gating with the sequences that would
 expose a fault in it. The tile bench, which drew other control mutants,
 caught all 30 of its drawn mutants. Neither reading above was proved, and
 the three tile survivors were not proved equivalent by sign-off.
+
+Tests added after the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lp/tb.patch`` adds three kinds of test to the lower-power build's cluster
+bench, inside its existing runs, and a run of its own for the step count's
+wrap. The RTL did not change.
+
+* regfile gains an operand program. Every read port of every lane switches
+  between the boundary word and an address with the same other select bits,
+  the boundary word changes while the lanes are idle, and an entry that
+  every port reads is written by two lanes while the other two are idle,
+  then read again with the same selects.
+* reset_core, reset_fabric and reset_both check the first step straight
+  after each reset (STEP_COUNT, STEP_FLAGS, DONE, and BREAK in break mode)
+  against the model.
+* ``+test=wrap`` (``make wrap``) runs in break mode with STEPS at 0 and
+  PROG_LEN 2 until an unknown input word breaks step 65,537. BREAK and DONE
+  are set and STEP_COUNT reads 1, as Break on unknown gives. It takes about
+  16 s, too long for sign-off's bench, and ``make wrap-bad`` fails on a
+  planted count.
+
+The bench and mutant checks of both levels were run again with
+``signoff run --only bench,mutants``, in build/signoff/lp_tests_cluster and
+lp_tests_tile (commit cf384c6's sources).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - drawn mutants
+     - control mutants
+   * - lea_tile_lp (bench unchanged)
+     - 10 runs pass
+     - 30 of 30
+     - 17 of 20, the release's survivors 95, 102 and 110
+   * - lea_cluster_lp
+     - 12 runs pass, 128 evaluations per tile per cycle
+     - 27 of 30, the release's survivors 9, 11 and 24
+     - 19 of 20 (release: 17): 91 and 108 caught, 103 survives
+
+Control 91 is caught on tile 4, lane 0, port C and control 108 on tile 6,
+lane 3, port A, both by the operand program. Control 103 removes the reset
+of the step status's ``stage_first``. That register only shifts in the
+issue stage's ``bundle_first``, which reset clears at its first edge, so
+six reset edges empty it, and the shortest reset that the specification
+allows (20 ns) gives more than twenty. No port can show the mutant. This
+reading was not proved, and the bench README lists it under Known gaps.
