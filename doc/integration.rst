@@ -309,6 +309,44 @@ the views into build/lp/handoff, named after the levels. Views of the
 lower-power build and of earlier releases must not be mixed in one chip:
 the tile views belong with the cluster views of the same release.
 
+The deep-program derivative
+---------------------------
+
+``lea_cluster_p512`` (release 1.4) takes the same floorplan slot as
+``lea_cluster_lp``: its ports, pins, pin order, layers, outline, resets,
+scan chains, supply landings and budgets at the ports are release 1.0's,
+and sign-off checks the ports, pins, pin order and outline against release
+1.0's routed DEF. Its tiles are ``lea_tile_lp``, so a chip that takes the
+derivative uses release 1.3's tile views with it. Software sees the
+registers of the interface reference's last section (PAGE, PROG_LEN to 512,
+ID 0x0108_0114).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - shift period
+     - insertion delay at SS, TT, FF
+     - port skew
+   * - core_clk
+     - 943 ps
+     - 10 ns
+     - 455.2, 324.1, 250.3 ps (release 1.3: 461.0, 328.1, 252.3 ps)
+     - 21.3 ps
+   * - fabric_clk
+     - 2.5 ns
+     - 10 ns
+     - as release 1.0
+     -
+
+Flat over the routed layout, the tiles' registers are clocked 20.0 ps (SS)
+and 18.9 ps (FF) after the spine's (release 1.3: 19.8 and 23.7 ps by the
+same script), and flat timing across both levels gives setup +69.2 ps at SS
+and hold +6.7 ps at FF. ``make handoff-p512`` copies the views into
+build/p512/handoff. The power at the peak workload is in the release record
+(runs/release_1_4.rst).
+
 Not checked
 -----------
 

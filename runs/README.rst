@@ -27,6 +27,10 @@ Releases
      - aa6b263 (layouts, record), b49f9fa (release run)
      - lea_tile_lp, lea_cluster_lp
      - power_breakdown.rst, power_recovery.rst, release_1_3.rst; release_1_3_baseline.rst for 1.0 to 1.2 at the release bars
+   * - 1.4, deep-program derivative
+     - 26e32b7 (layout and record); release run not made
+     - lea_cluster_p512, with lea_tile_lp of release 1.3
+     - p512_floorplan_trial.rst, release_1_4.rst
 
 Runs
 ----
@@ -277,3 +281,57 @@ decided something.
      -
      - 0
      - as the row above
+   * - p512 trial 1
+     - lea_cluster_p512
+     - placement, global route
+     - -250.8
+     - -14,139.8
+     -
+     - 10,973
+     -
+     - column 0 without rows west of its program pair (p512_floorplan_trial.rst)
+   * - p512 trial 2
+     - lea_cluster_p512
+     - placement, global route
+     - -155.5
+     - -3,121.7
+     -
+     - 78
+     -
+     - column 0's east strip without rows
+   * - p512 trial 3, kept
+     - lea_cluster_p512
+     - placement, global route
+     - -3.0
+     - -4.8
+     -
+     - 2
+     -
+     - boundary word margin +10.6 ps
+   * - p512 trial 4
+     - lea_cluster_p512
+     - placement, global route
+     - -169.3
+     - -2,685.6
+     -
+     - 927
+     -
+     - input stream's read side fenced into column 0's strip; taken back
+   * - p512 layout
+     - lea_cluster_p512
+     - routed, ECO with nothing to repair
+     - +69.2
+     - 0
+     - +6.2
+     - 32 / 0
+     - 300 (M9 at the landings)
+     - 3,750.5 um2 of cells
+   * - p512 sign-off
+     - lea_cluster_p512, 12 threads
+     - make signoff-p512: 31 checks passed, record failed (no row yet), every own check passed; then with the peak power window and --record: SIGNOFF PASS, 31 checks, 25 of 25 steps
+     - +71.2, flat +69.2
+     - 0
+     - +6.6, flat +6.7
+     -
+     - 0
+     - 148.5 mW at the peak window; insertion 455.2, 324.1, 250.3 ps; drop 1.30%
