@@ -333,3 +333,44 @@ issue stage's ``bundle_first``, which reset clears at its first edge, so
 six reset edges empty it, and the shortest reset that the specification
 allows (20 ns) gives more than twenty. No port can show the mutant. This
 reading was not proved, and the bench README lists it under Known gaps.
+
+Power over the whole workload run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster's sign-off configurations of releases 1.0 to 1.3 set no power
+window, so sign-off prices each cluster level's power over the whole
+workload run of the bench (12.5 us), of which the peak that the
+specification names (Power grid), between the run's ``workload_from_ns``
+and ``workload_to_ns`` figures, is the last 0.72 us. The rest loads
+programs and value stores over the bus while the spine and the SRAMs idle.
+Each tile counts with its own run's power, whose workload is the sustained
+peak throughout. This was found while the derivative's power was set up
+(release_1_4.rst). Two power runs of the released layouts with the window
+set (``signoff run --only power`` with a copy of each level's
+configuration that adds ``[power] from_ns`` and ``to_ns``, build/signoff/
+l10_power_window and lp_power_window) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - whole run (recorded)
+     - peak window
+     - spine, 256x128 SRAMs with 1.0 mW added, 256x32 SRAMs at the window
+   * - lea_cluster (release 1.0)
+     - 144.17 mW
+     - 151.26 mW
+     - 8.76, 33.81, 24.32 mW
+   * - lea_cluster_lp (release 1.3)
+     - 135.13 mW
+     - 141.73 mW
+     - 8.19, 33.79, 24.31 mW
+
+At the peak, release 1.3 draws 9.53 mW (6.3%) less than release 1.0, as
+recorded over the whole run, but 141.73 mW is above the cluster's goal of
+136.0 mW, which was derived from release 1.0's whole-run figures for the
+SRAMs (55.9 mW) and the spine (3.9 mW). The same derivation from the peak
+figures gives 8 x 9.49 + 58.1 + 8.8 = 142.8 mW. The configurations of
+releases 1.0 to 1.3 were not changed, and their levels were not signed off
+again with the window. Until they are, release 1.3's power goal is met only
+as measured over the whole run.
