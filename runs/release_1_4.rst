@@ -162,6 +162,15 @@ which would move the cluster's insertion away from release 1.0's 459, 327
 and 252 ps, to which a chip's tree is balanced. The offset was left as it
 stands, and flat timing checks the crossings with it.
 
+CI
+--
+
+CI gains lea_cluster_p512's sources, locked limits, design file and bench
+(``signoff-ci-p512``) and the check of its generated design file.
+``.ci/run`` in a fresh clone of eeaf317 with an emptied environment and
+nothing else running, at its own 10 and 5 threads, passed 1 and 31 steps in
+972 s (the cluster's mutants 777 s, the derivative's bench 87 s).
+
 Open
 ----
 
