@@ -374,3 +374,21 @@ figures gives 8 x 9.49 + 58.1 + 8.8 = 142.8 mW. The configurations of
 releases 1.0 to 1.3 were not changed, and their levels were not signed off
 again with the window. Until they are, release 1.3's power goal is met only
 as measured over the whole run.
+
+The drop limits hold at the window. Runs of sign-off's power and ir checks
+with the window (build/signoff/l10_ir_window and lp_ir_window), and the
+report of drop per tile instance (scripts/ir_per_instance.py) on them,
+give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cluster grid, recorded / at the window (at most 1.8%)
+     - worst tile instance and rail at 1.25 x peak, recorded / at the window (at most 3%)
+   * - lea_cluster (release 1.0)
+     - 1.29% / 1.36%
+     - 1.75% / 1.77%, tile (0, 0), VSS
+   * - lea_cluster_lp (release 1.3)
+     - 1.25% / 1.30%
+     - 1.75% / 1.76%, tile (0, 0), VSS
