@@ -678,7 +678,13 @@ buses.
 
 Static drop is analysed at the power of the peak workload. The peak workload
 is the window of steady issue of the cluster testbench's workload run,
-between its ``workload_from_ns`` and ``workload_to_ns`` figures. In it every
+between its ``workload_from_ns`` and ``workload_to_ns`` figures. Release
+1.4's cluster sign-off configuration prices power and drop over that
+window. The cluster configurations of releases 1.0 to 1.3 price them over
+the whole workload run, whose bus writes before the window draw less, so
+their recorded cluster power and drop are below the peak's; runs of their
+power and drop checks with the window are recorded with release 1.3
+("Power over the whole workload run") and hold the drop limits. In it every
 lane of every tile issues in every cycle, every instance's value toggles at
 each step, every tile's program SRAM is read in every cycle and each value
 store is accessed once a cycle. Each tile instance counts with the power
@@ -837,7 +843,12 @@ corner.
      - the mission's
 
 Power is measured as release 1.0's: func mode, the typical corner, and the
-window of the sustained peak run of the tile's bench.
+window of the sustained peak run of the tile's bench. The cluster, as
+release 1.0's, is measured over the cluster bench's whole workload run,
+which gave release 1.0's 144.2 mW and the figures above. At the peak window
+release 1.0 draws 151.3 mW and release 1.3 141.7 mW, above the cluster
+target; the same derivation from the window's figures (SRAMs 58.1 mW,
+spine 8.8 mW) would give 142.8 mW.
 
 Changes for power
 ~~~~~~~~~~~~~~~~~
