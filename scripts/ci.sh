@@ -12,7 +12,7 @@ for step in "$@"; do
   if make --no-print-directory "$step" THREADS="$threads" > "$logs/$step.log" 2>&1; then
     passed=$((passed + 1))
     echo "PASS  $step ($(( $(date +%s) - start )) s)"
-    grep -h '^lea_[a-z_]*: SIGNOFF ' "$logs/$step.log" | sed 's/^/      /'
+    grep -h '^lea_[a-z0-9_]*: SIGNOFF ' "$logs/$step.log" | sed 's/^/      /'
   else
     failed=$((failed + 1))
     failures+=("$step")
