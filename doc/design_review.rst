@@ -263,16 +263,16 @@ Each finding below names the tests and runs that cover it
      - high
      - The row is read once, in the even bundle's cycle. rd_out[255:128] is loaded into a 128-bit hold register beside the SRAM at the end of that cycle, and the odd bundle comes from it through a multiplexer with a registered half select. rd_out is never used after an edge without a read.
      - The bench's fakeram7_256x256 gives X after an edge without a read. The workload run (four steps of PROG_LEN 512 back to back, every odd bundle's result in an output word), admission (PROG_LEN 2 back to back, eight steps) and break (a break from bundle 511) check the odd bundles; gate simulation of the synthesized and routed netlists repeats every run
-     - in full in the working checkout at 26e32b7 (runs/release_1_4.rst); the release run is not made
+     - in full in the working checkout at 26e32b7 and in the release run in a fresh clone of 6b9eeb6 (runs/release_1_4.rst)
    * - D2
      - The boundary word crossing has 675 ps, fixed with the reused tile, and the cluster's side used 629.6 ps in release 1.2. Its worst path runs from the input FIFO's count through column 0's boundary selects, which sat within 30 um of the west pins in the strip that the wider program SRAMs close. Moved to column 0's east strip they would lie at least 98 um from the pins.
      - high
      - Column 0's program pair moves east, off centre under the bundle pins, to open a strip of 18.65 um (14.3 um of rows) for the input FIFO's read side and column 0's boundary selects. The floorplan trials showed that column 0's east strip must keep 10 um of rows too, for column 1's boundary selects and forward registers at its value stores' pins.
      - flat crossing slack at every placement trial (make p512-judge) and on the routed and extracted layout (make crossing-slack GRADE=p512), flat timing at SS and FF in both modes (make flat-timing GRADE=p512)
-     - in full in the working checkout at 26e32b7; flat crossings +167.8 and +125.7 ps
+     - in full in the working checkout at 26e32b7 and in the release run of 6b9eeb6; flat crossings +167.8 and +125.7 ps
    * - D3
      - The fallback of growing the spine broke the outline: the 110 um2 of room under the 127,000 um2 goal is 0.22 um of height, less than one row, and a taller spine would move a row of tiles, the exchange pins and the bump landings out of the chip's slot.
      - low
      - The fallback is dropped. The outline is fixed, and every shortage is solved inside it.
      - sign-off's frozen check against release 1.0's routed DEF (ports, pins, pin order, outline) and the die area goal
-     - in full in the working checkout at 26e32b7
+     - in full in the working checkout at 26e32b7 and in the release run of 6b9eeb6

@@ -28,7 +28,7 @@ Releases
      - lea_tile_lp, lea_cluster_lp
      - power_breakdown.rst, power_recovery.rst, release_1_3.rst; release_1_3_baseline.rst for 1.0 to 1.2 at the release bars
    * - 1.4, deep-program derivative
-     - 26e32b7 (layout and record); release run not made
+     - 26e32b7 (layout and record), 6b9eeb6 (release run)
      - lea_cluster_p512, with lea_tile_lp of release 1.3
      - p512_floorplan_trial.rst, release_1_4.rst
 
@@ -335,3 +335,12 @@ decided something.
      -
      - 0
      - 148.5 mW at the peak window; insertion 455.2, 324.1, 250.3 ps; drop 1.30%
+   * - release 1.4
+     - lea_cluster_p512, lea_cluster_lp, lea_tile_lp, fresh clone of 6b9eeb6, 12 and 8 threads
+     - make signoff-p512 and signoff-lp with --release, then handoff-p512 and handoff-lp: SIGNOFF PASS at all three levels, 25 of 25 and 36 of 36 steps, every recorded figure equal (signoff/reports/release_1_4_run.txt)
+     - p512 +71.2, flat +69.2; lp cluster +51.4, flat +45.6
+     - 0
+     - p512 +6.6, flat +6.7; lp cluster +9.3, flat +9.3
+     -
+     - 0
+     - p512 148.5 mW at the peak window, lp 135.13 mW over the whole run; mutants 27 of 30 and 19 of 20 at both clusters

@@ -334,6 +334,11 @@ six reset edges empty it, and the shortest reset that the specification
 allows (20 ns) gives more than twenty. No port can show the mutant. This
 reading was not proved, and the bench README lists it under Known gaps.
 
+Release 1.4's run (release_1_4.rst, Release run) signed lea_cluster_lp off
+again with these tests, with ``--release`` in a fresh clone of 6b9eeb6:
+SIGNOFF PASS, every recorded figure equal, mutants 27 of 30 and 19 of 20,
+with the same survivors.
+
 Power over the whole workload run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

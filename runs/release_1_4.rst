@@ -162,6 +162,65 @@ which would move the cluster's insertion away from release 1.0's 459, 327
 and 252 ps, to which a chip's tree is balanced. The offset was left as it
 stands, and flat timing checks the crossings with it.
 
+Release run
+-----------
+
+Commit 6b9eeb6 was cloned into a new checkout whose build folder was an
+empty folder, and the targets below ran one after another on an otherwise
+idle machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+     - seconds
+   * - ``make lp-sources p512-sources``, then ``make eco-tile eco-cluster THREADS=8``
+     - release 1.0's routed tile and cluster, the pin reference
+     - 211
+   * - ``make GRADE=lp gds-tile views-tile THREADS=8``
+     - lea_tile_lp to GDS and views
+     - 181
+   * - ``make GRADE=p512 gds-cluster views-cluster THREADS=12``
+     - lea_cluster_p512 to GDS and views; its routed DEF and netlist equal, byte for byte, those of the working checkout's build that wrote the record
+     - 190
+   * - ``make signoff-p512 SIGNOFF_FLAGS=--release THREADS=12``
+     - lea_tile_lp SIGNOFF PASS (30 checks), lea_cluster_p512 SIGNOFF PASS (32 checks), 25 of 25 steps
+     - 2,679
+   * - ``make signoff-lp SIGNOFF_FLAGS=--release THREADS=8``
+     - lea_tile_lp's run reused, lea_cluster_lp SIGNOFF PASS (32 checks), 36 of 36 steps
+     - 3,176
+   * - ``make handoff-p512``, ``make handoff-lp``
+     - 11 views of each level written and read back at SS, TT and FF, with the failing cases of the read-back
+     - 40, 51
+
+Every report says --release, its lock check compared the project's copies
+with the locked files and passed, and every recorded figure of the three
+levels equals runs/signoff.csv (record check, and
+signoff/reports/release_1_4_run.txt, written by scripts/run_summary.py from
+the run's logs and reports). The excerpts in signoff/reports/ of
+lea_cluster_p512, lea_cluster_lp and lea_tile_lp are from this run
+(scripts/report_excerpt.py).
+
+- lea_cluster_p512: setup +71.2 ps, hold +6.6 ps, 148.51 mW at the peak
+  window, drop 1.30%, mutants 27 of 30 and 19 of 20, as recorded. Every own
+  check new in this release ran with its failing case: p512-files,
+  p512-tile-stamps, xcheck with the 256 x 256 model, wrap,
+  check-cluster-floorplan with the program SRAMs, and flat timing, drop per
+  tile instance and insertion on the level.
+- lea_cluster_lp, with the bench of release 1.3's added tests: setup
+  +51.4 ps, hold +9.3 ps, 135.13 mW over the whole workload run, mutants
+  27 of 30 and 19 of 20 (control 103 survives, release_1_3.rst), every
+  figure as recorded at release 1.3. Its bench runs took 54 s.
+- lea_tile_lp: unchanged since release 1.3, signed off again as the level
+  of both clusters.
+
+The cluster of the lower-power build was laid out in two targets: its
+floorplan, grid and placement inside ``make signoff-p512`` at 12 threads,
+since the tile's sign-off takes its supply landings from the cluster's
+grid, and the rest inside ``make signoff-lp`` at 8 threads. Every DEF of
+it equals the working checkout's, built at 8 threads throughout.
+
 CI
 --
 
@@ -181,6 +240,3 @@ Open
 * The twelve bench runs take about 81 s in sign-off's simulator, twice the
   40 s that sign-off advises, because the full write and read-back of
   32,768 program words over the bus takes about 41 s.
-* The release run, in one fresh clone of the release commit with
-  ``--release``, has not been made. It must sign off lea_cluster_p512 and
-  lea_cluster_lp, whose bench changed since release 1.3's run.
