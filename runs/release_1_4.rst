@@ -228,7 +228,10 @@ CI gains lea_cluster_p512's sources, locked limits, design file and bench
 (``signoff-ci-p512``) and the check of its generated design file.
 ``.ci/run`` in a fresh clone of eeaf317 with an emptied environment and
 nothing else running, at its own 10 and 5 threads, passed 1 and 31 steps in
-972 s (the cluster's mutants 777 s, the derivative's bench 87 s).
+972 s (the cluster's mutants 777 s, the derivative's bench 87 s). After
+the release run, ``.ci/run`` in a fresh clone of 97a2dae, the release
+record's commit, with an emptied environment and nothing else running,
+passed 1 and 31 steps in 905 s.
 
 Open
 ----
