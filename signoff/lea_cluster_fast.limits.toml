@@ -11,6 +11,8 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
+from_ns = "workload_from_ns"          # the peak workload: the window of steady issue in the sustained run
+to_ns = "workload_to_ns"
 macro_mw.fakeram_256x128 = 1.0     # Liberty gives about 3.0 mW at 1.06 GHz; 4.0 mW in all. The 256x32 Liberty figure (about 3.0) already exceeds 1.5
 
 [[timing.clock]]

@@ -11,6 +11,8 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
+from_ns = "workload_from_ns"          # the peak workload: the window of steady issue in the sustained run
+to_ns = "workload_to_ns"
 macro_mw.fakeram_256x128 = 1.0     # Liberty gives about 3.0 mW at 1.06 GHz; 4.0 mW in all. The 256x32 Liberty figure (about 3.0) already exceeds 1.5
 
 [[timing.clock]]
@@ -63,8 +65,8 @@ figure = "die_area_um2"    # the outline of release 1.0, 503.7 x 251.9 um, kept
 max = 127000
 
 [[goal]]
-figure = "power_mw"        # at the peak workload, typical corner: tiles at 9.49 mW give 135.7 mW, with 0.3 mW for the rebuilt spine
-max = 136.0
+figure = "power_mw"        # at the peak window, typical corner: release 1.0's SRAMs (58.13 mW) and spine (8.76 mW) there, tiles at 9.49 mW and 0.3 mW for the rebuilt spine
+max = 143.1
 
 [[goal]]
 figure = "setup_slack_ns"  # margin kept while power is recovered

@@ -42,12 +42,6 @@ modes = ["func"]
 input_pct = [0, 30]
 output_pct = [0, 30]
 
-# power and drop at the peak: the window of the sustained PROG_LEN 512 run,
-# not the whole workload run, most of which loads and reads back programs
-[power]
-from_ns = "workload_from_ns"
-to_ns = "workload_to_ns"
-
 # bump landings, as the power grid script writes them
 [[rebuilt]]
 committed = "signoff/lea_cluster.landings.toml"
