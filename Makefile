@@ -1033,6 +1033,31 @@ $(P512_SRC)/applied: $(P512_BUILD)/stamps/sources.hash
 	sed 's|^rtl/|$(P512_SRC)/rtl/|' $(P512_SRC)/rtl/cluster/files.f > $(P512_BUILD)/files.f
 	@echo "$(P512_PATCHES)" > $@
 
+# release 1.5: the known break, a metal-only ECO on lea_cluster_p512's routed
+# database. its sources are release 1.4's with the patches in p512_eco/
+# applied after them, in build/p512_eco/src.
+P512_ECO_BUILD = build/p512_eco
+P512_ECO_SRC = $(P512_ECO_BUILD)/src
+P512_ECO_PATCHES = $(P512_PATCHES) $(sort $(wildcard p512_eco/*.patch))
+
+.PHONY: p512-eco-sources
+p512-eco-sources: $(P512_ECO_SRC)/applied
+$(P512_ECO_BUILD)/stamps/sources.hash: FORCE
+	$(call input_hash,$@,$(ECO_BASE_FILES) $(P512_ECO_PATCHES),)
+
+$(P512_ECO_SRC)/applied: $(P512_ECO_BUILD)/stamps/sources.hash
+	@test -f p512_eco/rtl.patch || { echo "p512_eco/rtl.patch is missing"; exit 1; }
+	@rm -rf $(P512_ECO_SRC) && mkdir -p $(P512_ECO_SRC)
+	@tar cf - rtl tb model | tar xf - -C $(P512_ECO_SRC)
+	@for patch in $(P512_ECO_PATCHES); do \
+		log=$(P512_ECO_SRC)/$$(echo $$patch | tr / _).log; \
+		patch -p1 -d $(P512_ECO_SRC) --batch --forward --no-backup-if-mismatch < $$patch > $$log 2>&1 \
+		|| { cat $$log; echo "$$patch does not apply"; exit 1; }; \
+		! grep -q "fuzz\|offset" $$log || echo "$$patch applies with offsets: refresh it"; \
+	done
+	sed 's|^rtl/|$(P512_ECO_SRC)/rtl/|' $(P512_ECO_SRC)/rtl/cluster/files.f > $(P512_ECO_BUILD)/files.f
+	@echo "$(P512_ECO_PATCHES)" > $@
+
 # the level's design file and constraints against lea_cluster_lp's, the
 # patched file list and p512/bench_runs.txt, and once with a run list that the
 # design file lacks

@@ -493,3 +493,65 @@ A write to a program word changes only that word. The core side reads the
 row that holds the bundle, merges the word and writes the row back. The
 outcome of a reset in the middle of it is given in the Matale-LEA
 specification (Deep-program derivative, Where requests meet).
+
+Known break
+-----------
+
+``lea_cluster_p512_eco`` (release 1.5) has the ports, transfers, resets and
+address map of ``lea_cluster_p512``. Its registers differ in the fields
+below, and every other field is release 1.4's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x04
+     - PROG
+     - RW
+     - 0x0000_0002
+     - [9:0] PROG_LEN, [19:16] IN_COUNT, [27:24] OUT_COUNT, [28] BREAK, as in release 1.4; [29] KNOWN_BREAK
+   * - 0x0C
+     - STATUS
+     - R, W1C
+     - 0
+     - [9:0] as in release 1.4; [10] KNOWN, sticky, cleared by writing 1
+   * - 0x18
+     - IRQ_EN
+     - RW
+     - 0
+     - [3:0] as in release 1.4; [4] KNOWN
+   * - 0x24
+     - ID
+     - R
+     - 0x0108_0214
+     - [7:0] RF_DEPTH, [15:8] revision (2), [23:16] tiles (8), [27:24] program pages above the first (1)
+
+With PROG[29] at 1 a run ends after the first step that completes with every
+STEP_FLAGS[7:0] bit at 0, and every step waits for its predecessor's flags,
+so steps run PROG_LEN + 8 cycles apart. KNOWN is set by that step, and an
+event in the cycle of a clearing write wins. With PROG[28] and PROG[29] both
+at 1 a run ends after its first step. The function, cycle timing and outcomes
+where requests meet are given in the Matale-LEA specification (Known break).
+With PROG[29] at 0 the level behaves as release 1.4 in every cycle, apart
+from reads of ID and of IRQ_EN[4] (a write of 0xFFFF_FFFF to IRQ_EN reads back
+0x1F, where release 1.4 gives 0xF).
+
+.. list-table:: Writes that differ from release 1.4
+   :header-rows: 1
+
+   * - write
+     - state
+     - outcome
+   * - PROG with bit 29 set, otherwise accepted
+     - stopped
+     - carried out, KNOWN_BREAK set (ignored in release 1.4)
+   * - PROG with bit 29 set, refused
+     - running, or PROG_LEN or a count out of range
+     - error response, PROG including KNOWN_BREAK unchanged
+   * - STATUS with bit 10 set
+     - any
+     - KNOWN cleared unless a known step sets it in the same cycle

@@ -1031,3 +1031,103 @@ instance and rail at 1.25 times that power is at most 3%, with 1.8% for the
 cluster's grid as in release 1.0. The derivative has no power goal. Its power
 at the peak is reported beside release 1.3's 135.1 mW, with the program
 SRAMs' share.
+
+Known break (release 1.5 ECO)
+-----------------------------
+
+A simulation commonly starts with its nets at X and runs a reset or
+initialization sequence until every net is known. ``lea_cluster_p512_eco``
+ends such a run by itself: it is ``lea_cluster_p512`` with a known break,
+made as a metal-only ECO on that level's routed database. The change to the
+spine is a patch of its own (``p512_eco/rtl.patch``), applied after release
+1.4's patches. With PROG[29] at 0 the level behaves as release 1.4 in every
+cycle, and only reads of ID and of IRQ_EN[4] differ. The fields are given in
+the interface reference (Matale-LEA interface, Known break).
+
+PROG[29] KNOWN_BREAK selects the known break for the runs that follow. PROG
+cannot be written while the sequencer is running, so KNOWN_BREAK is constant
+through a run. While it is 1:
+
+* Each step is admitted only after its predecessor has completed and the
+  predecessor's flags have been registered, exactly as in break mode (Break
+  on unknown). Every step but the first of a run follows a gap of eight
+  cycles, and a run that the exchange FIFOs never hold takes PROG_LEN + 8
+  cycles per step.
+* A step that completes in cycle *t* with every unknown flag, STEP_FLAGS[7:0],
+  at 0 is a known step. The run ends after it: the decision is taken in cycle
+  *t* + 1 from the registered step flags, qualified by the registered
+  completion of that step, no later step is admitted, and the sequencer stops
+  when the known step's writes and exports have landed. STATUS[10] KNOWN is
+  set at the end of cycle *t* + 1, and DONE when the sequencer stops (at the
+  end of cycle *t* + 2, or of *t* + 1 when the known step was already the last
+  of its run).
+* After a known break, STEP_COUNT counts the known step as the last one
+  completed, STEP_FLAGS hold its flags, and the value stores, register files
+  and forward registers hold the state after that step.
+
+A result at Z counts as unknown, as it does for BREAK, so a program with a
+floating net never has a known step and ends on its STEPS count or on STOP.
+The changed flags play no part: a program that reuses a register entry within
+a step sets a changed flag in every step even when its network is stable.
+
+With PROG[28] and PROG[29] both at 1, every step is either a breaking step or
+a known step. The run therefore ends after its first step, and the status bit
+of the condition that the step met is set (BREAK or KNOWN, never both).
+
+KNOWN is set by every known step of a run with KNOWN_BREAK at 1, including a
+run's last step and the step in progress when STOP was written. It is sticky
+and is cleared by writing 1 to STATUS[10]; a known step in the cycle of that
+write wins. IRQ_EN[4] enables KNOWN onto irq. ID reads 0x0108_0214 (revision
+2).
+
+Where requests meet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - known step and STOP in one cycle
+     - the run ends after the known step; KNOWN and DONE are set
+   * - known step that STEPS ends on
+     - the run ends as it would; KNOWN is set with DONE, in the same cycle
+   * - known step while a STOP is pending
+     - the run ends after the step in progress, as STOP asks; KNOWN is set because that step was known
+   * - the first step of a run is already known
+     - the run ends after its first step
+   * - STOP while a step waits for its predecessor's flags
+     - the run ends at once, as for a run waiting in a gap; the waiting step is not admitted
+   * - write of 1 to STATUS[10] in the cycle that a known step sets it
+     - KNOWN is set: the event wins over the clear
+   * - START acting in cycle *t* + 2 after the known step (the earliest)
+     - KNOWN stays set for the finished run, and the new run starts
+   * - core reset during a run with KNOWN_BREAK at 1, or after a known break
+     - the run is abandoned, and STATUS, including KNOWN, PROG, including KNOWN_BREAK, and IRQ_EN return to reset; an AHB transfer in the first cycles after the reset gets an error response, as in Resets
+   * - fabric reset while irq is raised by KNOWN
+     - irq is 0 while the fabric side is in reset; KNOWN is kept in the core domain, and irq is raised again within four fabric cycles after the fabric side leaves reset
+
+Spare cells and the metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 lays ``lea_cluster_p512`` out again, with release 1.4's RTL,
+outline, pins and tile places, and with spare cells in its spine. Islands of
+about 20 cells follow the mix of the spine's netlist: two- and three-input
+gates, AND-OR and OR-AND gates with and without inversion, inverters, an
+XOR2, a strong buffer, hold buffers, a tie-high and a tie-low cell, and two
+scan flops. Every spine register lies within 40 um of a free spare flop of
+its own clock, and the register block, sequencer and bridge each have at
+least four islands within 30 um. Combinational spares have their inputs tied
+and are kept from repair. Spare flops have D tied, hang on the ungated clock
+tree of their clock and sit in the scan chains of their clock, so that an
+ECO that takes one wires only its D and Q. The base keeps at least 10 ps of
+hold at FF, at the level and flat, for the ECO to spend.
+
+The known break uses only spare and tie cells already placed: no cell is
+added, removed, moved or resized, and the base layers, fill, clock tree and
+supply grid (M8, M9, the M7 straps and landings) are unchanged. The change is
+mapped as the logic difference. The old logic stays, and the new terms join
+existing signals at registered points: the step completion and unknown flags
+into run control, the wait term of the read ahead, the new register bits,
+irq, and the read data bits. Only the touched nets are routed, with every
+other net held, and the database is then extracted. The ECO level keeps at
+least 8 ps of hold at FF.

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """usage: p512_files.py [--check] [--root DIR] [--inputs]
 
-Writes lea_cluster_p512's design file and constraints from lea_cluster_lp's:
+Writes the design files and constraints of lea_cluster_p512 and
+lea_cluster_p512_eco from lea_cluster_lp's:
 
 - designs/lea_cluster_p512.json: designs/lea_cluster_lp.json with the
   sources of the patched file list (build/p512/src/rtl/cluster/files.f, which
@@ -12,6 +13,9 @@ Writes lea_cluster_p512's design file and constraints from lea_cluster_lp's:
 - constraints/lea_cluster_p512.func.sdc and .shift.sdc: release 1.3's
   functional and the shared shift constraints, with the program SRAM's cell
   in the typical-only derate.
+- designs/lea_cluster_p512_eco.json: lea_cluster_p512's design file with the
+  sources moved to build/p512_eco/src (make p512-eco-sources) and the bench's
+  runs from p512_eco/bench_runs.txt once that file exists.
 
 With --check nothing is written, and the script fails if a committed file
 differs from what it would write. --inputs lists the files that it reads.
@@ -30,6 +34,10 @@ FILE_LIST = "build/p512/src/rtl/cluster/files.f"
 RUNS = "p512/bench_runs.txt"
 OLD_PREFIX = "build/lp/src/"
 NEW_PREFIX = "build/p512/src/"
+ECO_DESIGN = "designs/lea_cluster_p512_eco.json"
+ECO_FILE_LIST = "build/p512_eco/src/rtl/cluster/files.f"
+ECO_RUNS = "p512_eco/bench_runs.txt"
+ECO_PREFIX = "build/p512_eco/src/"
 OLD_PROGRAM = "fakeram_256x128"
 NEW_PROGRAM = "fakeram7_256x256"
 
@@ -40,6 +48,27 @@ def moved(path):
     return NEW_PREFIX + path[len(OLD_PREFIX):]
 
 
+def bench_runs(design, runs_file):
+    if os.path.exists(runs_file):
+        runs = [line.split("#")[0].strip() for line in open(runs_file)]
+        runs = [run for run in runs if run]
+        if not runs:
+            sys.exit(f"{runs_file} lists no run")
+        design["bench"]["plusargs"] = [run if run.startswith("+") else f"+test={run}" for run in runs]
+
+
+def eco_design_text(p512_text):
+    design = json.loads(p512_text)
+    if not os.path.exists(ECO_FILE_LIST):
+        sys.exit(f"{ECO_FILE_LIST} is missing: run make p512-eco-sources")
+    files = [line.split("#")[0].strip() for line in open(ECO_FILE_LIST)]
+    design["files"] = [ECO_PREFIX + path for path in files if path]
+    design["bench"]["files"] = [ECO_PREFIX + path[len(NEW_PREFIX):] for path in design["bench"]["files"]]
+    design["model"] = ECO_PREFIX + design["model"][len(NEW_PREFIX):]
+    bench_runs(design, ECO_RUNS)
+    return json.dumps(design, indent=2) + "\n"
+
+
 def design_text():
     design = json.load(open(DESIGN_SOURCE))
     if not os.path.exists(FILE_LIST):
@@ -48,12 +77,7 @@ def design_text():
     design["files"] = [NEW_PREFIX + path for path in files if path]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"])
-    if os.path.exists(RUNS):
-        runs = [line.split("#")[0].strip() for line in open(RUNS)]
-        runs = [run for run in runs if run]
-        if not runs:
-            sys.exit(f"{RUNS} lists no run")
-        design["bench"]["plusargs"] = [run if run.startswith("+") else f"+test={run}" for run in runs]
+    bench_runs(design, RUNS)
     if OLD_PROGRAM not in design["macros"]:
         sys.exit(f"{DESIGN_SOURCE}: no {OLD_PROGRAM} among the macros")
     design["macros"] = [NEW_PROGRAM if macro == OLD_PROGRAM else macro for macro in design["macros"]]
@@ -78,13 +102,13 @@ def main():
     if "--root" in options:
         os.chdir(options[options.index("--root") + 1])
     if "--inputs" in options:
-        inputs = [DESIGN_SOURCE, DESIGN, FILE_LIST] + list(SDC_SOURCES.values()) + list(SDC_SOURCES)
-        if os.path.exists(RUNS):
-            inputs.append(RUNS)
+        inputs = [DESIGN_SOURCE, DESIGN, FILE_LIST, ECO_DESIGN, ECO_FILE_LIST] + list(SDC_SOURCES.values()) + list(SDC_SOURCES)
+        inputs += [path for path in (RUNS, ECO_RUNS) if os.path.exists(path)]
         print(" ".join(inputs))
         return
     check = "--check" in options
     outputs = {DESIGN: design_text()}
+    outputs[ECO_DESIGN] = eco_design_text(outputs[DESIGN])
     for target, source in SDC_SOURCES.items():
         outputs[target] = sdc_text(target, source)
     stale = []
