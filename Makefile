@@ -1062,10 +1062,10 @@ $(P512_ECO_SRC)/applied: $(P512_ECO_BUILD)/stamps/sources.hash
 # patched file list and p512/bench_runs.txt, and once with a run list that the
 # design file lacks
 .PHONY: p512-files p512-files-bad
-p512-files: $(P512_SRC)/applied
+p512-files: $(P512_SRC)/applied $(P512_ECO_SRC)/applied
 	python3 scripts/p512_files.py --check
 
-p512-files-bad: $(P512_SRC)/applied
+p512-files-bad: $(P512_SRC)/applied $(P512_ECO_SRC)/applied
 	@rm -rf $(P512_BUILD)/cases/files && mkdir -p $(P512_BUILD)/cases/files
 	tar cf - $$(python3 scripts/p512_files.py --inputs) | tar xf - -C $(P512_BUILD)/cases/files
 	mkdir -p $(P512_BUILD)/cases/files/p512
