@@ -79,13 +79,18 @@ TILE_STAGE_SCRIPTS = flow/tile/settings.tcl $(if $(GRADE),flow/tile/$(GRADE).tcl
 # values (make p512-tile-stamps checks that they do).
 P512_BUILD = build/p512
 P512_SRC = $(P512_BUILD)/src
-ifeq ($(GRADE),p512)
+P512_ECO_BUILD = build/p512_eco
+P512_ECO_SRC = $(P512_ECO_BUILD)/src
+ifneq ($(filter p512 p512_eco,$(GRADE)),)
 TILE_BUILD = $(LP_BUILD)/tile
 TILE_LEVEL = lea_tile_lp
 TILE_FILELIST = $(LP_BUILD)/tile_files.f
 TILE_STAGE_SCRIPTS = flow/tile/settings.tcl flow/tile/lp.tcl tools/pnr_power_hooks.tcl $(LP_VCD)
-CLUSTER_FILELIST = $(P512_BUILD)/files.f
-SOURCE_PREFIX = $(P512_SRC)/
+CLUSTER_FILELIST = $(GRADE_BUILD)/files.f
+SOURCE_PREFIX = $(GRADE_BUILD)/src/
+endif
+ifeq ($(GRADE),p512_eco)
+CLUSTER_SDC_FUNC = constraints/lea_cluster_p512.func.sdc
 endif
 
 export THREADS PLATFORM_DIR TECH_LEF
@@ -277,7 +282,7 @@ CLUSTER_FILELIST ?= rtl/cluster/files.f
 CLUSTER_SDC_FUNC ?= constraints/$(CLUSTER_LEVEL).func.sdc
 CLUSTER_SDC_SHIFT = constraints/lea_cluster.shift.sdc
 CLUSTER_RTL = $(shell cat $(CLUSTER_FILELIST) 2>/dev/null)
-CLUSTER_STAGE_SCRIPTS = flow/cluster/settings.tcl $(if $(GRADE),flow/cluster/$(GRADE).tcl)
+CLUSTER_STAGE_SCRIPTS = flow/cluster/settings.tcl $(if $(GRADE),flow/cluster/$(GRADE).tcl) $(if $(filter p512_eco,$(GRADE)),flow/cluster/p512.tcl)
 TILE_VIEWS ?= $(TILE_BUILD)/views
 SRAM_CELLS = fakeram_256x128 fakeram7_256x32
 CLUSTER_MACRO_LEFS = $(foreach cell,$(SRAM_CELLS),$(LEF_DIR)/$(cell).lef) $(TILE_VIEWS)/lea_tile.lef
@@ -527,7 +532,7 @@ $(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/stamps/route.hash
 		$(CLUSTER_BUILD)/reports/route_area.rpt
 
 # repair on the routed cluster, or the routed cluster unchanged
-ifneq ($(ECO),1)
+ifeq ($(ECO)$(filter p512_eco,$(GRADE)),)
 eco-cluster: $(CLUSTER_BUILD)/eco.odb
 $(CLUSTER_BUILD)/eco.odb: $(CLUSTER_BUILD)/stamps/eco.hash
 	@mkdir -p $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/reports
@@ -1036,8 +1041,6 @@ $(P512_SRC)/applied: $(P512_BUILD)/stamps/sources.hash
 # release 1.5: the known break, a metal-only ECO on lea_cluster_p512's routed
 # database. its sources are release 1.4's with the patches in p512_eco/
 # applied after them, in build/p512_eco/src.
-P512_ECO_BUILD = build/p512_eco
-P512_ECO_SRC = $(P512_ECO_BUILD)/src
 P512_ECO_PATCHES = $(P512_PATCHES) $(sort $(wildcard p512_eco/*.patch))
 
 .PHONY: p512-eco-sources
@@ -1058,6 +1061,61 @@ $(P512_ECO_SRC)/applied: $(P512_ECO_BUILD)/stamps/sources.hash
 	sed 's|^rtl/|$(P512_ECO_SRC)/rtl/|' $(P512_ECO_SRC)/rtl/cluster/files.f > $(P512_ECO_BUILD)/files.f
 	@echo "$(P512_ECO_PATCHES)" > $@
 
+# the known break's plan and layout
+# the plan maps p512_eco/patch.txt onto the spares of lea_cluster_p512's
+# routed database and checks it against the synthesis of the patched RTL.
+# the layout stage rewires that database, routes the touched nets alone in a
+# scratch session with every other net held, splices their routing into it
+# and times the result.
+P512_ECO_START = $(P512_BUILD)/cluster
+P512_ECO_TOP_LAYER = M6
+ifeq ($(GRADE),p512_eco)
+$(CLUSTER_BUILD)/stamps/plan.hash: $(CLUSTER_BUILD)/synth/synth.v FORCE
+	$(call input_hash,$@,$(P512_ECO_START)/eco.v $(P512_ECO_START)/eco.def $(P512_ECO_START)/reports/spares.tsv $< \
+		p512_eco/patch.txt scripts/spare_patch.py scripts/eco_cones.py $(CLUSTER_MACRO_LIBS),$(SLOW_LIBS))
+
+.PHONY: p512-eco-plan
+p512-eco-plan: $(CLUSTER_BUILD)/plan/edit.tcl
+$(CLUSTER_BUILD)/plan/edit.tcl: $(CLUSTER_BUILD)/stamps/plan.hash
+	@test -f $(P512_ECO_START)/eco.odb || { echo "lea_cluster_p512's routed database is missing: make GRADE=p512 eco-cluster"; exit 1; }
+	@mkdir -p $(CLUSTER_BUILD)/plan $(CLUSTER_BUILD)/logs
+	python3 scripts/spare_patch.py $(P512_ECO_START)/eco.v $(P512_ECO_START)/eco.def $(P512_ECO_START)/reports/spares.tsv \
+		$(CLUSTER_BUILD)/synth/synth.v p512_eco/patch.txt $(CLUSTER_BUILD)/plan $(SLOW_LIBS) $(CLUSTER_MACRO_LIBS) \
+		> $(CLUSTER_BUILD)/logs/plan.log 2>&1 || { tail -5 $(CLUSTER_BUILD)/logs/plan.log; exit 1; }
+	@grep -v "^exact\|^witness" $(CLUSTER_BUILD)/plan/check.txt
+
+# the plan once with ID's new revision bit read at PROG's offset
+.PHONY: p512-eco-plan-bad
+p512-eco-plan-bad: $(CLUSTER_BUILD)/plan/edit.tcl
+	@rm -rf $(CLUSTER_BUILD)/cases/plan && mkdir -p $(CLUSTER_BUILD)/cases/plan
+	sed 's/^gate rdata9_n \(.*\) read_id$$/gate rdata9_n \1 read_prog/' p512_eco/patch.txt > $(CLUSTER_BUILD)/cases/plan/patch.txt
+	@! cmp -s p512_eco/patch.txt $(CLUSTER_BUILD)/cases/plan/patch.txt || { echo "the doctored patch equals the patch"; exit 1; }
+	@if python3 scripts/spare_patch.py $(P512_ECO_START)/eco.v $(P512_ECO_START)/eco.def $(P512_ECO_START)/reports/spares.tsv \
+		$(CLUSTER_BUILD)/synth/synth.v $(CLUSTER_BUILD)/cases/plan/patch.txt $(CLUSTER_BUILD)/cases/plan $(SLOW_LIBS) $(CLUSTER_MACRO_LIBS) \
+		> $(CLUSTER_BUILD)/cases/plan.log 2>&1; then echo "the plan passed a patch that reads ID's bit at PROG's offset"; exit 1; fi
+	$(call planted,$(CLUSTER_BUILD)/cases/plan.log,^FAIL u_regs.core_resp_rdata.9.*differs)
+	@echo "the plan failed on a patch that reads ID's bit at PROG's offset, as it must"
+
+$(CLUSTER_BUILD)/stamps/eco.hash: $(CLUSTER_BUILD)/plan/edit.tcl FORCE
+	$(call input_hash,$@,$(P512_ECO_START)/eco.odb $< $(CLUSTER_BUILD)/plan/nets.txt flow/cluster/metal_eco_edit.tcl \
+		flow/cluster/metal_eco_route.tcl flow/cluster/metal_eco_finish.tcl scripts/splice_routes.py $(CLUSTER_BACKEND_INPUTS),$(SLOW_LIBS) $(FAST_LIBS) $(P512_ECO_TOP_LAYER))
+
+.PHONY: eco-cluster
+eco-cluster: $(CLUSTER_BUILD)/eco.odb
+$(CLUSTER_BUILD)/eco.odb: $(CLUSTER_BUILD)/stamps/eco.hash
+	@mkdir -p $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/reports
+	ECO_START=$(P512_ECO_START)/eco.odb ECO_EDIT=$(CLUSTER_BUILD)/plan/edit.tcl ECO_NETS=$(CLUSTER_BUILD)/plan/nets.txt \
+		$(CLUSTER_BACKEND_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/metal_eco_edit.log flow/cluster/metal_eco_edit.tcl > /dev/null
+	ECO_UNROUTED_DEF=$(CLUSTER_BUILD)/metal_eco_edited.def ECO_NETS=$(CLUSTER_BUILD)/plan/nets.txt ECO_TOP_LAYER=$(P512_ECO_TOP_LAYER) \
+		$(CLUSTER_BACKEND_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/metal_eco_route.log flow/cluster/metal_eco_route.tcl > /dev/null
+	python3 scripts/splice_routes.py $(CLUSTER_BUILD)/metal_eco_edited.def $(CLUSTER_BUILD)/metal_eco_routed.def \
+		$(CLUSTER_BUILD)/plan/nets.txt $(CLUSTER_BUILD)/metal_eco_spliced.def
+	ECO_EDIT=$(CLUSTER_BUILD)/plan/edit.tcl $(CLUSTER_BACKEND_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/metal_eco_finish.log \
+		flow/cluster/metal_eco_finish.tcl > /dev/null
+	cp $(P512_ECO_START)/landings.toml $(CLUSTER_BUILD)/landings.toml
+	@cat $(CLUSTER_BUILD)/reports/eco_summary.txt
+endif
+
 # the level's design file and constraints against lea_cluster_lp's, the
 # patched file list and p512/bench_runs.txt, and once with a run list that the
 # design file lacks
@@ -1075,9 +1133,12 @@ p512-files-bad: $(P512_SRC)/applied $(P512_ECO_SRC)/applied
 	$(call planted,$(P512_BUILD)/cases/files.log,differs from its sources.*designs/lea_cluster_p512.json)
 	@echo "the file check failed on a stale design file, as it must"
 
-ifeq ($(GRADE),p512)
+ifneq ($(filter p512 p512_eco,$(GRADE)),)
 SRAM_CELLS = fakeram7_256x256 fakeram7_256x32
 CLUSTER_SDC_SHIFT = constraints/lea_cluster_p512.shift.sdc
+endif
+
+ifeq ($(GRADE),p512)
 CLUSTER_PIN_REFERENCE = build/cluster/eco.def
 $(CLUSTER_BUILD)/stamps/floorplan.hash: $(CLUSTER_PIN_REFERENCE)
 

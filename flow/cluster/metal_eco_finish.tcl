@@ -1,0 +1,57 @@
+source flow/cluster/settings.tcl
+set build $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+
+# the spliced layout, timed at both corners
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $build/metal_eco_spliced.def
+define_corners slow fast
+foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIB_FILES) $::env(FAST_MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+}
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+write_db $build/eco.odb
+write_def $build/eco.def
+write_verilog $build/eco.v
+write_verilog $build/final.v
+
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing
+set summary [open $reports/eco_summary.txt w]
+puts $summary [format "after the metal-only eco: setup %.1f hold %.1f" [sta::worst_slack -max] [sta::worst_slack -min]]
+close $summary
+foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+        -digits 1 > $reports/eco_setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+        -digits 1 > $reports/eco_hold_$corner.rpt
+}
+
+# each changed next state and each gate on a spare, at SS for setup and FF for hold
+set endpoints {}
+set handle [open $::env(ECO_EDIT)]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^eco_connect \{(.+)\} D \{(.+)\}$} $line -> inst net]} {
+        lappend endpoints "$inst/D"
+    }
+}
+close $handle
+set paths [open $reports/eco_paths.rpt w]
+puts $paths "endpoint\tsetup_ss_ps\thold_ff_ps"
+foreach endpoint $endpoints {
+    set pin [get_pins $endpoint]
+    set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -to $pin -path_delay min -corner fast] 0] slack]
+    puts $paths [format "%s\t%.1f\t%.1f" $endpoint [expr {$setup * 1000}] [expr {$hold * 1000}]]
+}
+close $paths
