@@ -613,7 +613,7 @@ slvt-cluster:
 
 # four-state reset check of both levels, and once with an input left unknown after reset
 .PHONY: xcheck xcheck-bad
-XCHECK_SRAM = $(if $(filter p512,$(GRADE)),PROGRAM_SRAM_MODEL=$(P512_SRC)/tb/common/fakeram7_256x256.sv)
+XCHECK_SRAM = $(if $(filter p512 p512_eco,$(GRADE)),PROGRAM_SRAM_MODEL=$(GRADE_BUILD)/src/tb/common/fakeram7_256x256.sv)
 xcheck:
 	SIM_RUN="$(SIM_RUN)" CLUSTER_FILELIST=$(CLUSTER_FILELIST) $(XCHECK_SRAM) tests/xcheck/run.sh
 
@@ -732,7 +732,7 @@ OWN_CHECKS = check-floorplan check-placed-tile check-cluster-floorplan check-pla
 OWN_CHECKS += $(if $(filter lp,$(GRADE)),check-routed-tile check-routed-tile-bad insertion insertion-bad wrap wrap-bad)
 .PHONY: signoff
 signoff:
-	STEP_LOGS=$(GRADE_BUILD)/signoff_steps scripts/ci.sh signoff-tile tile-landings signoff-cluster $(OWN_CHECKS)
+	STEP_LOGS=$(GRADE_BUILD)/signoff_steps scripts/ci.sh signoff-tile $(if $(filter p512_eco,$(GRADE)),,tile-landings) signoff-cluster $(OWN_CHECKS)
 
 # hand-off views of both levels, from the signed-off runs
 # $(call handoff_manifest,LEVEL,VIEW_NAME,BUILD,NETLIST,SIGNOFF,FUNC_SDC,SHIFT_SDC,MANIFEST)
@@ -993,7 +993,7 @@ handoff-lp:
 # a break after STEP_COUNT wraps, too long for sign-off's bench: the lower-power
 # build's cluster bench, or the derivative's with WRAP_LEVEL=p512, and once
 # expecting a wrong count
-WRAP_LEVEL ?= $(if $(filter p512,$(GRADE)),p512,lp)
+WRAP_LEVEL ?= $(if $(filter p512 p512_eco,$(GRADE)),$(GRADE),lp)
 .PHONY: wrap wrap-bad
 wrap: build/$(WRAP_LEVEL)/src/applied
 	FLOW_HOME=$(FLOW_HOME) SIM_THREADS=$(THREADS) WRAP_LEVEL=$(WRAP_LEVEL) tests/wrap/run.sh
@@ -1113,6 +1113,7 @@ $(CLUSTER_BUILD)/eco.odb: $(CLUSTER_BUILD)/stamps/eco.hash
 	ECO_EDIT=$(CLUSTER_BUILD)/plan/edit.tcl $(CLUSTER_BACKEND_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/metal_eco_finish.log \
 		flow/cluster/metal_eco_finish.tcl > /dev/null
 	cp $(P512_ECO_START)/landings.toml $(CLUSTER_BUILD)/landings.toml
+	cp $(P512_ECO_START)/reports/scan_chains.tsv $(CLUSTER_BUILD)/reports/scan_chains.tsv
 	@cat $(CLUSTER_BUILD)/reports/eco_summary.txt
 endif
 
@@ -1167,6 +1168,15 @@ SCAN_CLUSTER_FILES = $(TILE_BUILD)/eco.v $(CLUSTER_BUILD)/final.v tb/common/lea_
 OWN_CHECKS = check-placed-cluster scan-cluster flat-timing ir-instances slvt-cluster insertion \
 	flat-timing-bad ir-instances-bad insertion-bad handoff-bad verdict-bad p512-files p512-files-bad p512-tile-stamps p512-tile-stamps-bad \
 	xcheck xcheck-bad wrap wrap-bad check-cluster-floorplan check-cluster-floorplan-bad crossing-slack
+endif
+
+# the known break's own checks: the derivative's on the rewired layout, and
+# the plan's failing case. the floorplan's spare checks judge the base.
+ifeq ($(GRADE),p512_eco)
+SCAN_CLUSTER_FILES = $(TILE_BUILD)/eco.v $(CLUSTER_BUILD)/final.v tb/common/lea_tb_pkg.sv \
+	$(P512_ECO_SRC)/tb/common/fakeram7_256x256.sv tb/common/fakeram7_256x32.sv tests/scan/lea_scan_checker.sv tests/scan/lea_cluster_scan_tb.sv
+OWN_CHECKS = scan-cluster flat-timing ir-instances slvt-cluster insertion flat-timing-bad ir-instances-bad insertion-bad \
+	handoff-bad verdict-bad p512-files p512-files-bad p512-eco-plan-bad xcheck xcheck-bad wrap wrap-bad crossing-slack
 endif
 
 # the program SRAM's area and the spine's strips and gaps at placement and
@@ -1235,3 +1245,17 @@ signoff-p512:
 handoff-p512:
 	$(MAKE) --no-print-directory lp-sources p512-sources
 	$(MAKE) --no-print-directory GRADE=p512 handoff
+
+# release 1.5: the known break on the derivative's routed database, which is
+# built first where it is missing
+.PHONY: signoff-p512-eco handoff-p512-eco
+signoff-p512-eco:
+	$(MAKE) --no-print-directory eco-tile eco-cluster lp-sources
+	$(MAKE) --no-print-directory GRADE=lp signoff-tile gds-tile views-tile
+	$(MAKE) --no-print-directory p512-sources p512-eco-sources
+	$(MAKE) --no-print-directory GRADE=p512 eco-cluster
+	$(MAKE) --no-print-directory GRADE=p512_eco signoff
+
+handoff-p512-eco:
+	$(MAKE) --no-print-directory lp-sources p512-sources p512-eco-sources
+	$(MAKE) --no-print-directory GRADE=p512_eco handoff

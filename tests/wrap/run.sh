@@ -1,6 +1,6 @@
 #!/bin/bash
 # the wrap run of the cluster bench on the lower-power sources (build/lp/src), or
-# on the derivative's with WRAP_LEVEL=p512: a break-mode run breaks in step 65,537,
+# on the derivative's with WRAP_LEVEL=p512 or p512_eco: a break-mode run breaks in step 65,537,
 # after STEP_COUNT has wrapped. --bad runs it with a wrong expected count and passes
 # only when the bench fails on that count.
 set -u
@@ -14,7 +14,7 @@ fi
 level=${WRAP_LEVEL:-lp}
 case $level in
   lp) program_sram=fakeram_256x128 ;;
-  p512) program_sram=fakeram7_256x256 ;;
+  p512|p512_eco) program_sram=fakeram7_256x256 ;;
   *) echo "FAIL wrap: unknown level $level"; exit 1 ;;
 esac
 src=build/$level/src
@@ -29,7 +29,7 @@ fail() {
   exit 1
 }
 
-test -f $src/applied || fail "$src is missing: make $level-sources"
+test -f $src/applied || fail "$src is missing: make ${level//_/-}-sources"
 period=$(python3 -c "import json, sys; print(next(c['period_ns'] for c in json.load(open(sys.argv[1]))['clocks'] if c['port'] == 'core_clk'))" $design) \
   || fail "no core_clk period in $design"
 files="$(cat build/$level/files.f) $src/tb/common/lea_tb_pkg.sv $src/tb/common/$program_sram.sv \
