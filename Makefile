@@ -497,7 +497,7 @@ $(CLUSTER_BUILD)/stamps/cts.hash: $(CLUSTER_BUILD)/placed.def FORCE
 $(CLUSTER_BUILD)/stamps/route.hash: $(CLUSTER_BUILD)/cts.odb FORCE
 	$(call input_hash,$@,$< flow/cluster/route.tcl $(CLUSTER_BACKEND_INPUTS),$(SLOW_LIBS) $(FAST_LIBS))
 
-ifneq ($(ECO),1)
+ifeq ($(ECO)$(filter p512_eco,$(GRADE)),)
 $(CLUSTER_BUILD)/stamps/eco.hash: $(CLUSTER_BUILD)/final.odb FORCE
 	$(call input_hash,$@,$< flow/cluster/eco.tcl $(CLUSTER_BACKEND_INPUTS),$(SLOW_LIBS) $(FAST_LIBS))
 endif
@@ -1071,7 +1071,7 @@ P512_ECO_START = $(P512_BUILD)/cluster
 P512_ECO_TOP_LAYER = M6
 ifeq ($(GRADE),p512_eco)
 $(CLUSTER_BUILD)/stamps/plan.hash: $(CLUSTER_BUILD)/synth/synth.v FORCE
-	$(call input_hash,$@,$(P512_ECO_START)/eco.v $(P512_ECO_START)/eco.def $(P512_ECO_START)/reports/spares.tsv $< \
+	$(call input_hash,$@,$(P512_ECO_START)/eco.v $(P512_ECO_START)/eco.def $(P512_ECO_START)/reports/spares_routed.tsv $< \
 		p512_eco/patch.txt scripts/spare_patch.py scripts/eco_cones.py $(CLUSTER_MACRO_LIBS),$(SLOW_LIBS))
 
 .PHONY: p512-eco-plan
@@ -1079,7 +1079,7 @@ p512-eco-plan: $(CLUSTER_BUILD)/plan/edit.tcl
 $(CLUSTER_BUILD)/plan/edit.tcl: $(CLUSTER_BUILD)/stamps/plan.hash
 	@test -f $(P512_ECO_START)/eco.odb || { echo "lea_cluster_p512's routed database is missing: make GRADE=p512 eco-cluster"; exit 1; }
 	@mkdir -p $(CLUSTER_BUILD)/plan $(CLUSTER_BUILD)/logs
-	python3 scripts/spare_patch.py $(P512_ECO_START)/eco.v $(P512_ECO_START)/eco.def $(P512_ECO_START)/reports/spares.tsv \
+	python3 scripts/spare_patch.py $(P512_ECO_START)/eco.v $(P512_ECO_START)/eco.def $(P512_ECO_START)/reports/spares_routed.tsv \
 		$(CLUSTER_BUILD)/synth/synth.v p512_eco/patch.txt $(CLUSTER_BUILD)/plan $(SLOW_LIBS) $(CLUSTER_MACRO_LIBS) \
 		> $(CLUSTER_BUILD)/logs/plan.log 2>&1 || { tail -5 $(CLUSTER_BUILD)/logs/plan.log; exit 1; }
 	@grep -v "^exact\|^witness" $(CLUSTER_BUILD)/plan/check.txt
@@ -1090,7 +1090,7 @@ p512-eco-plan-bad: $(CLUSTER_BUILD)/plan/edit.tcl
 	@rm -rf $(CLUSTER_BUILD)/cases/plan && mkdir -p $(CLUSTER_BUILD)/cases/plan
 	sed 's/^gate rdata9_n \(.*\) read_id$$/gate rdata9_n \1 read_prog/' p512_eco/patch.txt > $(CLUSTER_BUILD)/cases/plan/patch.txt
 	@! cmp -s p512_eco/patch.txt $(CLUSTER_BUILD)/cases/plan/patch.txt || { echo "the doctored patch equals the patch"; exit 1; }
-	@if python3 scripts/spare_patch.py $(P512_ECO_START)/eco.v $(P512_ECO_START)/eco.def $(P512_ECO_START)/reports/spares.tsv \
+	@if python3 scripts/spare_patch.py $(P512_ECO_START)/eco.v $(P512_ECO_START)/eco.def $(P512_ECO_START)/reports/spares_routed.tsv \
 		$(CLUSTER_BUILD)/synth/synth.v $(CLUSTER_BUILD)/cases/plan/patch.txt $(CLUSTER_BUILD)/cases/plan $(SLOW_LIBS) $(CLUSTER_MACRO_LIBS) \
 		> $(CLUSTER_BUILD)/cases/plan.log 2>&1; then echo "the plan passed a patch that reads ID's bit at PROG's offset"; exit 1; fi
 	$(call planted,$(CLUSTER_BUILD)/cases/plan.log,^FAIL u_regs.core_resp_rdata.9.*differs)

@@ -47,6 +47,22 @@ GATE_PINS = {
 # free leaves of an exhaustive check
 EXACT_MAX = 20
 
+# a wider spare stands in for a gate with its other inputs on the island's
+# ties: (spare type, the gate's pins in order, constant pins). the exact type
+# is taken unless a stand-in lies nearer by more than STAND_IN_PENALTY_UM.
+STAND_INS = {
+    "AND2": [("AND2", ["A", "B"], {}), ("AO21", ["A1", "A2"], {"B": 0}), ("AND4", ["A", "B"], {"C": 1, "D": 1})],
+    "OR2": [("OR2", ["A", "B"], {}), ("OR4", ["A", "B"], {"C": 0, "D": 0}), ("OA21", ["A1", "A2"], {"B": 1})],
+    "NAND2": [("NAND2", ["A", "B"], {}), ("NAND3", ["A", "B"], {"C": 1})],
+    "NOR2": [("NOR2", ["A", "B"], {}), ("NOR3", ["A", "B"], {"C": 0})],
+    "INV": [("INV", ["A"], {}), ("NAND2", ["A"], {"B": 1}), ("NOR2", ["A"], {"B": 0})],
+    "AO21": [("AO21", ["A1", "A2", "B"], {}), ("AO32", ["A1", "A2", "B1"], {"A3": 1, "B2": 1})],
+}
+STAND_IN_PENALTY_UM = 8.0
+# each spare already taken from an island counts as this much more distance,
+# so that the patch spreads over islands and their pins stay reachable
+CROWDING_PENALTY_UM = float(os.environ.get("SPARE_CROWDING_UM", "4.0"))
+
 
 class Patch:
     def __init__(self, path):
@@ -157,11 +173,14 @@ def read_spares(path):
     spares = []
     lines = [line.rstrip("\n").split("\t") for line in open(path) if line.strip()]
     header = lines[0]
-    for required in ("instance", "master", "island", "x_um", "y_um"):
+    for required in ("instance", "cell", "island", "clock", "x_um", "y_um"):
         if required not in header:
             sys.exit(f"{path}: no column {required}")
     for row in lines[1:]:
         record = dict(zip(header, row))
+        record["master"] = record["cell"]
+        if record["clock"] == "-":
+            record["clock"] = ""
         spares.append(record)
     if not spares:
         sys.exit(f"{path} lists no spare")
@@ -410,6 +429,8 @@ def write_plan(patch, patch_path, base, cells, nets, places, spares, new_path, o
     free = {}
     for spare in spares:
         kind = "FLOP" if spare.get("clock") else gate_type(spare["master"])
+        if kind in ("TIEHI", "TIELO"):
+            continue
         free.setdefault(kind, []).append(spare)
 
     def net_place(net):
@@ -419,6 +440,17 @@ def write_plan(patch, patch_path, base, cells, nets, places, spares, new_path, o
         if driver and driver[0] in places:
             return places[driver[0]]
         return None
+
+    # each island's tie nets, for the constant inputs of stand-ins
+    tie_nets = {}
+    for spare in spares:
+        for cell, value in (("TIEHI", 1), ("TIELO", 0)):
+            if spare["master"].startswith(cell):
+                pins = netlist.insts[spare["instance"]][1]
+                net = pins.get("H" if value else "L")
+                if not net:
+                    sys.exit(f"tie {spare['instance']} drives no net")
+                tie_nets[(spare["island"], value)] = net
 
     # new registers on the free spare flop of their clock nearest to the
     # registers that the patch names
@@ -442,6 +474,7 @@ def write_plan(patch, patch_path, base, cells, nets, places, spares, new_path, o
 
     # gates in order, each on the nearest free spare of its type
     gate_spares = {}
+    crowding = {}
     gate_nets = {}
     for name, (kind, inputs) in patch.gates.items():
         points = []
@@ -463,12 +496,20 @@ def write_plan(patch, patch_path, base, cells, nets, places, spares, new_path, o
         if not points:
             sys.exit(f"gate {name} has no placed neighbour")
         point = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-        candidates = [s for s in free.get(kind, []) if s["instance"] not in taken]
-        if not candidates:
+        options = []
+        for rank, (spare_kind, pins, ties) in enumerate(STAND_INS.get(kind, [(kind, GATE_PINS[kind], {})])):
+            for spare in free.get(spare_kind, []):
+                if spare["instance"] in taken:
+                    continue
+                cost = distance((float(spare["x_um"]), float(spare["y_um"])), point) + (STAND_IN_PENALTY_UM if rank else 0.0) \
+                    + CROWDING_PENALTY_UM * crowding.get(spare["island"], 0)
+                options.append((cost, spare["instance"], spare, pins, ties))
+        if not options:
             sys.exit(f"no free spare {kind} for gate {name}")
-        spare = min(candidates, key=lambda s: (distance((float(s["x_um"]), float(s["y_um"])), point), s["instance"]))
+        _, _, spare, pins, ties = min(options, key=lambda option: option[:2])
         taken[spare["instance"]] = ("gate", name, kind)
-        gate_spares[name] = (spare, point)
+        crowding[spare["island"]] = crowding.get(spare["island"], 0) + 1
+        gate_spares[name] = (spare, point, pins, ties)
         gate_nets[name] = f"eco_{name}"
         anchors[gate_nets[name]] = (float(spare["x_um"]), float(spare["y_um"]))
 
@@ -482,14 +523,15 @@ def write_plan(patch, patch_path, base, cells, nets, places, spares, new_path, o
     # the edit
     edits = []
     changed_nets = set()
+    losing = set()
     connections = {}
     for name, (kind, inputs) in patch.gates.items():
-        spare, point = gate_spares[name]
-        master = spare["master"]
-        pins = GATE_PINS[kind]
+        spare, point, pins, ties = gate_spares[name]
         connection = {}
         for pin, signal in zip(pins, inputs):
             connection[pin] = choose(signal, (float(spare["x_um"]), float(spare["y_um"])))
+        for pin, value in ties.items():
+            connection[pin] = tie_nets[(spare["island"], value)]
         connection["Y"] = gate_nets[name]
         connections[spare["instance"]] = connection
     joins = {}
@@ -518,10 +560,12 @@ def write_plan(patch, patch_path, base, cells, nets, places, spares, new_path, o
                 changed_nets.add(net)
                 if old.get(pin):
                     changed_nets.add(old[pin])
+                    losing.add(old[pin])
     for target, net in joins.items():
         master, old = patched.insts[target]
         new = dict(old)
         changed_nets.update([old.get("D"), net])
+        losing.add(old.get("D"))
         new["D"] = net
         patched.insts[target] = (master, new)
     changed_nets.discard(None)
@@ -580,12 +624,18 @@ def write_plan(patch, patch_path, base, cells, nets, places, spares, new_path, o
                 continue
             role, name, _ = taken[spare["instance"]]
             point = gate_spares[name][1] if role == "gate" else None
+            kind = gate_type(spare["master"])
+            if role == "gate" and kind != patch.gates[name][0]:
+                name = f"{name} ({patch.gates[name][0]} on a {kind})"
             far = distance((float(spare["x_um"]), float(spare["y_um"])), point) if point else 0.0
             handle.write(f"{spare['instance']}\t{spare['master']}\t{spare['island']}\t{role}\t{name}\t"
                          f"{spare['x_um']}\t{spare['y_um']}\t{far:.1f}\n")
+    # a net that loses a pin, or is new, is routed afresh; one that only
+    # gains a pin keeps its wiring and gets a branch
     with open(os.path.join(out_dir, "nets.txt"), "w") as handle:
         for net in sorted(changed_nets):
-            handle.write(net + "\n")
+            fresh = net in losing or net not in base.driver
+            handle.write(f"{net}\t{'rip' if fresh else 'extend'}\n")
     used = {}
     for spare in spares:
         if spare["instance"] in taken:
@@ -595,7 +645,7 @@ def write_plan(patch, patch_path, base, cells, nets, places, spares, new_path, o
     lines = report + [
         f"spares taken: {len(taken)} of {len(spares)}: " + ", ".join(f"{k} {v}" for k, v in sorted(used.items())),
         "spares left: " + ", ".join(f"{k} {v}" for k, v in sorted(left.items())),
-        f"nets whose pins change: {len(changed_nets)}",
+        f"nets whose pins change: {len(changed_nets)}, {len(changed_nets - losing - set(gate_nets.values()))} of them only gain a pin",
         f"endpoints compared with the synthesis on random values: {len(new_ends)}",
         f"changed next states equal over every combination of their leaves: {exact} of {len(touched)}"
         " (the rest have more than 20 leaves)",

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """usage: splice_routes.py EDITED.def ROUTED.def NETS.txt OUT.def
 
+NETS.txt lists a net and "rip" or "extend" on each line.
+
 Takes the routing of the nets in NETS.txt from ROUTED.def, the scratch
 session in which every other net was held as special wiring, into
 EDITED.def, whose other nets keep their wiring as it was. Fails unless each
@@ -34,7 +36,9 @@ def main():
     edited_path, routed_path, nets_path, out_path = sys.argv[1:]
     edited = open(edited_path).read()
     routed = open(routed_path).read()
-    names = [line.strip() for line in open(nets_path) if line.strip()]
+    listed = [line.split() for line in open(nets_path) if line.strip()]
+    names = [words[0] for words in listed]
+    fresh = {words[0] for words in listed if words[1:] == ["rip"]}
     if not names:
         sys.exit(f"{nets_path} lists no net")
 
@@ -51,7 +55,7 @@ def main():
             sys.exit(f"{name} is not a net of {edited_path}")
         if key not in new:
             sys.exit(f"{name} is not a regular net of {routed_path}")
-        if "+ ROUTED" in old[key]:
+        if name in fresh and "+ ROUTED" in old[key]:
             sys.exit(f"{name} is still routed in {edited_path}")
         if "+ ROUTED" not in new[key] and len(re.findall(r"\(\s*\S+\s+\S+\s*\)", new[key].split("+")[0])) > 1:
             sys.exit(f"{name} is not routed in {routed_path}")

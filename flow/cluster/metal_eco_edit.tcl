@@ -40,19 +40,21 @@ proc eco_connect {inst_name pin_name net_name} {
 }
 source $::env(ECO_EDIT)
 
-# touched nets lose their wiring, and are routed in the scratch session
+# touched nets that lose a pin lose their wiring; those that only gain one
+# keep it. both are routed in the scratch session.
 set touched 0
 set handle [open $::env(ECO_NETS)]
-foreach name [split [read $handle] "\n"] {
-    if {$name eq ""} continue
+foreach line [split [read $handle] "\n"] {
+    if {$line eq ""} continue
+    lassign [split $line "\t"] name how
     set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        error "touched net $name is missing"
+    if {$net eq "NULL" || $how ni {rip extend}} {
+        error "touched net: $line"
     }
-    if {[$net getWire] ne "NULL"} {
+    if {$how eq "rip" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr touched
     }
-    incr touched
 }
 close $handle
 if {[llength [$block getInsts]] != $start_cells} {

@@ -16,6 +16,7 @@ foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
 foreach lib [concat $::env(FAST_LIB_FILES) $::env(FAST_MACRO_LIBS)] {
     read_liberty -corner fast $lib
 }
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -52,6 +53,6 @@ foreach endpoint $endpoints {
     set pin [get_pins $endpoint]
     set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack]
     set hold [get_property [lindex [find_timing_paths -to $pin -path_delay min -corner fast] 0] slack]
-    puts $paths [format "%s\t%.1f\t%.1f" $endpoint [expr {$setup * 1000}] [expr {$hold * 1000}]]
+    puts $paths [format "%s\t%.1f\t%.1f" $endpoint $setup $hold]
 }
 close $paths

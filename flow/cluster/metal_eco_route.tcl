@@ -17,18 +17,22 @@ set block [ord::get_db_block]
 
 set touched {}
 set handle [open $::env(ECO_NETS)]
-foreach name [split [read $handle] "\n"] {
-    if {$name ne ""} {
-        dict set touched $name 1
+foreach line [split [read $handle] "\n"] {
+    if {$line ne ""} {
+        lassign [split $line "\t"] name how
+        dict set touched $name $how
     }
 }
 close $handle
 
-# held nets
+# held nets, and the wiring of touched nets that only gain a pin: that
+# stays fixed too, and such a net is routed only to its new pin
 set held 0
 set shapes 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    if {[$net isSpecial]} continue
+    set how [expr {[dict exists $touched [$net getName]] ? [dict get $touched [$net getName]] : "hold"}]
+    if {$how eq "rip"} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set swire [odb::dbSWire_create $net ROUTED]
@@ -51,8 +55,10 @@ foreach net [$block getNets] {
         incr shapes
     }
     odb::dbWire_destroy $wire
-    $net setSpecial
-    incr held
+    if {$how eq "hold"} {
+        $net setSpecial
+        incr held
+    }
 }
 puts "held nets: $held, with $shapes shapes"
 
