@@ -11,6 +11,8 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
+from_ns = "workload_from_ns"          # the peak workload: the window of steady issue in the sustained run
+to_ns = "workload_to_ns"
 macro_mw.fakeram7_256x256 = 1.0    # Liberty gives about 3.0 mW at 1.06 GHz with the clock running; 4.0 mW in all, twice a 256x128's bits per read at half its rate. The 256x32 Liberty figure (about 3.0) already exceeds 1.5
 
 [[timing.clock]]
@@ -61,3 +63,7 @@ min = 128
 [[goal]]
 figure = "die_area_um2"    # the outline of release 1.0, 503.7 x 251.9 um, kept
 max = 127000
+
+[[goal]]
+figure = "hold_slack_ns"  # margin that a metal-only ECO on this layout may spend
+min = 0.010
