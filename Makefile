@@ -1072,6 +1072,20 @@ $(CLUSTER_BUILD)/pdn.odb: $(CLUSTER_BUILD)/stamps/floorplan.hash $(CLUSTER_BUILD
 	@cmp -s $(CLUSTER_BUILD)/landings.toml signoff/lea_cluster.landings.toml || \
 		{ echo "the bump landings differ from signoff/lea_cluster.landings.toml: copy the new file there"; exit 1; }
 
+# spare cell islands join the placement (flow/cluster/p512_spares.tcl), so
+# the level's placement recipe replaces the shared one
+P512_SPARES_SCRIPTS = flow/cluster/p512_spares.tcl
+$(CLUSTER_BUILD)/stamps/p512_spares.hash: FORCE
+	$(call input_hash,$@,$(P512_SPARES_SCRIPTS),)
+
+$(CLUSTER_BUILD)/placed.def: $(CLUSTER_BUILD)/stamps/place.hash $(CLUSTER_BUILD)/stamps/p512_spares.hash
+	@mkdir -p $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/reports
+	$(CLUSTER_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/place.log flow/cluster/place.tcl > /dev/null
+	$(CLUSTER_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/spares.log flow/cluster/p512_spares.tcl > /dev/null \
+		|| { rm -f $@; tail -5 $(CLUSTER_BUILD)/logs/spares.log; exit 1; }
+	@cat $(CLUSTER_BUILD)/reports/place_wns.rpt $(CLUSTER_BUILD)/reports/place_tns.rpt
+	@head -1 $(CLUSTER_BUILD)/reports/spares.rpt
+
 # the bench and checks name the program SRAM's model
 SCAN_CLUSTER_FILES = $(TILE_BUILD)/eco.v $(CLUSTER_BUILD)/final.v tb/common/lea_tb_pkg.sv \
 	$(P512_SRC)/tb/common/fakeram7_256x256.sv tb/common/fakeram7_256x32.sv tests/scan/lea_scan_checker.sv tests/scan/lea_cluster_scan_tb.sv

@@ -33,3 +33,44 @@ set column0_east_rows 10.0
 # stay; the channels and side margins beside the tiles (7.7 and 6.8 um of
 # rows) are still dropped
 set row_min_width 10.0
+
+# spare cells (flow/cluster/p512_spares.tcl)
+# an island holds spare_mix and one of spare_extras in turn, in RVT. its
+# flops are the spine's plain flop, which the scan stage swaps and stitches
+# like every other. spare_cover is the reach less room for legalization,
+# and spare_unit_target the same for the control units' islands.
+set spare_mix {
+    nand2 NAND2x1 1
+    nor2 NOR2x1 1
+    and2 AND2x2 1
+    or2 OR2x2 1
+    nand3 NAND3x1 1
+    nor3 NOR3x1 1
+    ao21 AO21x1 1
+    oa21 OA21x2 1
+    aoi22 AOI22x1 1
+    oai22 OAI22x1 1
+    inv INVx1 2
+    xor2 XOR2x2 1
+    buf12 BUFx12f 1
+    hold2 BUFx2 1
+    hold4 BUFx4 1
+    tielo TIELOx1 1
+    tiehi TIEHIx1 1
+    dff DFFHQNx1 2
+}
+set spare_extras {{ao32 AO32x1 1} {and4 AND4x1 1} {or4 OR4x1 1}}
+set spare_vt_suffix ASAP7_75t_R
+set spare_tie_high {nor2 nor3 or2 oa21 oai22 or4}
+set spare_islands 24
+set spare_min_cells 480
+set spare_reach 40.0
+set spare_cover 37.0
+set spare_fabric_islands 2
+set spare_units {u_regs u_sequencer u_ahb_bridge}
+set spare_unit_islands 4
+set spare_unit_reach 30.0
+set spare_unit_target 27.0
+set spare_island_spacing 8.0
+set spare_island_radius 10.0
+
