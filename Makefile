@@ -343,14 +343,17 @@ picture-cluster-floorplan: $(CLUSTER_BUILD)/placed.def
 	klayout -z -r doc/images/lea_cluster_floorplan.py > $(CLUSTER_BUILD)/logs/picture_floorplan.log
 
 # checks
+# CLUSTER_SPARES gives the check the scan stage's DEF and chains where the
+# level has spare cells
+CLUSTER_SPARES =
 check-cluster-floorplan: $(CLUSTER_BUILD)/placed.def
-	python3 scripts/check_cluster_floorplan.py $< flow/cluster/settings.tcl $(CLUSTER_MACRO_LEFS)
+	python3 scripts/check_cluster_floorplan.py $< flow/cluster/settings.tcl $(CLUSTER_MACRO_LEFS) $(CLUSTER_SPARES)
 
 check-cluster-floorplan-bad: $(CLUSTER_BUILD)/placed.def
 	@mkdir -p $(CLUSTER_BUILD)/cases
 	sed -f tests/cases/cluster_tile_unmirrored.sed $< > $(CLUSTER_BUILD)/cases/cluster_tile_unmirrored.def
 	@if python3 scripts/check_cluster_floorplan.py $(CLUSTER_BUILD)/cases/cluster_tile_unmirrored.def \
-		flow/cluster/settings.tcl $(CLUSTER_MACRO_LEFS) > $(CLUSTER_BUILD)/cases/cluster_tile_unmirrored.log; \
+		flow/cluster/settings.tcl $(CLUSTER_MACRO_LEFS) $(CLUSTER_SPARES) > $(CLUSTER_BUILD)/cases/cluster_tile_unmirrored.log; \
 	then echo "the check passed a tile in the wrong orientation"; exit 1; fi
 	grep "FAIL: tile .* is N, not FS" $(CLUSTER_BUILD)/cases/cluster_tile_unmirrored.log
 
@@ -1085,6 +1088,29 @@ $(CLUSTER_BUILD)/placed.def: $(CLUSTER_BUILD)/stamps/place.hash $(CLUSTER_BUILD)
 		|| { rm -f $@; tail -5 $(CLUSTER_BUILD)/logs/spares.log; exit 1; }
 	@cat $(CLUSTER_BUILD)/reports/place_wns.rpt $(CLUSTER_BUILD)/reports/place_tns.rpt
 	@head -1 $(CLUSTER_BUILD)/reports/spares.rpt
+
+# the floorplan check also takes the spares' scan chains, which the scan
+# stage writes ahead of the clock tree
+CLUSTER_SPARES = --spares $(CLUSTER_BUILD)/scan.def $(CLUSTER_BUILD)/reports/scan_chains.tsv
+check-cluster-floorplan check-cluster-floorplan-bad: $(CLUSTER_BUILD)/cts.odb
+check-cluster-floorplan-bad: check-cluster-spares-bad
+
+# the spares' part of the floorplan check, once with a spare flop moved far
+# from its island and once with an island taken out
+.PHONY: check-cluster-spares-bad
+check-cluster-spares-bad: $(CLUSTER_BUILD)/placed.def $(CLUSTER_BUILD)/cts.odb
+	@mkdir -p $(CLUSTER_BUILD)/cases
+	sed '/^    - spare_island0_dff_0 /s/( [0-9]* [0-9]* )/( 480000 20000 )/' $< > $(CLUSTER_BUILD)/cases/spare_moved.def
+	@if python3 scripts/check_cluster_floorplan.py $(CLUSTER_BUILD)/cases/spare_moved.def flow/cluster/settings.tcl \
+		$(CLUSTER_MACRO_LEFS) $(CLUSTER_SPARES) > $(CLUSTER_BUILD)/cases/spare_moved.log; then \
+		echo "the floorplan check passed a spare flop moved out of its island"; exit 1; fi
+	$(call planted,$(CLUSTER_BUILD)/cases/spare_moved.log,^FAIL: spare spare_island0_dff_0 is [0-9.]* um from the centre of island 0)
+	sed '/^COMPONENTS/,/^END COMPONENTS/{/^    - spare_island0_/d}' $< > $(CLUSTER_BUILD)/cases/island_removed.def
+	@if python3 scripts/check_cluster_floorplan.py $(CLUSTER_BUILD)/cases/island_removed.def flow/cluster/settings.tcl \
+		$(CLUSTER_MACRO_LEFS) $(CLUSTER_SPARES) > $(CLUSTER_BUILD)/cases/island_removed.log; then \
+		echo "the floorplan check passed a spine with an island taken out"; exit 1; fi
+	$(call planted,$(CLUSTER_BUILD)/cases/island_removed.log,^FAIL: [0-9]* core_clk registers lie over 40.0 um from a core_clk spare flop)
+	@echo "the floorplan check failed on a spare flop moved away and on an island taken out, as it must"
 
 # the bench and checks name the program SRAM's model
 SCAN_CLUSTER_FILES = $(TILE_BUILD)/eco.v $(CLUSTER_BUILD)/final.v tb/common/lea_tb_pkg.sv \

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import collections
 import fnmatch
 import json
 import re
@@ -10,13 +11,21 @@ STORE = "fakeram7_256x32"
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PINS_WEST = {"N", "FS"}
 PINS_EAST = {"S", "FN"}
+SPARE_SETTINGS = ["spare_mix", "spare_extras", "spare_min_cells", "spare_reach", "spare_units",
+                  "spare_unit_islands", "spare_unit_reach", "spare_island_radius"]
+CLOCKS = {"core_clk": range(16), "fabric_clk": [16]}
+CLOCK_CELLS = {"BUF": ("A", "Y"), "INV": ("A", "Y"), "CKINV": ("A", "Y"), "ICG": ("CLK", "GCLK")}
 
 
 def read_settings(path):
+    names = " ".join(["channel_width", "max_routing_layer", "pin_edges"] + SPARE_SETTINGS)
     script = f"""
         source {path}
-        set names {{channel_width max_routing_layer pin_edges}}
-        puts [join [lmap name $names {{format {{"%s": "%s"}} $name [string map {{\\n " "}} [set $name]]}}] ", "]
+        set names {{{names}}}
+        puts [join [lmap name $names {{
+            if {{![info exists $name]}} continue
+            format {{"%s": "%s"}} $name [string map {{\\n " "}} [set $name]]
+        }}] ", "]
     """
     text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
     values = json.loads("{" + text.strip() + "}")
@@ -30,7 +39,7 @@ def read_settings(path):
             edges[edge] = []
         elif word:
             edges[edge].append(word)
-    return float(values["channel_width"]), values["max_routing_layer"], edges
+    return float(values["channel_width"]), values["max_routing_layer"], edges, values
 
 
 def read_sizes(lefs):
@@ -54,12 +63,205 @@ def sections(text):
     return found
 
 
+def read_components(text):
+    found = {}
+    for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", sections(text)["COMPONENTS"], re.M | re.S):
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        if place:
+            found[name] = (master, int(place.group(1)), int(place.group(2)))
+    return found
+
+
+def read_nets(text):
+    nets, pins, by_inst = {}, {}, collections.defaultdict(dict)
+    for match in re.finditer(r"^\s*- (\S+)(.*?);\s*$", sections(text)["NETS"], re.M | re.S):
+        net, body = match.groups()
+        members = re.findall(r"\( (\S+) (\S+) \)", body.split(" + ")[0])
+        nets[net] = members
+        for inst, pin in members:
+            pins[(inst, pin)] = net
+            by_inst[inst][pin] = net
+    return nets, pins, by_inst
+
+
+def base_cell(master):
+    return re.sub(r"_ASAP7_75t_\w+$", "", master)
+
+
+def clock_registers(components, nets, pins, port):
+    """registers reached from a clock port through buffers, inverters and clock gates"""
+    found = []
+    front = [net for net, members in nets.items() if ("PIN", port) in members]
+    seen = set(front)
+    while front:
+        following = []
+        for net in front:
+            for inst, pin in nets[net]:
+                if inst == "PIN" or inst not in components:
+                    continue
+                cell = base_cell(components[inst][0])
+                kind = next((k for k in CLOCK_CELLS if cell.startswith(k)), None)
+                if kind and pin == CLOCK_CELLS[kind][0]:
+                    out = pins.get((inst, CLOCK_CELLS[kind][1]))
+                    if out and out not in seen:
+                        seen.add(out)
+                        following.append(out)
+                elif not kind and pin == "CLK":
+                    found.append(inst)
+        front = following
+    return found
+
+
+def parse_tcl_groups(text):
+    return [group.split() for group in re.findall(r"\{([^{}]*)\}", text)]
+
+
+def check_spares(text, scan_path, chains_path, settings, spine, macro_boxes, scale, failures):
+    """spare islands: count, mix, ties, places, reach per clock, control units and scan chains"""
+    missing = [name for name in SPARE_SETTINGS if name not in settings]
+    if missing:
+        failures.append(f"the settings give no {', '.join(missing)}")
+        return None
+    mix = collections.Counter()
+    words = settings["spare_mix"].split()
+    for cell, count in zip(words[1::3], words[2::3]):
+        mix[cell] += int(count)
+    extras = [group[1] for group in parse_tcl_groups(settings["spare_extras"])]
+    reach = float(settings["spare_reach"])
+    unit_reach = float(settings["spare_unit_reach"])
+    island_radius = float(settings["spare_island_radius"])
+
+    components = read_components(text)
+    nets, pins, by_inst = read_nets(text)
+    islands = collections.defaultdict(list)
+    for name, (master, x, y) in components.items():
+        match = re.match(r"spare_island(\d+)_([a-z0-9]+)_(\d+)$", name)
+        if match:
+            islands[int(match.group(1))].append((name, match.group(2), base_cell(master), x / scale, y / scale))
+    count = sum(len(members) for members in islands.values())
+    if count < int(settings["spare_min_cells"]):
+        failures.append(f"{count} spare cells in {len(islands)} islands, fewer than {settings['spare_min_cells']}")
+
+    # mix, ties and places
+    centres = {}
+    flops = {clock: [] for clock in CLOCKS}
+    clock_of = {}
+    for island, members in sorted(islands.items()):
+        cells = collections.Counter(cell for _, _, cell, _, _ in members)
+        extra = cells - mix
+        if cells - extra != mix or sum(extra.values()) != 1 or next(iter(extra)) not in extras:
+            wanted = " ".join(f"{n} {c}" for c, n in sorted(mix.items()))
+            failures.append(f"island {island} holds {' '.join(f'{n} {c}' for c, n in sorted(cells.items()))},"
+                            f" not {wanted} and one of {' '.join(extras)}")
+        centre = (sum(m[3] for m in members) / len(members), sum(m[4] for m in members) / len(members))
+        centres[island] = centre
+        ties = {pins.get((name, pin)): name for name, kind, _, _, _ in members
+                for pin in ("L", "H") if kind in ("tielo", "tiehi") and pins.get((name, pin))}
+        for name, kind, cell, x, y in members:
+            gap = abs(x - centre[0]) + abs(y - centre[1])
+            if gap > island_radius:
+                failures.append(f"spare {name} is {gap:.1f} um from the centre of island {island}, over {island_radius}")
+            if not spine[0] <= y <= spine[1]:
+                failures.append(f"spare {name} at ({x:.1f}, {y:.1f}) is outside the spine")
+            if any(x0 <= x < x1 and y0 <= y < y1 for x0, y0, x1, y1 in macro_boxes):
+                failures.append(f"spare {name} at ({x:.1f}, {y:.1f}) is over a macro")
+            if kind in ("tielo", "tiehi"):
+                continue
+            connected = by_inst.get(name, {})
+            if kind == "dff":
+                clock = next((c for c in CLOCKS if ("PIN", c) in nets.get(connected.get("CLK"), [])), None)
+                if clock is None:
+                    failures.append(f"spare flop {name} is not on the root net of core_clk or fabric_clk")
+                else:
+                    flops[clock].append((x, y))
+                    clock_of[name] = clock
+                if connected.get("D") not in ties:
+                    failures.append(f"spare flop {name} has D on {connected.get('D')}, not a tie of island {island}")
+                continue
+            if "Y" in connected:
+                failures.append(f"spare {name} drives {connected['Y']}")
+            untied = sorted(pin for pin, net in connected.items() if pin != "Y" and net not in ties)
+            if untied or len(connected) == 0:
+                failures.append(f"spare {name} has inputs {' '.join(untied) or '(none)'} not on a tie of island {island}")
+
+    # reach of each clock's registers
+    spine_registers = {}
+    for clock in CLOCKS:
+        registers = [r for r in clock_registers(components, nets, pins, clock) if not r.startswith("spare_")]
+        spine_registers[clock] = registers
+        if not registers:
+            failures.append(f"no register is clocked by {clock}")
+            continue
+        if not flops[clock]:
+            failures.append(f"no spare flop is clocked by {clock}")
+            continue
+        far = []
+        for register in registers:
+            _, x, y = components[register]
+            x, y = x / scale, y / scale
+            nearest = min(abs(x - fx) + abs(y - fy) for fx, fy in flops[clock])
+            if nearest > reach:
+                far.append((nearest, register))
+        if far:
+            worst, name = max(far)
+            failures.append(f"{len(far)} {clock} registers lie over {reach} um from a {clock} spare flop,"
+                            f" the farthest {name.replace(chr(92), '')} at {worst:.1f} um")
+
+    # control units
+    for unit in settings["spare_units"].split():
+        places = [components[r][1:] for clock in CLOCKS for r in spine_registers[clock] if r.startswith(unit + ".")]
+        if not places:
+            failures.append(f"unit {unit} has no registers")
+            continue
+        centroid = (sum(x for x, _ in places) / len(places) / scale, sum(y for _, y in places) / len(places) / scale)
+        near = [island for island, (x, y) in centres.items()
+                if abs(x - centroid[0]) + abs(y - centroid[1]) <= unit_reach]
+        if len(near) < int(settings["spare_unit_islands"]):
+            failures.append(f"unit {unit}: {len(near)} islands within {unit_reach} um of its registers' centroid"
+                            f" ({centroid[0]:.1f}, {centroid[1]:.1f}), not {settings['spare_unit_islands']}")
+
+    # scan chains
+    try:
+        scan_text = open(scan_path).read()
+        chain_rows = [line.rstrip("\n").split("\t") for line in open(chains_path)][1:]
+    except OSError as error:
+        failures.append(f"cannot read the scan stage's results: {error}")
+        return islands
+    scan_components = read_components(scan_text)
+    _, scan_pins, _ = read_nets(scan_text)
+    tie_nets = {scan_pins.get((inst, pin)) for inst, (master, _, _) in scan_components.items()
+                if base_cell(master) in ("TIELOx1", "TIEHIx1") for pin in ("L", "H")} - {None}
+    chain_of = {row[2]: int(row[0]) for row in chain_rows if len(row) >= 3}
+    for name, clock in sorted(clock_of.items()):
+        if name not in scan_components:
+            failures.append(f"spare flop {name} is missing from the scan DEF")
+            continue
+        if not base_cell(scan_components[name][0]).startswith("SDFH"):
+            failures.append(f"spare flop {name} is {scan_components[name][0]} after the scan swap")
+        if chain_of.get(name) not in CLOCKS[clock]:
+            failures.append(f"spare flop {name} ({clock}) is in chain {chain_of.get(name)}, not a {clock} chain")
+        net = scan_pins.get((name, "D"))
+        if net not in tie_nets:
+            failures.append(f"spare flop {name} has D on {net} in the scan DEF, not on a tie")
+    return islands
+
+
 def main():
-    if len(sys.argv) < 4:
-        print("usage: check_cluster_floorplan.py PLACED.def SETTINGS.tcl MACRO.lef...")
+    arguments = sys.argv[1:]
+    spares = None
+    if "--spares" in arguments:
+        at = arguments.index("--spares")
+        spares = arguments[at + 1:at + 3]
+        del arguments[at:at + 3]
+        if len(spares) != 2:
+            print("FAIL: --spares takes the scan DEF and the scan chain listing")
+            return 1
+    if len(arguments) < 3:
+        print("usage: check_cluster_floorplan.py PLACED.def SETTINGS.tcl MACRO.lef... [--spares SCAN.def CHAINS.tsv]")
         return 2
-    def_path, settings_path, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
-    channel_width, max_layer, pin_edges = read_settings(settings_path)
+    def_path, settings_path, lefs = arguments[0], arguments[1], arguments[2:]
+    channel_width, max_layer, pin_edges, settings = read_settings(settings_path)
     sizes = read_sizes(lefs)
 
     # the program SRAM is the one other fakeram among the LEFs given
@@ -183,11 +385,20 @@ def main():
         if net and net not in ("VDD", "VSS") and re.search(r"\b(M8|M9)\b", entry):
             failures.append(f"special net {net} uses M8 or M9")
 
+    # spare islands
+    islands = None
+    if spares:
+        boxes = [(x, y, x + sizes[master][0], y + sizes[master][1]) for _, master, x, y, _ in macros]
+        islands = check_spares(text, spares[0], spares[1], settings, spine, boxes, scale, failures)
+
     for failure in failures:
         print(f"FAIL: {failure}")
     if failures:
         return 1
-    print(f"cluster floorplan: 8 tiles, 16 SRAMs, {len(pins)} pins, die {width:.3f} x {height:.3f} um: pass")
+    found = f"8 tiles, 16 SRAMs, {len(pins)} pins"
+    if islands is not None:
+        found += f", {sum(len(m) for m in islands.values())} spares in {len(islands)} islands"
+    print(f"cluster floorplan: {found}, die {width:.3f} x {height:.3f} um: pass")
     return 0
 
 
