@@ -1089,6 +1089,17 @@ $(CLUSTER_BUILD)/placed.def: $(CLUSTER_BUILD)/stamps/place.hash $(CLUSTER_BUILD)
 	@cat $(CLUSTER_BUILD)/reports/place_wns.rpt $(CLUSTER_BUILD)/reports/place_tns.rpt
 	@head -1 $(CLUSTER_BUILD)/reports/spares.rpt
 
+# the level's ECO stage (flow/cluster/p512_eco.tcl) repairs hold up to a
+# margin of its own
+P512_ECO_SCRIPTS = flow/cluster/p512_eco.tcl
+$(CLUSTER_BUILD)/stamps/p512_eco.hash: FORCE
+	$(call input_hash,$@,$(P512_ECO_SCRIPTS),)
+
+$(CLUSTER_BUILD)/eco.odb: $(CLUSTER_BUILD)/stamps/eco.hash $(CLUSTER_BUILD)/stamps/p512_eco.hash
+	@mkdir -p $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/reports
+	$(CLUSTER_BACKEND_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/eco.log flow/cluster/p512_eco.tcl > /dev/null
+	@cat $(CLUSTER_BUILD)/reports/eco_summary.txt
+
 # the floorplan check also takes the spares' scan chains, which the scan
 # stage writes ahead of the clock tree
 CLUSTER_SPARES = --spares $(CLUSTER_BUILD)/scan.def $(CLUSTER_BUILD)/reports/scan_chains.tsv

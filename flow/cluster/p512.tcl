@@ -74,3 +74,7 @@ set spare_unit_target 27.0
 set spare_island_spacing 8.0
 set spare_island_radius 10.0
 
+# eco stage (flow/cluster/p512_eco.tcl)
+# the routed cluster is repaired whenever hold at FF on the flow's own
+# extraction is under eco_hold_margin, and the repair aims at it
+set eco_hold_margin 15.0
