@@ -1123,8 +1123,9 @@ check-cluster-spares-bad: $(CLUSTER_BUILD)/placed.def $(CLUSTER_BUILD)/cts.odb
 	$(call planted,$(CLUSTER_BUILD)/cases/island_removed.log,^FAIL: [0-9]* core_clk registers lie over 40.0 um from a core_clk spare flop)
 	@echo "the floorplan check failed on a spare flop moved away and on an island taken out, as it must"
 
-# the bench and checks name the program SRAM's model
-SCAN_CLUSTER_FILES = $(TILE_BUILD)/eco.v $(CLUSTER_BUILD)/final.v tb/common/lea_tb_pkg.sv \
+# the bench and checks name the program SRAM's model. the scan shift runs on
+# the ECO stage's netlist, which holds the level's own hold repair.
+SCAN_CLUSTER_FILES = $(TILE_BUILD)/eco.v $(CLUSTER_BUILD)/eco.v tb/common/lea_tb_pkg.sv \
 	$(P512_SRC)/tb/common/fakeram7_256x256.sv tb/common/fakeram7_256x32.sv tests/scan/lea_scan_checker.sv tests/scan/lea_cluster_scan_tb.sv
 
 # the level's own checks: the tile's are lea_tile_lp's, signed off in
@@ -1154,6 +1155,13 @@ p512-insertion:
 p512-picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(CLUSTER_BUILD)/$(P512_JUDGE_DB).def PICTURE=doc/images/$(CLUSTER_LEVEL)_$(P512_JUDGE_DB).png \
 	MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" openroad -exit -no_init -no_splash flow/cluster/picture.tcl > $(CLUSTER_BUILD)/logs/picture.log
+
+# the spare islands over the placed spine
+.PHONY: p512-spares-picture
+p512-spares-picture: $(CLUSTER_BUILD)/placed.def
+	QT_QPA_PLATFORM=offscreen DEF=$< SPARES=$(CLUSTER_BUILD)/reports/spares.tsv PICTURE=doc/images/$(CLUSTER_LEVEL)_spares.png \
+	MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" CELL_LEFS="$(CELL_LEFS)" \
+	klayout -z -r doc/images/lea_cluster_p512_spares.py > $(CLUSTER_BUILD)/logs/picture_spares.log
 
 # the tile's stage stamps as GRADE=p512 would compute them, against GRADE=lp's:
 # each stamp's recipe as make -n expands it, with its inputs held old so that
