@@ -619,3 +619,168 @@ The sign-off configuration carries the entries of
 ``signoff/lea_cluster.common.toml`` itself, since that file's shift mode
 reads the shared shift constraints, whose typical-only derate names
 fakeram_256x128 and not fakeram7_256x256, and a mode cannot be named twice.
+
+Spare cells (release 1.5)
+-------------------------
+
+From release 1.5, ``lea_cluster_p512`` carries islands of spare cells in its
+spine, so that a late change can be made in metal alone. Under
+``GRADE=p512`` the placement recipe runs ``flow/cluster/p512_spares.tcl``
+after the shared ``place.tcl``. It adds the islands to the placed database,
+legalizes them with detailed placement and writes ``placed.odb`` and
+``placed.def`` again, with ``reports/spares.rpt`` and
+``reports/spares.tsv``. Synthesis never sees the spares, so its cell counts
+exclude them.
+
+Each island holds the cells below, in RVT, and one of AO32x1, AND4x1 and
+OR4x1 in turn, the spine's most used complex cells. ASAP7's library has no
+2:1 multiplexer. BUFx2 and BUFx4 are the cells that the flow's hold repair
+chooses, since the library's HB cells are on the dont_use list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type in the name
+     - cell
+     - per island
+     - inputs tied to
+   * - nand2, nand3, and2
+     - NAND2x1, NAND3x1, AND2x2
+     - 1 each
+     - TIELO
+   * - nor2, nor3, or2
+     - NOR2x1, NOR3x1, OR2x2
+     - 1 each
+     - TIEHI
+   * - ao21, aoi22
+     - AO21x1, AOI22x1
+     - 1 each
+     - TIELO
+   * - oa21, oai22
+     - OA21x2, OAI22x1
+     - 1 each
+     - TIEHI
+   * - inv, xor2
+     - INVx1, XOR2x2
+     - 2, 1
+     - TIELO
+   * - buf12, hold2, hold4
+     - BUFx12f, BUFx2, BUFx4
+     - 1 each
+     - TIELO
+   * - ao32, and4, or4
+     - AO32x1, AND4x1, OR4x1
+     - 1 of the three
+     - TIELO (or4: TIEHI)
+   * - tielo, tiehi
+     - TIELOx1, TIEHIx1
+     - 1 each
+     -
+   * - dff
+     - DFFHQNx1, SDFHx1 after the scan swap
+     - 2
+     - D to TIELO
+
+Cells whose pull-up network is a series stack (the NOR and OR types) take
+TIEHI, which holds that stack off, and the others take TIELO. Outputs are
+left unconnected. Combinational spares and the ties carry dont_touch. The
+flops carry none, because the tree builder stops on a dont_touch sink. Their
+CLK is put on the port net of their clock, the ungated root, before the
+tree is built, so that the builder balances them with the other registers,
+and the scan stage swaps them for SDFHx1 and stitches them into the chains
+of their clock by place, like every other flop. A change that takes a spare
+flop then rewires only its D and QN.
+
+An instance is named ``spare_island<N>_<type>_<k>`` with the island's number
+N in order of x and the type of the table, for example
+``spare_island12_dff_1``. ``reports/spares.tsv`` lists every spare with its
+island, cell, clock (flops only) and origin as placed, and the ECO stage
+writes the same list as routed to ``reports/spares_routed.tsv``.
+
+Islands are placed at points chosen on the spine's rows: every eighth row,
+at 2 um steps, 3 um in from the ends of each row piece. The registers of
+each clock are found by tracing the clock from its port, as the scan stage
+does, and gathered into 1 um bins. The islands are then chosen in this
+order:
+
+#. fabric_clk's registers are covered by a greedy cover at ``spare_cover``,
+   and further islands are added at a quarter of that radius until
+   ``spare_fabric_islands`` stand beside the AHB slave and the bridge's
+   fabric side.
+#. The register block (u_regs), the sequencer (u_sequencer) and the bridge
+   (u_ahb_bridge) get core_clk islands at the points whose farthest unit
+   centroid is nearest, at least ``spare_island_spacing`` apart, until each
+   unit has ``spare_unit_islands`` islands within ``spare_unit_target`` of
+   the centroid of its registers.
+#. core_clk's registers are covered greedily at ``spare_cover``, with the
+   unit islands counted in. An island chosen early whose registers all lie
+   within reach of later ones is dropped again.
+#. Islands are added where core registers lie farthest from a spare flop,
+   until ``spare_islands`` stand.
+
+The figures are set in ``flow/cluster/p512.tcl`` and derived below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+     - derivation
+   * - ``spare_reach``
+     - 40 um
+     - the reach that the check holds every register to, Manhattan, origin to origin
+   * - ``spare_cover``
+     - 37 um
+     - the reach less 1 um for the register bins and 2 um for the flop's place in its island after legalization (the flops stand in the middle of the island's two middle rows)
+   * - ``spare_unit_reach``, ``spare_unit_target``
+     - 30 um, 27 um
+     - from an island's centre (the mean origin of its cells) to the centroid of the unit's registers, less 3 um for legalization
+   * - ``spare_islands``, ``spare_min_cells``
+     - 24, 480
+     - 504 cells, 2.9% of the spine's 17,182 at synthesis
+   * - ``spare_island_radius``
+     - 10 um
+     - the farthest that a member may stand from its island's centre
+
+The cover at 37 um keeps 23 islands, three of which were placed for the
+control units, so the fill step adds one. The trials that set these figures
+are recorded in the p512 spares run record.
+
+.. figure:: images/lea_cluster_p512_spares.png
+   :width: 100%
+
+   The 24 islands over the placed spine, drawn by ``make GRADE=p512
+   p512-spares-picture`` (``doc/images/lea_cluster_p512_spares.py``).
+
+``make GRADE=p512 check-cluster-floorplan`` checks the islands on the placed
+DEF: at least ``spare_min_cells`` spares, every island's mix, ties and
+unconnected outputs, every member within ``spare_island_radius`` of its
+island's centre and inside the spine off the macros, every register of each
+clock within ``spare_reach`` of a spare flop of that clock, and at least
+``spare_unit_islands`` islands within ``spare_unit_reach`` of each control
+unit's register centroid. The spare flops' part of the scan chains is read
+from the scan stage's ``scan.def`` and ``reports/scan_chains.tsv``: each
+spare flop must be an SDFH, in a chain of its clock (0 to 15 for core_clk,
+16 for fabric_clk) and with D on a tie, so the target depends on
+``cts.odb``. ``check-cluster-floorplan-bad`` also runs the check on a copy
+with ``spare_island0_dff_0`` moved to (480, 20) um, which must fail as over
+10 um from its island's centre, and on a copy without island 0, which must
+fail on the core_clk registers that it alone reached.
+
+Hold at the ECO stage
+---------------------
+
+``lea_cluster_p512`` has a hold goal of at least 10 ps at FF, the margin
+that a metal-only change on the layout may spend. The shared stages repair
+hold with 10 ps of margin on estimated wires, and release 1.4's routed
+cluster came out at +6.2 ps on the flow's extraction and +6.6 ps at
+sign-off, its worst path a scan hop in the output stream buffer. Under
+``GRADE=p512`` the ECO stage is ``flow/cluster/p512_eco.tcl``, the shared
+``eco.tcl`` with one difference: hold counts as clean only from
+``eco_hold_margin`` (15 ps) up, and the repair aims at that margin on
+extracted wires. The 5 ps above the goal cover the rerouting of the repaired
+nets and flat timing, which reads hold at the output ports against a tile's
+register clock and came out 4.6 ps below the level's figure. The
+stage also writes ``reports/spares_routed.tsv``, and ``make GRADE=p512
+scan-cluster`` shifts through the ECO stage's netlist, which holds this
+repair.

@@ -344,3 +344,30 @@ decided something.
      -
      - 0
      - p512 148.5 mW at the peak window, lp 135.13 mW over the whole run; mutants 27 of 30 and 19 of 20 at both clusters
+   * - p512 spares, trials A to E
+     - lea_cluster_p512 with spare islands, on release 1.4's placement
+     - placement: 28, 27, 27, 24 and 25 islands at cover radii of 32 to 37 um (p512_spares.rst)
+     - -3.0
+     - -4.8
+     -
+     -
+     -
+     - 24 islands (D) kept, 504 cells
+   * - p512 spares, trial F
+     - lea_cluster_p512, 26 islands at 35 um
+     - routed, ECO repaired hold to 15 ps
+     - +58.1, +57.9 after the ECO
+     - 0
+     - +10.4, +17.6 after the ECO
+     - 30 / 0
+     -
+     - 546 spare cells, over 3% of the spine; not kept
+   * - p512 spares
+     - lea_cluster_p512, 24 islands
+     - routed, ECO repaired hold to 15 ps (4,448 nets rerouted)
+     - +74.3, +74.1 after the ECO
+     - 0
+     - +9.4, +16.2 after the ECO
+     - 41 / 0
+     - 300 (M9 at the landings)
+     - 504 spare cells, 62.75 um2; 1,999 hold buffers added by the ECO
