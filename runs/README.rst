@@ -371,3 +371,12 @@ decided something.
      - 41 / 0
      - 300 (M9 at the landings)
      - 504 spare cells, 62.75 um2; 1,999 hold buffers added by the ECO
+   * - p512 spares, sign-off checks
+     - lea_cluster_p512, 24 islands, 4 threads
+     - --only slack,electrical,corners, then placement,routing,structure,equiv,rtl,clocks, then power: all passed; flat timing, crossing slack and scan shift passed
+     - +65.4, flat +60.9
+     - 0
+     - +15.5, flat +10.9
+     -
+     - 0
+     - cell area 3,938.5 um2; 148.45 mW at the peak window

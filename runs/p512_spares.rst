@@ -272,6 +272,9 @@ parasitics of the timing run, ``CLUSTER_SIGNOFF=build/signoff/sp_timing``).
    * - gcell edges over the adjusted capacity, router DRC markers
      - 32, 300 (M9 at the landings)
      - 41, 300 (M9 at the landings)
+   * - power at the peak window
+     - 148.51 mW
+     - 148.45 mW
    * - scan chains
      - segments of 280 to 281 flops, fabric chain 136
      - segments of 283 to 284, fabric chain 140
@@ -287,9 +290,16 @@ against release 1.4, with the tree rebuilt around 48 more sinks, and is
 still met by over 60 ps.
 
 The spares' area is 62.75 um2, and the ECO's hold buffers 158 um2. Power
-was not run; the 1,999 added hold buffers sit mostly on scan hops, whose
-flops' QN switches in functional mode, so the spine's 13.72 mW at the
-peak window will grow.
+at the peak window, priced as the level's sign-off prices it, did not move:
+
+::
+
+  signoff run signoff/lea_cluster_p512.toml --only power --out build/signoff/sp_power -j 4
+  PASS  power        4 of 4 items passed, 632 s
+  figures: power_mw=148.45
+
+against 148.51 mW for release 1.4. The SRAM figures in it are estimates, as
+there.
 
 Releases 1.0 to 1.3 build as before: the 72 stage stamps of the tile and cluster of release 1.0, the
 1.12 GHz grade, the lower-power build and the ECO level expand, under
@@ -317,7 +327,7 @@ scan stage's results".
 Not run
 -------
 
-* The whole sign-off, and the checks power, ir, drc, lvs, gatesim, bench,
+* The whole sign-off, and the checks ir, drc, lvs, gatesim, bench,
   coverage, mutants, crossings, frozen, macros, grid, antenna, parasitics,
   sdc, constrained, exceptions, rebuilt, levels, goals and record. The hold
   goal of 0.010 ns was read from the timing run's figure, not judged by the
