@@ -309,7 +309,10 @@ derivative's synthesis ran again, since ``flow/cluster/p512.tcl`` is an
 input of every stage's stamp, and wrote a netlist equal byte for byte to
 release 1.4's; the floorplan's DEF is equal too. After the last change to
 ``flow/cluster/p512_spares.tcl`` the placement ran again and wrote the
-same placed DEF byte for byte, so the later stages were not rerun.
+same placed DEF byte for byte, so the later stages were not rerun. A last
+edit of the settings' opening comment made every stage run again from
+synthesis (4 minutes at 4 threads), and the placed, scan, routed and ECO
+DEFs and the ECO netlist came out byte for byte as those that were judged.
 
 The floorplan check passed on the layout (``make GRADE=p512
 check-cluster-floorplan``: 504 spares in 24 islands) and its failing case

@@ -1,7 +1,9 @@
 # lea_cluster_p512, the deep-program derivative at 1.06 GHz
 # release 1.3's cluster with one fakeram7_256x256 program SRAM per tile, in
 # release 1.0's outline, pins and tile places. flow/cluster/p512_floorplan.tcl
-# places the macros; every later stage is the shared one.
+# places the macros, flow/cluster/p512_spares.tcl adds the spare islands after
+# placement and flow/cluster/p512_eco.tcl takes the ECO stage; the other
+# stages are the shared ones.
 
 # constraints
 set sdc_figures {
