@@ -348,14 +348,17 @@ picture-cluster-floorplan: $(CLUSTER_BUILD)/placed.def
 	klayout -z -r doc/images/lea_cluster_floorplan.py > $(CLUSTER_BUILD)/logs/picture_floorplan.log
 
 # checks
+# CLUSTER_SPARES gives the check the scan stage's DEF and chains where the
+# level has spare cells
+CLUSTER_SPARES =
 check-cluster-floorplan: $(CLUSTER_BUILD)/placed.def
-	python3 scripts/check_cluster_floorplan.py $< flow/cluster/settings.tcl $(CLUSTER_MACRO_LEFS)
+	python3 scripts/check_cluster_floorplan.py $< flow/cluster/settings.tcl $(CLUSTER_MACRO_LEFS) $(CLUSTER_SPARES)
 
 check-cluster-floorplan-bad: $(CLUSTER_BUILD)/placed.def
 	@mkdir -p $(CLUSTER_BUILD)/cases
 	sed -f tests/cases/cluster_tile_unmirrored.sed $< > $(CLUSTER_BUILD)/cases/cluster_tile_unmirrored.def
 	@if python3 scripts/check_cluster_floorplan.py $(CLUSTER_BUILD)/cases/cluster_tile_unmirrored.def \
-		flow/cluster/settings.tcl $(CLUSTER_MACRO_LEFS) > $(CLUSTER_BUILD)/cases/cluster_tile_unmirrored.log; \
+		flow/cluster/settings.tcl $(CLUSTER_MACRO_LEFS) $(CLUSTER_SPARES) > $(CLUSTER_BUILD)/cases/cluster_tile_unmirrored.log; \
 	then echo "the check passed a tile in the wrong orientation"; exit 1; fi
 	grep "FAIL: tile .* is N, not FS" $(CLUSTER_BUILD)/cases/cluster_tile_unmirrored.log
 
@@ -1159,8 +1162,57 @@ $(CLUSTER_BUILD)/pdn.odb: $(CLUSTER_BUILD)/stamps/floorplan.hash $(CLUSTER_BUILD
 	@cmp -s $(CLUSTER_BUILD)/landings.toml signoff/lea_cluster.landings.toml || \
 		{ echo "the bump landings differ from signoff/lea_cluster.landings.toml: copy the new file there"; exit 1; }
 
-# the bench and checks name the program SRAM's model
-SCAN_CLUSTER_FILES = $(TILE_BUILD)/eco.v $(CLUSTER_BUILD)/final.v tb/common/lea_tb_pkg.sv \
+# spare cell islands join the placement (flow/cluster/p512_spares.tcl), so
+# the level's placement recipe replaces the shared one
+P512_SPARES_SCRIPTS = flow/cluster/p512_spares.tcl
+$(CLUSTER_BUILD)/stamps/p512_spares.hash: FORCE
+	$(call input_hash,$@,$(P512_SPARES_SCRIPTS),)
+
+$(CLUSTER_BUILD)/placed.def: $(CLUSTER_BUILD)/stamps/place.hash $(CLUSTER_BUILD)/stamps/p512_spares.hash
+	@mkdir -p $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/reports
+	$(CLUSTER_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/place.log flow/cluster/place.tcl > /dev/null
+	$(CLUSTER_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/spares.log flow/cluster/p512_spares.tcl > /dev/null \
+		|| { rm -f $@; tail -5 $(CLUSTER_BUILD)/logs/spares.log; exit 1; }
+	@cat $(CLUSTER_BUILD)/reports/place_wns.rpt $(CLUSTER_BUILD)/reports/place_tns.rpt
+	@head -1 $(CLUSTER_BUILD)/reports/spares.rpt
+
+# the level's ECO stage (flow/cluster/p512_repair.tcl) repairs hold up to a
+# margin of its own
+P512_ECO_SCRIPTS = flow/cluster/p512_repair.tcl
+$(CLUSTER_BUILD)/stamps/p512_eco.hash: FORCE
+	$(call input_hash,$@,$(P512_ECO_SCRIPTS),)
+
+$(CLUSTER_BUILD)/eco.odb: $(CLUSTER_BUILD)/stamps/eco.hash $(CLUSTER_BUILD)/stamps/p512_eco.hash
+	@mkdir -p $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/reports
+	$(CLUSTER_BACKEND_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/eco.log flow/cluster/p512_repair.tcl > /dev/null
+	@cat $(CLUSTER_BUILD)/reports/eco_summary.txt
+
+# the floorplan check also takes the spares' scan chains, which the scan
+# stage writes ahead of the clock tree
+CLUSTER_SPARES = --spares $(CLUSTER_BUILD)/scan.def $(CLUSTER_BUILD)/reports/scan_chains.tsv
+check-cluster-floorplan check-cluster-floorplan-bad: $(CLUSTER_BUILD)/cts.odb
+check-cluster-floorplan-bad: check-cluster-spares-bad
+
+# the spares' part of the floorplan check, once with a spare flop moved far
+# from its island and once with an island taken out
+.PHONY: check-cluster-spares-bad
+check-cluster-spares-bad: $(CLUSTER_BUILD)/placed.def $(CLUSTER_BUILD)/cts.odb
+	@mkdir -p $(CLUSTER_BUILD)/cases
+	sed '/^    - spare_island0_dff_0 /s/( [0-9]* [0-9]* )/( 480000 20000 )/' $< > $(CLUSTER_BUILD)/cases/spare_moved.def
+	@if python3 scripts/check_cluster_floorplan.py $(CLUSTER_BUILD)/cases/spare_moved.def flow/cluster/settings.tcl \
+		$(CLUSTER_MACRO_LEFS) $(CLUSTER_SPARES) > $(CLUSTER_BUILD)/cases/spare_moved.log; then \
+		echo "the floorplan check passed a spare flop moved out of its island"; exit 1; fi
+	$(call planted,$(CLUSTER_BUILD)/cases/spare_moved.log,^FAIL: spare spare_island0_dff_0 is [0-9.]* um from the centre of island 0)
+	sed '/^COMPONENTS/,/^END COMPONENTS/{/^    - spare_island0_/d}' $< > $(CLUSTER_BUILD)/cases/island_removed.def
+	@if python3 scripts/check_cluster_floorplan.py $(CLUSTER_BUILD)/cases/island_removed.def flow/cluster/settings.tcl \
+		$(CLUSTER_MACRO_LEFS) $(CLUSTER_SPARES) > $(CLUSTER_BUILD)/cases/island_removed.log; then \
+		echo "the floorplan check passed a spine with an island taken out"; exit 1; fi
+	$(call planted,$(CLUSTER_BUILD)/cases/island_removed.log,^FAIL: [0-9]* core_clk registers lie over 40.0 um from a core_clk spare flop)
+	@echo "the floorplan check failed on a spare flop moved away and on an island taken out, as it must"
+
+# the bench and checks name the program SRAM's model. the scan shift runs on
+# the ECO stage's netlist, which holds the level's own hold repair.
+SCAN_CLUSTER_FILES = $(TILE_BUILD)/eco.v $(CLUSTER_BUILD)/eco.v tb/common/lea_tb_pkg.sv \
 	$(P512_SRC)/tb/common/fakeram7_256x256.sv tb/common/fakeram7_256x32.sv tests/scan/lea_scan_checker.sv tests/scan/lea_cluster_scan_tb.sv
 
 # the level's own checks: the tile's are lea_tile_lp's, signed off in
@@ -1199,6 +1251,13 @@ p512-insertion:
 p512-picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(CLUSTER_BUILD)/$(P512_JUDGE_DB).def PICTURE=doc/images/$(CLUSTER_LEVEL)_$(P512_JUDGE_DB).png \
 	MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" openroad -exit -no_init -no_splash flow/cluster/picture.tcl > $(CLUSTER_BUILD)/logs/picture.log
+
+# the spare islands over the placed spine
+.PHONY: p512-spares-picture
+p512-spares-picture: $(CLUSTER_BUILD)/placed.def
+	QT_QPA_PLATFORM=offscreen DEF=$< SPARES=$(CLUSTER_BUILD)/reports/spares.tsv PICTURE=doc/images/$(CLUSTER_LEVEL)_spares.png \
+	MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" CELL_LEFS="$(CELL_LEFS)" \
+	klayout -z -r doc/images/lea_cluster_p512_spares.py > $(CLUSTER_BUILD)/logs/picture_spares.log
 
 # the tile's stage stamps as GRADE=p512 would compute them, against GRADE=lp's:
 # each stamp's recipe as make -n expands it, with its inputs held old so that
