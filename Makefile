@@ -1178,11 +1178,11 @@ $(CLUSTER_BUILD)/placed.def: $(CLUSTER_BUILD)/stamps/place.hash $(CLUSTER_BUILD)
 
 # the level's ECO stage (flow/cluster/p512_repair.tcl) repairs hold up to a
 # margin of its own
-P512_ECO_SCRIPTS = flow/cluster/p512_repair.tcl
-$(CLUSTER_BUILD)/stamps/p512_eco.hash: FORCE
-	$(call input_hash,$@,$(P512_ECO_SCRIPTS),)
+P512_REPAIR_SCRIPTS = flow/cluster/p512_repair.tcl
+$(CLUSTER_BUILD)/stamps/p512_repair.hash: FORCE
+	$(call input_hash,$@,$(P512_REPAIR_SCRIPTS),)
 
-$(CLUSTER_BUILD)/eco.odb: $(CLUSTER_BUILD)/stamps/eco.hash $(CLUSTER_BUILD)/stamps/p512_eco.hash
+$(CLUSTER_BUILD)/eco.odb: $(CLUSTER_BUILD)/stamps/eco.hash $(CLUSTER_BUILD)/stamps/p512_repair.hash
 	@mkdir -p $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/reports
 	$(CLUSTER_BACKEND_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/eco.log flow/cluster/p512_repair.tcl > /dev/null
 	@cat $(CLUSTER_BUILD)/reports/eco_summary.txt
