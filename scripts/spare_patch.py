@@ -58,7 +58,7 @@ STAND_INS = {
     "INV": [("INV", ["A"], {}), ("NAND2", ["A"], {"B": 1}), ("NOR2", ["A"], {"B": 0})],
     "AO21": [("AO21", ["A1", "A2", "B"], {}), ("AO32", ["A1", "A2", "B1"], {"A3": 1, "B2": 1})],
 }
-STAND_IN_PENALTY_UM = 8.0
+STAND_IN_PENALTY_UM = 20.0
 # each spare already taken from an island counts as this much more distance,
 # so that the patch spreads over islands and their pins stay reachable
 CROWDING_PENALTY_UM = float(os.environ.get("SPARE_CROWDING_UM", "4.0"))
@@ -321,20 +321,19 @@ def main():
         fixed = {n: leaf_pattern(n, None) for n in names_in(expression) if n != name and n in patch.regs}
         fixed_keys = {key for key, _ in fixed.values()}
         others = [n for n in names_in(expression) + [condition] if n != name and n not in patch.regs]
-        found = None
+        found = []
         for cut in sorted(cone):
             if cut == d_net:
                 continue
             if all_leaves(base, cells, cut, memo) & fixed_keys:
                 continue
-            result = cut_check(base, cells, d_net, cut, fixed, others, nets, name, condition, expression)
-            if result:
-                found = cut
-                break
-        if found is None:
+            if cut_check(base, cells, d_net, cut, fixed, others, nets, name, condition, expression):
+                found.append(cut)
+        if not found:
             sys.exit(f"witness {name}: no net in the cone of {inst_name}/D stands for it in {expression} while {condition}")
-        nets[name] = [found]
-        report.append(f"witness {name}: net {found} in the cone of {inst_name}/D, while {condition}")
+        # a buffered copy of the cut stands for it as well
+        nets[name] = found + [net for net in all_nets if net not in found and equal_copy(base, cells, net, found)]
+        report.append(f"witness {name}: {len(nets[name])} nets in the cone of {inst_name}/D and their buffered copies, while {condition}")
 
     write_plan(patch, patch_path, base, cells, nets, places, spares, new_path, out_dir, report, anchors)
 
@@ -393,6 +392,23 @@ def cut_check(base, cells, d_net, cut, fixed, others, nets, name, condition, exp
         scope[register] = (patterns[key] ^ mask) if flip else patterns[key]
     care = patterns[condition]
     return (value & care) == (eval(python_expression("(" + expression + ")"), {}, scope) & care)
+
+
+def equal_copy(sim, cells, net, sources):
+    """NET is driven from one of SOURCES through buffers alone."""
+    seen = 0
+    while seen < 8:
+        driver = sim.driver.get(net)
+        if driver is None or driver[0] == "<port>":
+            return False
+        master, connections = sim.netlist.insts[driver[0]]
+        if not master.startswith("BUF"):
+            return False
+        net = connections["A"]
+        if net in sources:
+            return True
+        seen += 1
+    return False
 
 
 def evaluate(sim, cells, net, values, mask):
