@@ -344,3 +344,12 @@ decided something.
      -
      - 0
      - p512 148.5 mW at the peak window, lp 135.13 mW over the whole run; mutants 27 of 30 and 19 of 20 at both clusters
+   * - known break bench
+     - lea_cluster_p512_eco, RTL, 4 threads
+     - sign-off's design, bench, coverage and mutant checks: all passed, twelve runs with the known break's parts (Known break bench)
+     -
+     -
+     -
+     -
+     -
+     - mutants 27 of 30 and 19 of 20, release 1.4's survivors; lines 716 of 718, branches 276 of 277
