@@ -352,4 +352,4 @@ decided something.
      -
      -
      -
-     - mutants 27 of 30 and 19 of 20, release 1.4's survivors; lines 716 of 718, branches 276 of 277
+     - mutants 27 of 30 and 19 of 20, release 1.4's survivors, and 27 of 30 and 19 of 20 with seed 2; lines 716 of 718, branches 276 of 277

@@ -23,21 +23,21 @@ Runs
 
 Sign-off's design and bench checks ran with
 ``signoff run signoff/lea_cluster_p512_eco.toml --only design,bench --out
-build/signoff/pe_bench -j 4`` at commit 4963676 (the bench of this record,
-before its README text). Both passed, every run printed BENCH PASS, and the
-workload run gave the figures of release 1.4.
+build/signoff/pe_bench -j 4`` at commit 96e8a19, the bench of this record.
+Both passed, every run printed BENCH PASS, and the workload run gave the
+figures of release 1.4.
 
 ::
 
-   PASS  design       14 of 14 items passed, 12 s
-   PASS  bench        16 of 16 items passed, 135 s
-           note: the runs took 158 s in all; over 40 s makes gatesim and mutants slow
+   PASS  design       14 of 14 items passed, 9 s
+   PASS  bench        16 of 16 items passed, 99 s
+           note: the runs took 106 s in all; over 40 s makes gatesim and mutants slow
    figures: bench_tile_evals_per_cycle=128 bench_cycles=2048 bench_workload_from_ns=6.832e+05 bench_workload_to_ns=6.8513e+05
 
-The machine was running other jobs at a load of 11 to 17 on its 15 cores,
-so the seconds below are longer than on an idle machine. Release 1.4's
-columns are from a CI run of its twelve runs, also on a shared machine.
-Simulated time does not depend on load.
+The machine was running other jobs at a load average of about 14 on its 15
+cores, so the seconds below are longer than on an idle machine. Release
+1.4's columns are from a CI run of its twelve runs, also on a shared
+machine. Simulated time does not depend on load.
 
 .. list-table::
    :header-rows: 1
@@ -51,12 +51,12 @@ Simulated time does not depend on load.
      - 51
      - 4.6
      - 53
-     - 4.0
+     - 3.0
    * - workload
      - 709
      - 43.4
      - 709
-     - 57.4
+     - 34.7
    * - stream
      - 15
      - 1.9
@@ -66,70 +66,73 @@ Simulated time does not depend on load.
      - 78
      - 7.4
      - 78
-     - 6.0
+     - 4.5
    * - admission
      - 26
      - 2.0
      - 26
-     - 2.0
+     - 1.2
    * - sharing
      - 390
      - 28.3
      - 390
-     - 26.8
+     - 20.0
    * - mbist
      - 27
      - 1.7
      - 27
-     - 1.5
+     - 1.2
    * - reset_core
      - 66
      - 3.5
      - 68
-     - 5.7
+     - 4.5
    * - reset_fabric
      - 47
      - 2.9
      - 49
-     - 3.9
+     - 2.5
    * - reset_both
      - 52
      - 3.0
      - 55
-     - 4.6
+     - 2.6
    * - regfile
      - 271
      - 14.6
      - 271
-     - 17.6
+     - 12.8
    * - break
      - 207
      - 13.2
      - 339
-     - 28.6
+     - 18.7
    * - all twelve
      - 1,939
      - 126
      - 2,080
-     - 159
+     - 106
 
 The known break adds 7% of simulated time, 132 us of it in the break run,
-whose sweeps of STOP, STATUS clears and START take most of it. On an idle
-machine, where release 1.4's twelve runs took about 81 s, the twelve runs
-should take about 87 s, and the break run about 22 s. The workload run,
-unchanged at about 43 s idle, remains the one run above 40 s.
+whose sweeps of STOP, STATUS clears and START take most of it. Release 1.4's
+twelve runs took about 81 s on an idle machine, and the same runs with the
+known break should take about 87 s there, the break run about 22 s. The
+workload run is unchanged and remains the longest, near the 40 s that
+sign-off advises for all runs together.
 
 Coverage and mutants
 --------------------
 
 ``signoff run signoff/lea_cluster_p512_eco.toml --only coverage,mutants
---out build/signoff/pe_mutants -j 4`` at the same commit took 32 minutes
-and passed both checks at sign-off's bars.
+--out build/signoff/pe_mutants -j 4`` at the same commit took 34 minutes
+and passed both checks at sign-off's bars. The same run at commit 4963676,
+before the forwards without an export were added to the settle program,
+gave the same figures and verdicts.
 
 ::
 
-   PASS  coverage     3 of 3 items passed, 163 s
-   PASS  mutants      2 of 2 items passed, 1901 s
+   PASS  coverage     3 of 3 items passed, 224 s
+   PASS  mutants      2 of 2 items passed, 1815 s
    mutants all: 27 of 30 caught (1 others proved equivalent, 1 set aside)
    mutants control: 19 of 20 caught (0 others proved equivalent)
 
@@ -199,11 +202,14 @@ Second draw
 
 ``signoff run signoff/lea_cluster_p512_eco.toml --only mutants --seed 2
 --out build/signoff/pe_mutants_seed2 -j 4`` drew another 50 mutants from the
-same sources in 24 minutes and passed both bars, with 27 of 30 drawn and 18
-of 20 control mutants caught. It put seven mutants in the register block,
-the sequencer and the bridge, all caught, but again none in the known
-break's run control or status logic. Its five survivors all lie in logic of
-earlier releases, and no test was added for them in this work.
+same sources. It put seven mutants in the register block, the sequencer and
+the bridge, all caught, but again none in the known break's run control or
+status logic. At commit 4963676 it passed both bars with 27 of 30 drawn and
+18 of 20 control mutants caught. Control 102 showed a gap of the earlier
+releases' tests, which commit 96e8a19 closed in the settle program (forwards
+without an export), and the draw at that commit caught it in the break run,
+27 of 30 and 19 of 20, in 25 minutes. No test was added for the other four
+survivors, which lie in logic of earlier releases.
 
 .. list-table::
    :header-rows: 1
@@ -223,22 +229,15 @@ earlier releases, and no test was added for them in this work.
      - OVERFLOW from a double push whose second word finds the output FIFO
        full held off (lea_xout_fifo.sv, line 56)
      - a bench gap: no test pushes two words into a FIFO with one free entry
-   * - control 102
+   * - control 102, caught at 96e8a19
      - tile 4's registered exp_en stuck at 1 (lea_tile.sv, line 51)
-     - a bench gap: exp_en gates only the forward, and no bundle of tile 4
-       sets exp_fwd with exp_en at 0 and has its forward read by tile 5
+     - exp_en gates only the forward, and no bundle of tile 4 set exp_fwd
+       with exp_en at 0 and had its forward read by tile 5
    * - control 109
      - the fabric domain's copy of the core reset taken from the pin, as in
        test_mode (lea_reset_sync.sv, line 25)
      - the bench holds test_mode at 0 and does not time the bypass (Cluster
        testbench, Known gaps)
-
-To show that the known break's own checks fail on a wrong reference, the
-break part was run in the simulator against two altered copies of the model.
-With tile 3's unknown flag left out of the known decision, it failed only
-where tile 3 settles last (STEP_COUNT 8 against the model's 7, 4 errors).
-With known-break steps back to back, it failed at the 512-bundle run and
-stopped at 20 errors.
 
 Bad input
 ---------
@@ -248,6 +247,15 @@ simulator on release 1.4's RTL, which has no known break. All five failed:
 access on ID and PROG[29] (8 errors), and the break and reset parts at their
 first known-break run, which never stopped (``run did not stop``), each
 stopping at 12 to 20 errors.
+
+To show that the known break's own comparisons fail on a wrong reference,
+the break part was run against two altered copies of the model. With tile
+3's unknown flag left out of the known decision, it failed only where tile 3
+settles last (STEP_COUNT 8 against the model's 7, 4 errors). With
+known-break steps back to back, it failed at the 512-bundle run and stopped
+at 20 errors. A copy of the RTL with every tile's exp_en held at 1 failed
+the break part at the initialization run (32 output words against the
+model's 16).
 
 Open
 ----
@@ -263,7 +271,7 @@ Open
 * Gate-level simulation of the bench (sign-off's gatesim check) was not
   run, because the level has no netlist yet, and neither were the layout
   checks.
-* The second draw's survivors 14, 18 and 102 point at gaps in the tests of
+* The second draw's survivors 14 and 18 point at gaps in the tests of
   earlier releases, which this work did not close.
 * No suspected RTL fault: every check of the known break passed on the RTL
   at its first run, so no failure was rechecked against the specification.
