@@ -380,3 +380,12 @@ decided something.
      -
      - 0
      - cell area 3,938.5 um2; 148.45 mW at the peak window
+   * - known break bench
+     - lea_cluster_p512_eco, RTL, 4 threads
+     - sign-off's design, bench, coverage and mutant checks: all passed, twelve runs with the known break's parts (Known break bench)
+     -
+     -
+     -
+     -
+     -
+     - mutants 27 of 30 and 19 of 20, release 1.4's survivors, and 27 of 30 and 19 of 20 with seed 2; lines 716 of 718, branches 276 of 277
