@@ -996,6 +996,20 @@ wrap: build/$(WRAP_LEVEL)/src/applied
 wrap-bad: build/$(WRAP_LEVEL)/src/applied
 	FLOW_HOME=$(FLOW_HOME) SIM_THREADS=$(THREADS) WRAP_LEVEL=$(WRAP_LEVEL) tests/wrap/run.sh --bad
 
+# control mutant 103, stage_first's reset held off, proved to change no output
+# of the sequencer, and once with its marker taking bundle_last, which must
+# give a counterexample
+.PHONY: formal-stage-first formal-stage-first-bad
+formal-stage-first: $(LP_SRC)/applied
+	tests/formal/stage_first/run.sh
+
+formal-stage-first-bad: $(LP_SRC)/applied
+	@mkdir -p $(LP_BUILD)/formal
+	@if tests/formal/stage_first/run.sh --bad > $(LP_BUILD)/formal/stage_first_bad.log 2>&1; then \
+		echo "the proof passed a marker that takes bundle_last"; exit 1; fi
+	$(call planted,$(LP_BUILD)/formal/stage_first_bad.log,^FAIL stage_first --bad: counterexample, [a-z_]* differs in step [0-9]*)
+	@echo "the proof failed on a marker that takes bundle_last, as it must"
+
 # release 1.2: release 1.0's tile and routed cluster first, then the ECO
 # level's sign-off and own checks in build/eco
 .PHONY: signoff-eco handoff-eco

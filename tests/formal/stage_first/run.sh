@@ -1,0 +1,79 @@
+#!/bin/bash
+# control mutant 103 of lea_cluster_lp, stage_first's reset held off, proved to
+# change no output of lea_sequencer on the lower-power sources (build/lp/src).
+# --bad runs the same proof on a mutant whose marker takes bundle_last, which
+# must end in a counterexample.
+set -u
+cd "$(dirname "$0")/../../.."
+
+bad=0
+if [ "${1:-}" = "--bad" ]; then
+  bad=1
+fi
+
+name=stage_first$([ $bad -eq 1 ] && echo " --bad")
+here=tests/formal/stage_first
+src=build/lp/src/rtl/cluster
+work=build/lp/formal/stage_first$([ $bad -eq 1 ] && echo _bad)
+design=designs/lea_cluster_lp.json
+limit=${FORMAL_TIMEOUT:-600}
+
+fail() {
+  echo "FAIL $name: $1"
+  exit 1
+}
+
+for tool in sby yosys yosys-abc timeout; do
+  command -v $tool > /dev/null || fail "$tool is not on PATH"
+done
+test -f build/lp/src/applied || fail "build/lp/src is missing: make lp-sources"
+
+# shortest core reset in whole cycles (Matale-LEA specification, Resets: 20 ns)
+period=$(python3 -c "import json, sys; print(next(c['period_ns'] for c in json.load(open(sys.argv[1]))['clocks'] if c['port'] == 'core_clk'))" $design) \
+  || fail "no core_clk period in $design"
+reset_cycles=${FORMAL_RESET_CYCLES:-$(python3 -c "import sys; print(int(20 / float(sys.argv[1])))" $period)}
+test "$reset_cycles" -ge 1 2> /dev/null || fail "a reset of '$reset_cycles' cycles"
+
+rm -rf $work
+mkdir -p $work/original $work/mutant
+for module in lea_issue lea_step_words lea_step_status lea_vs_access lea_sequencer; do
+  cp $src/$module.sv $work/original/ || fail "$src/$module.sv is missing"
+done
+
+# the mutant: stage_first shifts in reset as it does out of it
+shift=$(grep -o "stage_first <= {.*};" $src/lea_step_status.sv)
+test $(echo "$shift" | grep -c .) -eq 1 || fail "no single shift of stage_first in $src/lea_step_status.sv"
+sed "s/stage_first <= '0;/$shift/" $src/lea_step_status.sv > $work/mutant/lea_step_status.sv
+expected=1
+if [ $bad -eq 1 ]; then
+  sed -i 's/\(stage_first <= {.*\)bundle_first}/\1bundle_last}/' $work/mutant/lea_step_status.sv
+  expected=2
+fi
+changed=$(diff $src/lea_step_status.sv $work/mutant/lea_step_status.sv | grep -c "^>")
+test $changed -eq $expected || fail "the mutant changes $changed lines of lea_step_status.sv, not $expected"
+
+cp $here/miter.sv $work/
+sed "s/@reset_cycles@/$reset_cycles/" $here/stage_first.sby > $work/stage_first.sby
+
+log=$work/sby.log
+begin=$SECONDS
+(cd $work && timeout --kill-after=10 $limit sby -f -j 1 stage_first.sby > sby.log 2>&1)
+status=$?
+seconds=$((SECONDS - begin))
+test $status -ne 124 || fail "no verdict after $limit s, see $log"
+
+if [ $status -eq 0 ] && grep -q "DONE (PASS, rc=0)" $log; then
+  echo "PASS $name: every output of lea_sequencer equal with and without stage_first's reset, reset pulses of $reset_cycles or more cycles, proved by PDR ($seconds s)"
+  exit 0
+fi
+
+# the first output that differs, and where
+failed=$(grep -m 1 -o "failed assertion stage_first_miter\.[a-z_]* .* step [0-9]*" $log)
+if [ -n "$failed" ]; then
+  output=$(echo "$failed" | sed 's/^failed assertion stage_first_miter\.\([a-z_]*\)_equal .*/\1/')
+  step=${failed##* }
+  grep "failed assertion" $log
+  fail "counterexample, $output differs in step $step (trace $work/stage_first/engine_0/trace.vcd)"
+fi
+grep "summary\|ERROR" $log | tail -5
+fail "not proved (sby exit $status), see $log"
