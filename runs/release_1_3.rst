@@ -339,6 +339,120 @@ again with these tests, with ``--release`` in a fresh clone of 6b9eeb6:
 SIGNOFF PASS, every recorded figure equal, mutants 27 of 30 and 19 of 20,
 with the same survivors.
 
+Control mutant 103 proved
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make formal-stage-first`` proves that control mutant 103 changes no output
+of ``lea_sequencer``. It builds two copies of the sequencer from the patched
+sources in build/lp/src. One is as patched, and in the other
+``lea_step_status`` shifts ``stage_first`` in reset as it does out of it.
+tests/formal/stage_first/run.sh makes that copy from the RTL file, taking
+the shift from the file and putting it in place of the reset, and stops if
+it does not change exactly one line. Both copies take the same inputs, with
+no constraint on any of them but rst_n, and start from unrelated arbitrary
+register values. rst_n is assumed low in the first cycle, and every low
+pulse lasts at least 21 cycles, the whole core cycles in the shortest core
+reset (Matale-LEA specification, Resets: 20 ns at 0.943 ns). SymbiYosys
+proves the miter unbounded with ABC's PDR on one thread, in work folder
+build/lp/formal/stage_first.
+
+Every output of the sequencer is compared in every cycle after the first,
+in reset as well, because the SRAMs are never reset and take the
+sequencer's enables, addresses and data in reset too (lea_cluster.sv, the
+program SRAM and value store muxes). The cluster's other users of these
+outputs take core_reset_n, as the sequencer does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs compared
+     - used in the cluster by
+   * - running, run_done, count_error, collision, step_count, step_flags, step_break
+     - lea_regs (STATUS, STEP_COUNT, STEP_FLAGS, irq), reset by core_reset_n
+   * - bundle_valid
+     - the tiles and lea_boundary, reset by core_reset_n
+   * - vs_hit
+     - lea_boundary, reset by core_reset_n
+   * - imem_ce, imem_addr
+     - the program SRAMs, never reset
+   * - vs_ce, vs_we, vs_addr, vs_wdata
+     - the value stores, never reset
+
+Only the first cycle goes unchecked. There the copies still hold their
+unrelated start values, and the original's outputs are as arbitrary as the
+mutant's. The mutant changes only the next value of ``stage_first``, so
+from a common state the first cycle's outputs are equal as well. After the
+first reset edge every output is reset, or derived from reset registers and
+the inputs.
+
+The miter encloses the whole sequencer because ``lea_step_status`` alone
+does differ at its ports. Its pop_first and export_first carry the marker,
+which the mutant fills in reset, and with free inputs its step_flags would
+differ after a bundle_last without an earlier bundle_first. In the
+sequencer, ``lea_issue`` clears bundle_first in reset and raises it (at
+admission) at least a cycle before the same step's bundle_last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - control mutant 103
+     - before
+     - now
+   * - lea_cluster_lp
+     - survives, read as unobservable, not proved
+     - survives, proved to change no output of the sequencer
+
+The release's reading was right that no port shows the mutant, but not for
+its reason. The proof holds as well with every low pulse one cycle long
+(``make formal-stage-first FORMAL_RESET_CYCLES=1``), so it holds for every
+reset that the cluster can see, and the six reset edges play no part. A
+``stage_first`` bit that survives a reset edge sits in a slot whose
+``stage_valid`` and ``stage_last`` reset has cleared, and it shifts with
+them. In ``lea_step_words`` such a bit moves no word count, since it comes
+with valid and last at 0. In ``lea_step_status`` it restarts the running OR
+of the step flags, which the first export of the next step restarts again
+before that step's last export loads STEP_FLAGS.
+
+``make formal-stage-first-bad`` runs the same proof on the mutant with its
+marker taking bundle_last in place of bundle_first, and passes only when the
+proof ends in a counterexample. A shorter reset cannot serve as the failing
+case, because the mutant stays proved with it. PDR's search runs on time-outs
+for each output, so the counterexample differs from run to run. In one, reset lasts 21 cycles, START comes in cycle 22, and a step
+of two bundles is admitted in cycle 23. The mutant marks the step's last
+bundle as its first, so STEP_FLAGS, loaded when the step completes,
+differs in cycle 32. Other runs ended on bundle_valid in cycles 27 and 34,
+and on step_break in cycle 35.
+
+::
+
+  PASS stage_first: every output of lea_sequencer equal with and without stage_first's reset, reset pulses of 21 or more cycles, proved by PDR (60 s)
+  FAIL stage_first --bad: counterexample, step_flags differs in step 32 (trace build/lp/formal/stage_first_bad/stage_first/engine_0/trace.vcd)
+  the proof failed on a marker that takes bundle_last, as it must
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - ``make formal-stage-first``
+     - proved, pulses of at least 21 cycles
+     - 52 to 66 s (115 s without dc2 and scorr)
+   * - the same with ``FORMAL_RESET_CYCLES=1`` and ``2``
+     - proved
+     - 55 and 52 s
+   * - ``make formal-stage-first-bad``
+     - counterexample, ending in cycle 27 to 35 in four runs
+     - 12 s
+
+The times were taken on one thread with the machine under a load of about
+12 on its 15 cores, and they vary by about 20% from run to run. Neither
+target runs in CI or in ``make signoff-lp``. The proof is two-state, so it
+does not cover how a four-state simulation of the mutant carries unknowns.
+The failing case's counterexamples use settings that lea_regs refuses,
+such as IN_COUNT 15, which the proof allows because it leaves the inputs
+free.
+
 Power over the whole workload run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
