@@ -447,6 +447,11 @@ signoff-ci-lp: lp-sources
 signoff-ci-p512: p512-sources
 	signoff run signoff/lea_cluster_p512.toml --only lock,design,bench --out build/signoff/ci_cluster_p512 -j $(THREADS)
 
+# the known break's sources, lock, design and bench
+.PHONY: signoff-ci-p512-eco
+signoff-ci-p512-eco: p512-eco-sources
+	signoff run signoff/lea_cluster_p512_eco.toml --only lock,design,bench --out build/signoff/ci_cluster_p512_eco -j $(THREADS)
+
 # the ECO level's sources, design file, lock, design and bench
 .PHONY: signoff-ci-eco eco-design eco-design-bad
 signoff-ci-eco: eco-sources
@@ -468,7 +473,8 @@ eco-design-bad:
 CI_STEPS = signoff-ci-tile signoff-ci-cluster signoff-ci-fast signoff-ci-eco signoff-ci-lp eco-design eco-design-bad place-tile check-placed-tile check-placed-tile-bad \
 	check-floorplan check-floorplan-bad equiv-tile equiv-tile-bad scan-tile scan-tile-bad slvt-tile slvt-tile-bad early-tile \
 	views-tile place-cluster check-placed-cluster check-cluster-floorplan check-cluster-floorplan-bad \
-	early-cluster xcheck xcheck-bad grade-files grade-files-bad signoff-ci-p512 p512-files p512-files-bad
+	early-cluster xcheck xcheck-bad grade-files grade-files-bad signoff-ci-p512 p512-files p512-files-bad \
+	signoff-ci-p512-eco formal-stage-first formal-stage-first-bad
 # the cluster's mutants are the longest step (about 20 minutes at 8 threads):
 # they run in a lane of their own beside the rest
 CI_LANE1 = signoff-ci-cluster
