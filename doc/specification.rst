@@ -678,18 +678,17 @@ buses.
 
 Static drop is analysed at the power of the peak workload. The peak workload
 is the window of steady issue of the cluster testbench's workload run,
-between its ``workload_from_ns`` and ``workload_to_ns`` figures. Release
-1.4's cluster sign-off configuration prices power and drop over that
-window. The cluster configurations of releases 1.0 to 1.3 price them over
-the whole workload run, whose bus writes before the window draw less, so
-their recorded cluster power and drop are below the peak's; runs of their
-power and drop checks with the window are recorded with release 1.3
-("Power over the whole workload run") and hold the drop limits. In it every
-lane of every tile issues in every cycle, every instance's value toggles at
-each step, every tile's program SRAM is read in every cycle and each value
-store is accessed once a cycle. Each tile instance counts with the power
-of the tile's own sign-off run, whose workload run is the same sustained peak
-in one tile. Each 256 x 128 SRAM counts at least 4.0 mW and each 256 x 32 at
+between its ``workload_from_ns`` and ``workload_to_ns`` figures, the last
+0.72 us of a 12.5 us run whose earlier part loads programs and value stores
+over the bus. In it every lane of every tile issues in every cycle, every
+instance's value toggles at each step, every tile's program SRAM is read in
+every cycle and each value store is accessed once a cycle. Every cluster
+level prices its power and drop over that window. Releases 1.0 to 1.3 priced
+them over the whole workload run until release 1.5, which signed them off
+again at the window; their records keep the whole-run figures. Each tile
+instance counts with the power of the tile's own sign-off run, whose
+workload run is the same sustained peak in one tile apart from about 26 of
+its 3,026 cycles of reset and loading, so the tile levels keep the whole run. Each 256 x 128 SRAM counts at least 4.0 mW and each 256 x 32 at
 least 1.5 mW. Their Liberty views give about 3.0 mW each at the workload's
 activity, so 1.0 mW is added to each 256 x 128, and the 256 x 32 is analysed
 at its Liberty figure, which exceeds 1.5 mW. The SRAM views are typical only,
@@ -820,9 +819,9 @@ corner.
    * - tile power at the peak workload
      - at most 9.49 mW
      - 10% below release 1.0's 10.55 mW
-   * - cluster power at the peak workload
-     - at most 136.0 mW
-     - eight tiles at 9.49 mW, the SRAMs' 55.9 mW and the spine's 3.9 mW give 135.7 mW, which leaves 0.3 mW for the rebuilt spine
+   * - cluster power at the peak window
+     - at most 143.1 mW
+     - eight tiles at 9.49 mW, release 1.0's SRAMs (58.13 mW) and spine (8.76 mW) at the window, and 0.3 mW for the rebuilt spine
    * - setup slack at SS, each level and flat
      - at least +20 ps
      - margin kept while power is recovered
@@ -842,13 +841,14 @@ corner.
      - as release 1.0
      - the mission's
 
-Power is measured as release 1.0's: func mode, the typical corner, and the
-window of the sustained peak run of the tile's bench. The cluster, as
-release 1.0's, is measured over the cluster bench's whole workload run,
-which gave release 1.0's 144.2 mW and the figures above. At the peak window
-release 1.0 draws 151.3 mW and release 1.3 141.7 mW, above the cluster
-target; the same derivation from the window's figures (SRAMs 58.1 mW,
-spine 8.8 mW) would give 142.8 mW.
+Power is measured in func mode at the typical corner, the tile over its
+bench's sustained peak run and the cluster over the peak window of its
+workload run. The cluster target was first derived from release 1.0's
+figures over the whole workload run (144.2 mW, which gave 136.0 mW) while it
+named the peak. The same derivation from release 1.0's figures at the window
+(SRAMs 33.81 + 24.32 mW, spine 8.76 mW) gives 8 x 9.49 + 58.13 + 8.76 + 0.3 =
+143.1 mW, which is the target from release 1.5 on. It asks the same 10% of
+the tile as before.
 
 Changes for power
 ~~~~~~~~~~~~~~~~~

@@ -11,7 +11,7 @@ lea_cluster,exceptions,15
 lea_cluster,hold_slack_ns,0.009027
 lea_cluster,max_delays_ns,13.443
 lea_cluster,period_ns,0.943
-lea_cluster,power_mw,144.169
+lea_cluster,power_mw,151.258
 lea_cluster,setup_slack_ns,0.037292
 lea_cluster,synth_cells,11499
 lea_cluster,timed_endpoints,20212
@@ -28,7 +28,7 @@ lea_cluster_eco,exceptions,15
 lea_cluster_eco,hold_slack_ns,0.011002
 lea_cluster_eco,max_delays_ns,13.443
 lea_cluster_eco,period_ns,0.943
-lea_cluster_eco,power_mw,144.176
+lea_cluster_eco,power_mw,151.269
 lea_cluster_eco,setup_slack_ns,0.036203
 lea_cluster_eco,synth_cells,11581
 lea_cluster_eco,timed_endpoints,20228
@@ -45,7 +45,7 @@ lea_cluster_fast,exceptions,15
 lea_cluster_fast,hold_slack_ns,0.007713
 lea_cluster_fast,max_delays_ns,13.393
 lea_cluster_fast,period_ns,0.893
-lea_cluster_fast,power_mw,150.663
+lea_cluster_fast,power_mw,157.564
 lea_cluster_fast,setup_slack_ns,0.050776
 lea_cluster_fast,synth_cells,11476
 lea_cluster_fast,timed_endpoints,20212
@@ -62,7 +62,7 @@ lea_cluster_lp,exceptions,15
 lea_cluster_lp,hold_slack_ns,0.009283
 lea_cluster_lp,max_delays_ns,13.443
 lea_cluster_lp,period_ns,0.943
-lea_cluster_lp,power_mw,135.129
+lea_cluster_lp,power_mw,141.73
 lea_cluster_lp,setup_slack_ns,0.051426
 lea_cluster_lp,synth_cells,11489
 lea_cluster_lp,timed_endpoints,20228
