@@ -728,6 +728,25 @@ ir-instances-bad:
 	$(call planted,$(GRADE_BUILD)/cases/ir.log,^FAIL  tile (0. 3)  VDD  cluster 10.000%)
 	@echo "the IR check failed on a tile 10% low, as it must"
 
+# the tile levels' power over the steady issue of their workload run (cycles
+# 24 to 3017 of 3,026), beside the whole run's that their sign-off prices. the
+# configuration with the window is written to build/window, never committed.
+TILE_WINDOW_CYCLES = 24 3017
+.PHONY: tile-window-power
+tile-window-power:
+	@mkdir -p build/window
+	@for level in lea_tile lea_tile_fast lea_tile_lp; do \
+		test -f build/signoff/$$level/report.json || { echo "build/signoff/$$level/report.json is missing: sign the tile level off first"; exit 1; }; \
+		period=$$(python3 -c "import json, sys; print(next(c['period_ns'] for c in json.load(open(sys.argv[1]))['clocks'] if c['port'] == 'core_clk'))" designs/$$level.json) || exit 1; \
+		{ cat signoff/$$level.toml; echo; echo "[power]"; \
+		  set -- $(TILE_WINDOW_CYCLES); \
+		  python3 -c "import sys; p = float(sys.argv[1]); print(f'from_ns = {int(sys.argv[2]) * p:.1f}'); print(f'to_ns = {int(sys.argv[3]) * p:.1f}')" $$period $$1 $$2; \
+		} > build/window/$$level.toml; \
+		signoff run build/window/$$level.toml --only power -j $(THREADS) --out build/signoff/window_$$level > build/window/$$level.log 2>&1; \
+		python3 -c "import json, sys; w = json.load(open(sys.argv[1]))['figures']['power_mw']; a = json.load(open(sys.argv[2]))['figures']['power_mw']; print(f'{sys.argv[3]}: {a:.3f} mW over the whole run, {w:.3f} mW over the window')" \
+			build/signoff/window_$$level/report.json build/signoff/$$level/report.json $$level || { tail -3 build/window/$$level.log; exit 1; }; \
+	done
+
 # every level rebuilt to GDS, its whole sign-off, and the project's own checks
 # each step prints its result, and the levels their verdicts. make fails
 # unless both levels give SIGNOFF PASS and every step passes.

@@ -276,3 +276,54 @@ Each finding below names the tests and runs that cover it
      - The fallback is dropped. The outline is fixed, and every shortage is solved inside it.
      - sign-off's frozen check against release 1.0's routed DEF (ports, pins, pin order, outline) and the die area goal
      - in full in the working checkout at 26e32b7 and in the release run of 6b9eeb6
+
+Review of the peak window, spare cells and metal-only ECO plan
+--------------------------------------------------------------
+
+The plan for release 1.5 (Matale-LEA specification, Known break; the power
+grid section for the window) and the corrected power goal were reviewed by
+reading them with the released design's documents, records and RTL and the
+sign-off manual, with no run. Each finding below names the tests and runs
+that cover it (runs/release_1_5.rst, p512_spares.rst, p512_eco_bench.rst).
+Release 1.5 is not released, so no finding has been run in a fresh clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 7 24 29 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - tests and runs
+     - run
+   * - M1
+     - Release 1.2's break change, the nearest precedent, copied the changed registers' cones: 75 new cells. This change touches run_active, read_ahead, irq and five read data bits and adds three registers, whose cones reach back through admission into both step word compares, so 110 to 150 spares would be needed, most from islands up to 250 um away.
+     - high
+     - The change is written as the logic difference (p512_eco/patch.txt): the old logic stays and new terms join existing signals at registered points, on spares that scripts/spare_patch.py chooses and records. The islands' mix follows the spine's netlist, and the control units have at least four islands within 30 um. The patch was counted by type before the base was routed.
+     - ``make GRADE=p512_eco p512-eco-plan``: every endpoint of the patched base against the synthesis of the patched RTL, and its failing case; the count by type (36 spares and 3 flops) against the islands near the control units, which hold five of each simple type, so AND2 and OR2 are used up there; sign-off's equivalence and frozen checks on the ECO layout
+     - in part: the plan passes; the layout does not route yet, so equivalence and frozen have not run
+   * - M2
+     - Release 1.4's layout signs off at +6.6 ps hold at FF, and release 1.2's ECO round, from +9.0 ps, left 22 endpoints below 3 ps and took 22 hold buffers, because the router moves neighbouring nets and the clock trunks. A metal-only ECO has few hold buffers within reach.
+     - medium
+     - The base keeps at least 10 ps of hold at FF at the level and flat (a goal in its limits), the ECO level at least 8 ps, and the ECO routes only the touched nets with every other net held as special wiring.
+     - hold at FF of the base at the level and flat (``--only slack`` and ``make flat-timing``): +15.5 / +10.9 ps; the held route and the ECO level's hold
+     - in part: the base's hold in full; the held route leaves 33 violations, and the router's own incremental ECO, which closes, moved 7,425 other nets and was not used
+   * - M3
+     - The changed flag compares each write with the entry's previous content, so a program that reuses a register entry within a step sets STEP_FLAGS[8] in every step although its network is stable, and a break on stable never fires.
+     - medium
+     - The ECO's function is a break when every result is known (PROG[29] KNOWN_BREAK, STATUS[10] KNOWN, IRQ_EN[4]), which reads the unknown flags only. A net at Z counts as unknown. With both break modes set a run ends after its first step.
+     - bench runs: an initialization from X that ends itself with every changed flag set, a floating net that runs to STEPS, a reused entry, both modes, a first step already known, STOP while a step waits, the clearing write in the event's cycle, irq by IRQ_EN[4], each reset in a known-break run; sign-off's design, bench, coverage and mutant checks
+     - in full on the RTL in the working checkout (p512_eco_bench.rst); gate simulation waits for the layout
+   * - M4
+     - 8 x 9.49 + 33.81 + 24.32 + 8.76 = 142.81 mW, above the first proposal of 142.8 mW, and the 0.3 mW spine allowance was dropped, so a rebuild with tiles at 9.49 mW and release 1.0's spine and SRAMs would fail the goal.
+     - low
+     - The goal is 143.1 mW at the window, release 1.3's derivation with release 1.0's figures at the window.
+     - lea_cluster_lp signed off with ``--release`` at the window: 141.73 mW
+     - in full in the working checkout at d54c03a
+   * - M5
+     - With PROG[29] at 0, a write of 0xFFFF_FFFF to IRQ_EN reads back 0x1F where release 1.4 gives 0xF, and two checks of release 1.2's bench patch expect release 1.4's values.
+     - low
+     - The exception names reads of ID and of IRQ_EN[4], and the ECO's bench patch updates those checks.
+     - the bench's register field checks of IRQ_EN, PROG and ID on the ECO level's RTL
+     - in full on the RTL (p512_eco_bench.rst)

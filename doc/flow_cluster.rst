@@ -784,3 +784,46 @@ register clock and came out 4.6 ps below the level's figure. The
 stage also writes ``reports/spares_routed.tsv``, and ``make GRADE=p512
 scan-cluster`` shifts through the ECO stage's netlist, which holds this
 repair.
+
+Known break: a metal-only ECO (release 1.5)
+-------------------------------------------
+
+``lea_cluster_p512_eco`` is built under ``GRADE=p512_eco`` from the routed
+database of ``lea_cluster_p512`` in build/p512/cluster, which ``make
+signoff-p512-eco`` builds first where it is missing. The patched RTL is
+synthesized as the derivative's (build/p512_eco/cluster/synth), for the
+plan's comparison and as sign-off's ``files.synth``; no stage places or
+resizes a cell.
+
+The plan (``make GRADE=p512_eco p512-eco-plan``) reads p512_eco/patch.txt,
+the change written as the logic difference on the base. Names of the base
+are resolved by function, never by a net's generated name: a register's
+state, the net on a register's D pin, a net equal to an expression over
+every combination of its leaves (at most 20), or a cut in a register's D
+cone that stands for a named signal while a condition holds (the write
+enables of PROG and IRQ_EN, inside the cones of break_mode and irq_en[3]).
+A buffered copy of a found net serves as well. Each gate goes onto the free
+spare of its type nearest to what it connects; a wider spare stands in with
+its other inputs on its island's tie cells when that is 20 um nearer. The
+plan writes the router's edit (plan/edit.tcl), the nets whose pins change
+(plan/nets.txt, each marked as losing a pin or only gaining one), the spares
+taken (plan/spares.tsv) and its check (plan/check.txt). It fails unless
+every register, macro input and output port of the patched base agrees
+with the synthesis of the patched RTL.
+
+The layout stage (``make GRADE=p512_eco eco-cluster``) then runs in three
+sessions. The first reads the routed base, rewires it as the plan says
+(lifting a spare's dont_touch for the rewiring) and removes the wiring of
+every net whose pins change. The second is a scratch session read from that
+DEF, as the router cannot hold a net's wiring in place otherwise: every
+other routed net becomes special, its shapes special wires, and only the
+touched nets are routed, up to ``P512_ECO_TOP_LAYER`` (M6), so that the
+clock trunks, M7 and the supply grid keep their shapes.
+``scripts/splice_routes.py`` takes the touched nets' routing from there
+into the rewired DEF, whose other nets keep their wiring as it was, and
+the third session reads the result, writes eco.odb, eco.def and the
+netlists, and times every new next state at SS and FF
+(reports/eco_paths.rpt).
+
+The route does not close yet: 33 violations remain around the control
+islands, the densest part of the spine (runs/release_1_5.rst, Layout).

@@ -153,9 +153,11 @@ bump grid must feed every landing.
 
 The static drop limit of 3% per rail at 1.25 times the peak workload's power
 is held from the landings to the cells, the tiles' own grids included, as
-the specification derives (Matale-LEA specification, Power grid). The worst
-tile instance reaches 1.75% (tile (0, 0), VSS) at 1.25 times peak, so 1.25% of the 3% is not
-used. Drop above the landings, in the bumps and the chip's own grid, is not
+the specification derives (Matale-LEA specification, Power grid). Every
+cluster level prices its power and drop over the peak window of its
+workload run (from release 1.5; releases 1.0 to 1.3 were signed off again
+there). The worst tile instance reaches 1.77% (tile (0, 0), VSS) at 1.25
+times peak, so 1.23% of the 3% is not used. Drop above the landings, in the bumps and the chip's own grid, is not
 part of the analysis and must be budgeted by the chip.
 
 Views

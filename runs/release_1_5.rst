@@ -1,0 +1,197 @@
+Release 1.5 work
+================
+
+Release 1.5 prices every cluster level at the peak window, puts spare cells
+into a new layout of ``lea_cluster_p512`` and makes the known break
+(Matale-LEA specification, Known break) as a metal-only ECO on that layout,
+the level ``lea_cluster_p512_eco``. This record holds the runs that decided
+something so far. The release run in a fresh clone has not been made.
+
+Power at the peak window
+------------------------
+
+The locked limits of every cluster level now carry the window of steady
+issue of the cluster bench's workload run (``[power] from_ns`` and
+``to_ns``), and lea_cluster_lp's power goal is 143.1 mW there
+(Matale-LEA specification, Lower-power build). The configurations of
+releases 1.0 to 1.3 priced power and drop over the whole 12.5 us run before.
+
+First the recorded power of each level was renewed from the power check at
+the window (``signoff run signoff/NAME.toml --only power --record``, 4 to 5
+minutes each), so that the record check compares with the window's figure.
+Then each level was signed off again with ``--release`` in the working
+checkout at commit d54c03a with the renewed record, which 8b4f14c commits,
+one whole run at a time, 8 threads:
+``make signoff-lp``, ``make signoff``, ``make signoff-fast`` and
+``make signoff-eco``, each with ``SIGNOFF_FLAGS=--release``. Every own check
+of the level ran in the same call, with the drop per tile instance and rail
+(``make ir-instances``) now at the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict, steps
+     - cluster power, whole run before / window now
+     - cluster grid drop before / now (at most 1.8%)
+     - worst tile instance at 1.25 x peak before / now (at most 3%)
+   * - lea_cluster_lp
+     - SIGNOFF PASS, 32 checks; 36 of 36 steps (3,631 s)
+     - 135.13 / 141.73 mW (goal at most 143.1 mW at the window)
+     - 1.25% / 1.30%
+     - 1.75% / 1.76%, tile (0, 0), VSS
+   * - lea_cluster
+     - SIGNOFF PASS, 31 checks; 30 of 30 steps (2,847 s)
+     - 144.17 / 151.26 mW
+     - 1.29% / 1.36%
+     - 1.75% / 1.77%, tile (0, 0), VSS
+   * - lea_cluster_fast
+     - SIGNOFF PASS, 31 checks; 30 of 30 steps (3,017 s)
+     - 150.66 / 157.56 mW
+     - 1.40% / 1.44%
+     - 1.84% / 1.86%, tile (0, 0), VSS
+   * - lea_cluster_eco
+     - (running)
+     - 144.18 / 151.27 mW
+     -
+     -
+
+The layouts did not change, so setup, hold and the other recorded figures
+are those of the record, which each run's record check confirmed. The tiles' sign-off runs were not repeated: their limits,
+configurations, sources and bench did not change.
+
+The tile levels keep the whole workload run, which is the sustained peak
+apart from the reset and loading of its first cycles. Their power over the
+window of steady issue (cycles 24 to 3017 of 3,026, ``make
+tile-window-power``, which writes a configuration with the window to
+build/window and runs the power check alone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - whole run
+     - window
+   * - lea_tile
+     - 10.547 mW
+     - 10.555 mW (+0.08%)
+   * - lea_tile_fast
+     - 11.007 mW
+     - 11.016 mW (+0.08%)
+   * - lea_tile_lp
+     - 9.430 mW
+     - 9.465 mW (+0.37%), under its 9.49 mW goal
+
+These three figures came from the same window in configurations written by
+hand before the make target existed; the target itself has not been run.
+
+Spare cells in lea_cluster_p512
+-------------------------------
+
+The new layout of the derivative (p512_spares.rst) has 24 islands of 21
+spare cells, 504 in all (62.75 um2, 2.9% of the spine's cells), every
+register within 38.2 um of a spare flop of its clock, and four or five
+islands within 30 um of the register block, the sequencer and the bridge.
+Its own repair stage (flow/cluster/p512_repair.tcl) takes hold at FF to
++15.5 ps at the level and +10.9 ps flat, against the 10 ps goal, with
+setup +65.4 / +60.9 ps. Only ``--only`` sign-off runs judged it so far.
+
+The known break
+---------------
+
+RTL, bench and model
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL change is p512_eco/rtl.patch, applied after release 1.4's patches
+by ``make p512-eco-sources``. The bench and model patches were written from
+the specification by an engineer who did not write the RTL change
+(p512_eco_bench.rst). All twelve runs pass on the RTL; coverage 716 of 718
+lines and 276 of 277 branches; mutants 27 of 30 and 19 of 20 in control,
+with release 1.4's survivors.
+
+Plan
+~~~~
+
+The change is written as the logic difference on the routed base in
+p512_eco/patch.txt and mapped by scripts/spare_patch.py (``make
+GRADE=p512_eco p512-eco-plan``). Every net of the base that the patch reads
+is found by function: equal over every combination of its leaves (the core
+reset, the settled term of the read ahead, the all-clear of the unknown
+flags, PROG's read select, STATUS's offset and write decode), or as a cut
+in a register's cone where that cone equals a stated function with the cut
+free (PROG's and IRQ_EN's write enables, in the cones of break_mode and
+irq_en[3]). The new terms join the old next states of run_active,
+read_ahead, the irq register and read data bits 4, 8, 9, 10 and 29, and
+three spare flops take the new registers.
+
+The plan then simulates every register, macro input and output of the
+patched base against the synthesis of the patched RTL on random values;
+every one of the 13,535 endpoints agrees, and 5 of the 11 changed next
+states also agree over every combination of their leaves (the others have
+more than 20). Sign-off's equivalence checks are the proof and have not run
+on a layout yet. The failing case (``make GRADE=p512_eco
+p512-eco-plan-bad``) reads ID's new revision bit at PROG's offset and fails
+on read data bit 9.
+
+By spare type the patch takes 5 AND2, 4 AO21, 2 AOI22, 6 INV, 1 NAND2,
+2 NAND3, 4 NOR2, 1 NOR3, 2 OA21 and 5 OR2 (one more AND2 as a stand-in on
+an AND4 with its other inputs tied high), and 3 core_clk flops: 36 of the
+504 spares. The five islands within 30 um of the control units hold at most
+five of each simple type, so AND2 and OR2 are used up there: the islands
+near the control logic hold the patch, but not with room to spare for those
+two types (design review M1).
+
+Layout
+~~~~~~
+
+The layout stage (``make GRADE=p512_eco eco-cluster``) rewires the routed
+base, removes the wiring of the nets whose pins change, routes those nets
+alone in a scratch session read from the DEF with every other routed net
+held as special wiring, and splices their routing back
+(flow/cluster/metal_eco_edit.tcl, metal_eco_route.tcl, metal_eco_finish.tcl,
+scripts/splice_routes.py). It does not close yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - violations left (besides the base's 300 M9 markers between landing bars)
+   * - the first plan, eight flag registers read directly
+     - about 195 (shorts on M2 and M3 around the control islands)
+   * - nets that only gain a pin kept with their wiring
+     - 553; as special wiring of their own net, no pin access at all
+   * - routing obstructions in place of special wiring
+     - over 2,000
+   * - guides from an incremental global route of the original database
+     - no change
+   * - spreading the gates over more islands, or toward sparse ones
+     - worse: the nets then cross the dense centre
+   * - the all-clear net of the flags read instead of the eight registers
+     - 33 (22 shorts on M2, 6 on M3, 4 end-of-line, 1 open)
+   * - the router's own incremental ECO in the original database
+     - 0, but 7,425 other nets moved, 159 of them clock nets: not a metal-only change with held neighbours, not used
+
+The remaining shorts lie around the control islands (x 238 to 253 um, y 140
+to 160 um), the densest part of the spine, where the held wiring leaves the
+router no track to the pins. The level is not laid out, and its sign-off
+has not run.
+
+Control mutant 103
+------------------
+
+The surviving control mutant 103 of lea_cluster_lp is now proved
+unobservable (release_1_3.rst, Control mutant 103 proved): ``make
+formal-stage-first`` compares every output of lea_sequencer with and
+without the reset of stage_first, from arbitrary start states, with reset
+pulses of 21 cycles or more, and proves them equal by PDR in about a
+minute. Its failing case (``make formal-stage-first-bad``) gives a
+counterexample.
+
+Not done yet
+------------
+
+* The metal-only route of the known break, its timing, its sign-off with
+  the rerouted-nets ceiling, the record of changed layers and spares, and
+  its picture.
+* A whole sign-off of lea_cluster_p512 with its spares.
+* The release run in a fresh clone of the release commit.
