@@ -31,6 +31,10 @@ Releases
      - 26e32b7 (layout and record), 6b9eeb6 (release run)
      - lea_cluster_p512, with lea_tile_lp of release 1.3
      - p512_floorplan_trial.rst, release_1_4.rst
+   * - 1.5, peak window, spare cells, known break (not released)
+     - in progress
+     - every cluster level at the window; lea_cluster_p512 with spares; lea_cluster_p512_eco
+     - release_1_5.rst, p512_spares.rst, p512_eco_bench.rst
 
 Runs
 ----
@@ -389,3 +393,30 @@ decided something.
      -
      -
      - mutants 27 of 30 and 19 of 20, release 1.4's survivors, and 27 of 30 and 19 of 20 with seed 2; lines 716 of 718, branches 276 of 277
+   * - window sign-offs
+     - lea_cluster_lp, lea_cluster, lea_cluster_fast, lea_cluster_eco, --release, 8 threads, working checkout at d54c03a
+     - whole sign-off and every own check at the peak window (release_1_5.rst, Power at the peak window)
+     - as recorded
+     -
+     - as recorded
+     -
+     - 0
+     - cluster power 141.73, 151.26, 157.56, 151.27 mW; worst tile instance 1.76%, 1.77%, 1.86%, ECO_INSTANCE_ROW
+   * - known break plan
+     - lea_cluster_p512_eco on the spare layout
+     - every endpoint against the synthesis of the patched RTL: passed (release_1_5.rst, Plan)
+     -
+     -
+     -
+     -
+     -
+     - 36 spares and 3 flops; 74 nets whose pins change
+   * - known break layout trials
+     - lea_cluster_p512_eco, scratch route with every other net held, 4 threads
+     - routed with violations; not kept (release_1_5.rst, Layout)
+     -
+     -
+     -
+     -
+     - 33 at best, besides the base's 300 M9 markers
+     - the router's own incremental ECO closed but moved 7,425 other nets, 159 of them clock nets; not used
