@@ -38,7 +38,6 @@ def main():
     routed = open(routed_path).read()
     listed = [line.split() for line in open(nets_path) if line.strip()]
     names = [words[0] for words in listed]
-    fresh = {words[0] for words in listed if words[1:] == ["rip"]}
     if not names:
         sys.exit(f"{nets_path} lists no net")
 
@@ -55,7 +54,7 @@ def main():
             sys.exit(f"{name} is not a net of {edited_path}")
         if key not in new:
             sys.exit(f"{name} is not a regular net of {routed_path}")
-        if name in fresh and "+ ROUTED" in old[key]:
+        if "+ ROUTED" in old[key]:
             sys.exit(f"{name} is still routed in {edited_path}")
         if "+ ROUTED" not in new[key] and len(re.findall(r"\(\s*\S+\s+\S+\s*\)", new[key].split("+")[0])) > 1:
             sys.exit(f"{name} is not routed in {routed_path}")

@@ -40,8 +40,10 @@ proc eco_connect {inst_name pin_name net_name} {
 }
 source $::env(ECO_EDIT)
 
-# touched nets that lose a pin lose their wiring; those that only gain one
-# keep it. both are routed in the scratch session.
+# every touched net loses its wiring and is routed whole in the scratch
+# session. the router can't keep a net's old wiring and add a branch: as
+# regular wires they are torn up and rerouted, and as special wires of the
+# same net they hide its own pins (DRT-0073).
 set touched 0
 set handle [open $::env(ECO_NETS)]
 foreach line [split [read $handle] "\n"] {
@@ -51,7 +53,7 @@ foreach line [split [read $handle] "\n"] {
     if {$net eq "NULL" || $how ni {rip extend}} {
         error "touched net: $line"
     }
-    if {$how eq "rip" && [$net getWire] ne "NULL"} {
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr touched
     }

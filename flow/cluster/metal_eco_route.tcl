@@ -25,14 +25,11 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
-# held nets, and the wiring of touched nets that only gain a pin: that
-# stays fixed too, and such a net is routed only to its new pin
+# held nets
 set held 0
 set shapes 0
 foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set how [expr {[dict exists $touched [$net getName]] ? [dict get $touched [$net getName]] : "hold"}]
-    if {$how eq "rip"} continue
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set swire [odb::dbSWire_create $net ROUTED]
@@ -55,10 +52,8 @@ foreach net [$block getNets] {
         incr shapes
     }
     odb::dbWire_destroy $wire
-    if {$how eq "hold"} {
-        $net setSpecial
-        incr held
-    }
+    $net setSpecial
+    incr held
 }
 puts "held nets: $held, with $shapes shapes"
 
