@@ -38,11 +38,14 @@ foreach corner {slow fast} {
         -digits 1 > $reports/eco_hold_$corner.rpt
 }
 
-# each changed next state and each gate on a spare, at SS for setup and FF for hold
+# each changed next state, at SS for setup and FF for hold. a stand-in such
+# as an AND4 also has a pin D, so only registers count.
+set block [ord::get_db_block]
 set endpoints {}
 set handle [open $::env(ECO_EDIT)]
 foreach line [split [read $handle] "\n"] {
-    if {[regexp {^eco_connect \{(.+)\} D \{(.+)\}$} $line -> inst net]} {
+    if {[regexp {^eco_connect \{(.+)\} D \{(.+)\}$} $line -> inst net]
+        && [[[$block findInst $inst] getMaster] isSequential]} {
         lappend endpoints "$inst/D"
     }
 }
