@@ -1138,6 +1138,22 @@ $(CLUSTER_BUILD)/eco.odb: $(CLUSTER_BUILD)/stamps/eco.hash
 	cp $(P512_ECO_START)/landings.toml $(CLUSTER_BUILD)/landings.toml
 	cp $(P512_ECO_START)/reports/scan_chains.tsv $(CLUSTER_BUILD)/reports/scan_chains.tsv
 	@cat $(CLUSTER_BUILD)/reports/eco_summary.txt
+
+# every net that the plan leaves alone keeps its NETS entry of the base, and
+# once with a wire of a held port net (xout_valid) drawn elsewhere
+.PHONY: p512-eco-held p512-eco-held-bad
+p512-eco-held: $(CLUSTER_BUILD)/eco.odb
+	python3 scripts/held_nets.py $(P512_ECO_START)/eco.def $(CLUSTER_BUILD)/eco.def $(CLUSTER_BUILD)/plan/nets.txt
+
+p512-eco-held-bad: $(CLUSTER_BUILD)/eco.odb
+	@rm -rf $(CLUSTER_BUILD)/cases/held && mkdir -p $(CLUSTER_BUILD)/cases/held
+	sed '/^    - xout_valid ( PIN xout_valid )/,/;$$/ s/^\(      NEW M2 ( [0-9]* \)\([0-9]*\) )/\1\2000 )/' \
+		$(CLUSTER_BUILD)/eco.def > $(CLUSTER_BUILD)/cases/held/eco.def
+	@! cmp -s $(CLUSTER_BUILD)/eco.def $(CLUSTER_BUILD)/cases/held/eco.def || { echo "the doctored DEF equals the layout's"; exit 1; }
+	@if python3 scripts/held_nets.py $(P512_ECO_START)/eco.def $(CLUSTER_BUILD)/cases/held/eco.def $(CLUSTER_BUILD)/plan/nets.txt \
+		> $(CLUSTER_BUILD)/cases/held.log 2>&1; then echo "the held net check passed a moved wire of xout_valid"; exit 1; fi
+	$(call planted,$(CLUSTER_BUILD)/cases/held.log,^FAIL xout_valid: differs)
+	@echo "the held net check failed on a moved wire of xout_valid, as it must"
 endif
 
 # the level's design file and constraints against lea_cluster_lp's, the
@@ -1243,12 +1259,13 @@ OWN_CHECKS = check-placed-cluster scan-cluster flat-timing ir-instances slvt-clu
 endif
 
 # the known break's own checks: the derivative's on the rewired layout, and
-# the plan's failing case. the floorplan's spare checks judge the base.
+# the plan's failing case, and the held nets with their failing case. the
+# floorplan's spare checks judge the base.
 ifeq ($(GRADE),p512_eco)
 SCAN_CLUSTER_FILES = $(TILE_BUILD)/eco.v $(CLUSTER_BUILD)/final.v tb/common/lea_tb_pkg.sv \
 	$(P512_ECO_SRC)/tb/common/fakeram7_256x256.sv tb/common/fakeram7_256x32.sv tests/scan/lea_scan_checker.sv tests/scan/lea_cluster_scan_tb.sv
 OWN_CHECKS = scan-cluster flat-timing ir-instances slvt-cluster insertion flat-timing-bad ir-instances-bad insertion-bad \
-	handoff-bad verdict-bad p512-files p512-files-bad p512-eco-plan-bad xcheck xcheck-bad wrap wrap-bad crossing-slack
+	handoff-bad verdict-bad p512-files p512-files-bad p512-eco-plan-bad p512-eco-held p512-eco-held-bad xcheck xcheck-bad wrap wrap-bad crossing-slack
 endif
 
 # the program SRAM's area and the spine's strips and gaps at placement and
