@@ -125,3 +125,7 @@ max = 0
 [[goal]]
 figure = "cells_resized"   # no cell changes its master
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"   # the plan's 74 touched nets: 33 new, 22 that gain a pin and 19 that lose one, each routed whole; every other net is held
+max = 74
