@@ -389,3 +389,12 @@ decided something.
      -
      -
      - mutants 27 of 30 and 19 of 20, release 1.4's survivors, and 27 of 30 and 19 of 20 with seed 2; lines 716 of 718, branches 276 of 277
+   * - known break layout
+     - lea_cluster_p512_eco, 74 touched nets, 4 threads
+     - scratch route of the touched nets with every other net held; does not close (Known break layout)
+     - +74.1
+     - 0
+     - +16.2, new next states +59.3 or more
+     -
+     - 33 (300 M9 at the landings)
+     - every one of the 30,164 held nets equal to the base
