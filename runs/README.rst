@@ -420,3 +420,12 @@ decided something.
      -
      - 33 at best, besides the base's 300 M9 markers
      - the router's own incremental ECO closed but moved 7,425 other nets, 159 of them clock nets; not used
+   * - known break layout
+     - lea_cluster_p512_eco, 74 touched nets, 4 threads
+     - scratch route of the touched nets with every other net held; does not close (Known break layout)
+     - +74.1
+     - 0
+     - +16.2, new next states +59.3 or more
+     -
+     - 33 (300 M9 at the landings)
+     - every one of the 30,164 held nets equal to the base
