@@ -171,10 +171,16 @@ scripts/splice_routes.py). It does not close yet:
    * - the router's own incremental ECO in the original database
      - 0, but 7,425 other nets moved, 159 of them clock nets: not a metal-only change with held neighbours, not used
 
-The remaining shorts lie around the control islands (x 238 to 253 um, y 140
-to 160 um), the densest part of the spine, where the held wiring leaves the
-router no track to the pins. The level is not laid out, and its sign-off
-has not run.
+The remaining shorts lie in islands 13 and 14 and on one M3 track between
+them (x 240 to 252 um, y 148 to 158 um), the densest part of the spine,
+where the held wiring leaves the router no track to the pins. Further
+trials (a second routing call, higher effort, nets held to upper layers,
+the shorting nets routed first, gates moved between spares) did not do
+better; p512_eco_layout.rst has them all. The held nets of the spliced
+layout are byte-equal to the base's (``make GRADE=p512_eco p512-eco-held``,
+with its failing case), and the new next states have at least 59.3 ps of
+hold at FF on the flow's extraction. The level has no closed layout, and
+its sign-off has not run.
 
 Control mutant 103
 ------------------
