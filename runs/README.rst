@@ -401,7 +401,7 @@ decided something.
      - as recorded
      -
      - 0
-     - cluster power 141.73, 151.26, 157.56, 151.27 mW; worst tile instance 1.76%, 1.77%, 1.86%, ECO_INSTANCE_ROW
+     - cluster power 141.73, 151.26, 157.56, 151.27 mW; worst tile instance 1.76%, 1.77%, 1.86%, 1.77%
    * - known break plan
      - lea_cluster_p512_eco on the spare layout
      - every endpoint against the synthesis of the patched RTL: passed (release_1_5.rst, Plan)

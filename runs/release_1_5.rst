@@ -51,10 +51,10 @@ of the level ran in the same call, with the drop per tile instance and rail
      - 1.40% / 1.44%
      - 1.84% / 1.86%, tile (0, 0), VSS
    * - lea_cluster_eco
-     - (running)
+     - SIGNOFF PASS, 32 checks; 30 of 30 steps (2,910 s)
      - 144.18 / 151.27 mW
-     -
-     -
+     - 1.29% / 1.36%
+     - 1.75% / 1.77%, tile (0, 0), VSS
 
 The layouts did not change, so setup, hold and the other recorded figures
 are those of the record, which each run's record check confirmed. The tiles' sign-off runs were not repeated: their limits,
