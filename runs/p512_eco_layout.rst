@@ -99,6 +99,12 @@ unless the row says otherwise.
    * - plan with gates moved between free spares while their wire shortens
      - 103
      - irq_known left island 8 for island 12, and islands 10, 12 and 14 took more pins
+   * - the base routed again with 40% of M2 to M4's global capacity kept free around every island (unkept copy of the route stage)
+     - 44
+     - a new base and plan; the reserved capacity did not reach the tracks at the pins
+   * - the same with 70%
+     - 202
+     - worse
 
 Held nets
 ---------

@@ -94,7 +94,19 @@ register within 38.2 um of a spare flop of its clock, and four or five
 islands within 30 um of the register block, the sequencer and the bridge.
 Its own repair stage (flow/cluster/p512_repair.tcl) takes hold at FF to
 +15.5 ps at the level and +10.9 ps flat, against the 10 ps goal, with
-setup +65.4 / +60.9 ps. Only ``--only`` sign-off runs judged it so far.
+setup +65.4 / +60.9 ps.
+
+A whole sign-off, ``make signoff-p512 SIGNOFF_FLAGS=--record THREADS=12`` in
+the working checkout at e84ae25, gave SIGNOFF PASS with 31 checks (record
+written, not compared) and 25 of 25 steps, every own check with its failing
+case, the spares' floorplan check among them (signoff/reports/lea_cluster_p512.txt).
+Power at the window is 148.45 mW (release 1.4: 148.51 mW), the cluster grid
+drops 1.33% and the worst tile instance 1.81%, and mutants are 27 of 30 and
+19 of 20. Control survivor 102 of this draw holds off the reset of the whole
+step marker (stage_valid, stage_first and stage_last); it is read as
+unobservable by the same flush as control 103, which ``make
+formal-stage-first`` proves for stage_first alone, so this reading is not
+proved.
 
 The known break
 ---------------
@@ -176,7 +188,11 @@ them (x 240 to 252 um, y 148 to 158 um), the densest part of the spine,
 where the held wiring leaves the router no track to the pins. Further
 trials (a second routing call, higher effort, nets held to upper layers,
 the shorting nets routed first, gates moved between spares) did not do
-better; p512_eco_layout.rst has them all. The held nets of the spliced
+better; p512_eco_layout.rst has them all. Two bases routed again with
+40% and 70% of the global router's M2 to M4 capacity kept free around every
+island (an unkept copy of the route stage, from the same clock tree) gave
+44 and 202 violations: the reserved capacity did not reach the tracks at
+the pins. The held nets of the spliced
 layout are byte-equal to the base's (``make GRADE=p512_eco p512-eco-held``,
 with its failing case), and the new next states have at least 59.3 ps of
 hold at FF on the flow's extraction. The level has no closed layout, and
@@ -193,11 +209,19 @@ pulses of 21 cycles or more, and proves them equal by PDR in about a
 minute. Its failing case (``make formal-stage-first-bad``) gives a
 counterexample.
 
+CI
+--
+
+``.ci/run`` passed in a fresh clone of e84ae25 with an emptied environment:
+1 and 34 steps in 1,350 s, the second lane the longer (the cluster's
+mutants took 827 s in the first). The known break's sources, lock, design
+and bench take 127 s of it, and the stage_first proof and its failing case
+72 s.
+
 Not done yet
 ------------
 
 * The metal-only route of the known break, its timing, its sign-off with
   the rerouted-nets ceiling, the record of changed layers and spares, and
   its picture.
-* A whole sign-off of lea_cluster_p512 with its spares.
 * The release run in a fresh clone of the release commit.
