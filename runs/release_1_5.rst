@@ -116,8 +116,7 @@ RTL, bench and model
 
 The RTL change is p512_eco/rtl.patch, applied after release 1.4's patches
 by ``make p512-eco-sources``. The bench and model patches were written from
-the specification by an engineer who did not write the RTL change
-(p512_eco_bench.rst). All twelve runs pass on the RTL; coverage 716 of 718
+the specification alone, apart from the RTL change (p512_eco_bench.rst). All twelve runs pass on the RTL; coverage 716 of 718
 lines and 276 of 277 branches; mutants 27 of 30 and 19 of 20 in control,
 with release 1.4's survivors.
 
