@@ -75,6 +75,10 @@ set spare_unit_reach 30.0
 set spare_unit_target 27.0
 set spare_island_spacing 8.0
 set spare_island_radius 10.0
+set spare_gap_sites 2
+set spare_halo_x 1.5
+set spare_halo_rows 2
+set spare_halo_slack 0.5
 
 # eco stage (flow/cluster/p512_repair.tcl)
 # the routed cluster is repaired whenever hold at FF on the flow's own

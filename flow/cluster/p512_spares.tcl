@@ -311,6 +311,42 @@ proc island_lanes {mix} {
     return $lanes
 }
 
+# room around each island
+# an island goes in after global placement, and legalizing it among the
+# placed cells packs its rows full, so that a later change finds the spares'
+# pins shut in by their neighbours' wiring. so each island's rows and a halo
+# of spare_halo_x um and spare_halo_rows rows around them are first kept
+# clear by a placement blockage, the placement moves on from where it stands
+# around them, and the islands' cells then stand in the cleared boxes, fixed,
+# with the blockages kept so that no repair or tree buffer fills the halo.
+proc island_box {ix iy lanes} {
+    global site_width row_height
+    set widest 0.0
+    foreach items $lanes {
+        set width [tcl::mathop::+ {*}[lmap item $items {expr {[um [[master_of [lindex $item 1]] getWidth]] + $::spare_gap_sites * $site_width}}]]
+        set widest [expr {max($widest, $width)}]
+    }
+    list [expr {$ix - $widest / 2}] [expr {$iy - 2 * $row_height}] [expr {$ix + $widest / 2}] [expr {$iy + 2 * $row_height}]
+}
+set number 0
+set halos {}
+set island_boxes {}
+foreach island $islands {
+    lassign $island ix iy clock
+    set mix [concat $spare_mix [lindex $spare_extras [expr {$number % [llength $spare_extras]}]]]
+    lassign [island_box $ix $iy [island_lanes $mix]] x0 y0 x1 y1
+    lappend island_boxes [list $x0 $y0 $x1 $y1]
+    set box [list [ord::microns_to_dbu [expr {$x0 - $spare_halo_x}]] [ord::microns_to_dbu [expr {$y0 - $spare_halo_rows * $row_height}]] \
+        [ord::microns_to_dbu [expr {$x1 + $spare_halo_x}]] [ord::microns_to_dbu [expr {$y1 + $spare_halo_rows * $row_height}]]]
+    lappend halos [odb::dbBlockage_create $block {*}$box]
+    incr number
+}
+global_placement -incremental -density $place_density -random_seed $place_seed
+foreach halo $halos {
+    odb::dbBlockage_destroy $halo
+}
+puts "spares: [llength $halos] halos cleared"
+
 set number 0
 foreach island $islands {
     lassign $island ix iy clock
@@ -321,7 +357,7 @@ foreach island $islands {
     set mix [concat $spare_mix [lindex $spare_extras [expr {$number % [llength $spare_extras]}]]]
 
     foreach items [island_lanes $mix] lane {0 1 2 3} {
-        set width [tcl::mathop::+ {*}[lmap item $items {expr {[um [[master_of [lindex $item 1]] getWidth]] + $site_width}}]]
+        set width [tcl::mathop::+ {*}[lmap item $items {expr {[um [[master_of [lindex $item 1]] getWidth]] + $spare_gap_sites * $site_width}}]]
         set x [ord::microns_to_dbu [expr {$ix - $width / 2}]]
         set y [ord::microns_to_dbu [expr {$iy + ($lane - 2) * $row_height}]]
         foreach item $items {
@@ -333,7 +369,7 @@ foreach island $islands {
                 $inst setOrient [dict get $row_orients $y]
             }
             $inst setPlacementStatus PLACED
-            set x [expr {$x + [$master getWidth] + $site_dbu}]
+            set x [expr {$x + [$master getWidth] + $spare_gap_sites * $site_dbu}]
 
             if {$type eq "tielo"} {
                 [$inst findITerm L] connect [dict get $ties tielo]
@@ -361,8 +397,64 @@ foreach island $islands {
 }
 global_connect
 
+# the halos stay clear: blockages around each island's rows, row by row
+# and around the fixed taps and end caps, so that legalization and every
+# later repair or tree buffer keep out of them
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed]} {
+        set b [$inst getBBox]
+        lappend fixed_boxes [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    }
+}
+proc block_band {x0 x1 y0 y1} {
+    global block fixed_boxes site_dbu
+    set cuts {}
+    foreach box $fixed_boxes {
+        lassign $box fx0 fy0 fx1 fy1
+        if {$fy1 <= $y0 || $fy0 >= $y1 || $fx1 <= $x0 || $fx0 >= $x1} continue
+        lappend cuts [list $fx0 $fx1]
+    }
+    set start $x0
+    set made 0
+    foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut c0 c1
+        if {$c0 - $start >= $site_dbu} {
+            odb::dbBlockage_create $block $start $y0 $c0 $y1
+            incr made
+        }
+        set start [expr {max($start, $c1)}]
+    }
+    if {$x1 - $start >= $site_dbu} {
+        odb::dbBlockage_create $block $start $y0 $x1 $y1
+        incr made
+    }
+    return $made
+}
+set hx [ord::microns_to_dbu $spare_halo_x]
+set row_dbu [ord::microns_to_dbu $row_height]
+set inner [ord::microns_to_dbu $spare_halo_slack]
+set blockages 0
+foreach box $island_boxes {
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    set x0 [expr {$x0 - $inner}]
+    set x1 [expr {$x1 + $inner}]
+    for {set row -$spare_halo_rows} {$row < 4 + $spare_halo_rows} {incr row} {
+        set b0 [expr {$y0 + $row * $row_dbu}]
+        set b1 [expr {$b0 + $row_dbu}]
+        if {$row < 0 || $row >= 4} {
+            incr blockages [block_band [expr {$x0 - $hx}] [expr {$x1 + $hx}] $b0 $b1]
+        } else {
+            incr blockages [block_band [expr {$x0 - $hx}] $x0 $b0 $b1]
+            incr blockages [block_band $x1 [expr {$x1 + $hx}] $b0 $b1]
+        }
+    }
+}
+puts "spares: $blockages halo blockages"
+
 # legalize
 detailed_placement
+
 check_placement
 
 # listing
