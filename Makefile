@@ -1111,6 +1111,8 @@ $(P512_ECO_SRC)/applied: $(P512_ECO_BUILD)/stamps/sources.hash
 # and times the result.
 P512_ECO_START = $(P512_BUILD)/cluster
 P512_ECO_TOP_LAYER = M6
+# the routers' results depend on their thread count, so the route is pinned to one
+P512_ECO_ROUTE_THREADS = 4
 ifeq ($(GRADE),p512_eco)
 $(CLUSTER_BUILD)/stamps/plan.hash: $(CLUSTER_BUILD)/synth/synth.v FORCE
 	$(call input_hash,$@,$(P512_ECO_START)/eco.v $(P512_ECO_START)/eco.def $(P512_ECO_START)/reports/spares_routed.tsv $< \
@@ -1140,7 +1142,9 @@ p512-eco-plan-bad: $(CLUSTER_BUILD)/plan/edit.tcl
 
 $(CLUSTER_BUILD)/stamps/eco.hash: $(CLUSTER_BUILD)/plan/edit.tcl FORCE
 	$(call input_hash,$@,$(P512_ECO_START)/eco.odb $< $(CLUSTER_BUILD)/plan/nets.txt flow/cluster/metal_eco_edit.tcl \
-		flow/cluster/metal_eco_route.tcl flow/cluster/metal_eco_finish.tcl scripts/splice_routes.py $(CLUSTER_BACKEND_INPUTS),$(SLOW_LIBS) $(FAST_LIBS) $(P512_ECO_TOP_LAYER))
+		flow/cluster/metal_eco_hold.tcl flow/cluster/metal_eco_route.tcl flow/cluster/metal_eco_mend.tcl \
+		flow/cluster/metal_eco_finish.tcl scripts/splice_routes.py \
+		$(CLUSTER_BACKEND_INPUTS),$(SLOW_LIBS) $(FAST_LIBS) $(P512_ECO_TOP_LAYER) $(P512_ECO_ROUTE_THREADS))
 
 .PHONY: eco-cluster
 eco-cluster: $(CLUSTER_BUILD)/eco.odb
@@ -1148,9 +1152,13 @@ $(CLUSTER_BUILD)/eco.odb: $(CLUSTER_BUILD)/stamps/eco.hash
 	@mkdir -p $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/reports
 	ECO_START=$(P512_ECO_START)/eco.odb ECO_EDIT=$(CLUSTER_BUILD)/plan/edit.tcl ECO_NETS=$(CLUSTER_BUILD)/plan/nets.txt \
 		$(CLUSTER_BACKEND_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/metal_eco_edit.log flow/cluster/metal_eco_edit.tcl > /dev/null
-	ECO_UNROUTED_DEF=$(CLUSTER_BUILD)/metal_eco_edited.def ECO_NETS=$(CLUSTER_BUILD)/plan/nets.txt ECO_TOP_LAYER=$(P512_ECO_TOP_LAYER) \
-		$(CLUSTER_BACKEND_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/metal_eco_route.log flow/cluster/metal_eco_route.tcl > /dev/null
-	python3 scripts/splice_routes.py $(CLUSTER_BUILD)/metal_eco_edited.def $(CLUSTER_BUILD)/metal_eco_routed.def \
+	ECO_UNROUTED_DEF=$(CLUSTER_BUILD)/metal_eco_edited.def ECO_NETS=$(CLUSTER_BUILD)/plan/nets.txt \
+		$(CLUSTER_BACKEND_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/metal_eco_hold.log flow/cluster/metal_eco_hold.tcl > /dev/null
+	ECO_TOP_LAYER=$(P512_ECO_TOP_LAYER) $(CLUSTER_BACKEND_ENV) THREADS=$(P512_ECO_ROUTE_THREADS) openroad -exit -no_init -no_splash \
+		-log $(CLUSTER_BUILD)/logs/metal_eco_route.log flow/cluster/metal_eco_route.tcl > /dev/null
+	ECO_TOP_LAYER=$(P512_ECO_TOP_LAYER) $(CLUSTER_BACKEND_ENV) $(PNR) -exit -no_init -no_splash -threads $(P512_ECO_ROUTE_THREADS) \
+		-log $(CLUSTER_BUILD)/logs/metal_eco_mend.log flow/cluster/metal_eco_mend.tcl > /dev/null
+	python3 scripts/splice_routes.py $(CLUSTER_BUILD)/metal_eco_edited.def $(CLUSTER_BUILD)/metal_eco_mended.def \
 		$(CLUSTER_BUILD)/plan/nets.txt $(CLUSTER_BUILD)/metal_eco_spliced.def
 	ECO_EDIT=$(CLUSTER_BUILD)/plan/edit.tcl $(CLUSTER_BACKEND_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/metal_eco_finish.log \
 		flow/cluster/metal_eco_finish.tcl > /dev/null

@@ -626,11 +626,26 @@ Spare cells (release 1.5)
 From release 1.5, ``lea_cluster_p512`` carries islands of spare cells in its
 spine, so that a late change can be made in metal alone. Under
 ``GRADE=p512`` the placement recipe runs ``flow/cluster/p512_spares.tcl``
-after the shared ``place.tcl``. It adds the islands to the placed database,
-legalizes them with detailed placement and writes ``placed.odb`` and
-``placed.def`` again, with ``reports/spares.rpt`` and
-``reports/spares.tsv``. Synthesis never sees the spares, so its cell counts
-exclude them.
+after the shared ``place.tcl``. It chooses the islands' points, clears a
+halo around each, adds the islands to the placed database, legalizes them
+with detailed placement and writes ``placed.odb`` and ``placed.def`` again,
+with ``reports/spares.rpt`` and ``reports/spares.tsv``. Synthesis never sees
+the spares, so its cell counts exclude them.
+
+An island put among placed cells packs its rows full, and the first layout
+with spares left the islands near the control units inside the spine's
+densest logic, where the known break's route found the spares' pins shut in
+(runs/p512_eco_layout.rst). So each island's four rows, widened by
+``spare_halo_slack`` (0.5 um) at each end, and a halo of ``spare_halo_x``
+(1.5 um) and ``spare_halo_rows`` (two rows) around them are first blocked,
+and the global placement goes on from where the cells stand
+(``global_placement -incremental``), which moves them out of the blocked
+boxes. The blockages of the islands' own rows are then removed, the islands
+go in with ``spare_gap_sites`` (two) free sites between their cells, and the
+halo stays blocked, row by row around the fixed taps and end caps, through
+every later stage, so that neither legalization nor a repair or tree buffer
+fills it. The halo holds no logic, so the wires over it are mostly the
+islands' own ties, which a change that takes a spare reroutes anyway.
 
 Each island holds the cells below, in RVT, and one of AO32x1, AND4x1 and
 OR4x1 in turn, the spine's most used complex cells. ASAP7's library has no
@@ -811,19 +826,32 @@ taken (plan/spares.tsv) and its check (plan/check.txt). It fails unless
 every register, macro input and output port of the patched base agrees
 with the synthesis of the patched RTL.
 
-The layout stage (``make GRADE=p512_eco eco-cluster``) then runs in three
-sessions. The first reads the routed base, rewires it as the plan says
-(lifting a spare's dont_touch for the rewiring) and removes the wiring of
-every net whose pins change. The second is a scratch session read from that
-DEF, as the router cannot hold a net's wiring in place otherwise: every
-other routed net becomes special, its shapes special wires, and only the
-touched nets are routed, up to ``P512_ECO_TOP_LAYER`` (M6), so that the
-clock trunks, M7 and the supply grid keep their shapes.
-``scripts/splice_routes.py`` takes the touched nets' routing from there
-into the rewired DEF, whose other nets keep their wiring as it was, and
-the third session reads the result, writes eco.odb, eco.def and the
-netlists, and times every new next state at SS and FF
-(reports/eco_paths.rpt).
+The layout stage (``make GRADE=p512_eco eco-cluster``) then runs in five
+sessions. The first (``metal_eco_edit.tcl``) reads the routed base, rewires
+it as the plan says (lifting a spare's dont_touch for the rewiring) and
+removes the wiring of every net whose pins change. The second
+(``metal_eco_hold.tcl``) reads that DEF and writes the held layout, as the
+router cannot hold a net's wiring in place otherwise: every other routed net
+becomes special, its shapes special wires. The third
+(``metal_eco_route.tcl``) routes the touched nets on the held layout, up to
+``P512_ECO_TOP_LAYER`` (M6), so that the clock trunks, M7 and the supply
+grid keep their shapes. It runs in OpenROAD, whose detailed router brought
+this route down to 3 markers where the flow's own router stopped with about
+30, and stops after 12 iterations. The fourth (``metal_eco_mend.tcl``) goes
+on from those wires with the flow's router, which reads more of the rules,
+and mends what is left; the held nets stay special there too. Both routing
+sessions are pinned to ``P512_ECO_ROUTE_THREADS`` (4) threads, since their
+wires depend on the thread count. ``scripts/splice_routes.py`` takes the
+touched nets' routing from the mended DEF into the rewired DEF, whose other
+nets keep their wiring as it was, and the fifth session
+(``metal_eco_finish.tcl``) reads the result, writes eco.odb, eco.def and the
+netlists, checks the whole layout with the router's rules
+(reports/metal_eco_final_drc.rpt, whose count off M9 the summary gives) and
+times every new next state at SS and FF (reports/eco_paths.rpt).
 
-The route does not close yet: 33 violations remain around the control
-islands, the densest part of the spine (runs/release_1_5.rst, Layout).
+On release 1.5's second layout of the base, whose islands stand in cleared
+halos, the route closes: the OpenROAD session leaves 3 markers, the mend
+none, and the router's check of the spliced layout finds only the base's
+300 M9 markers between the supply landing bars, which sign-off's routing
+check leaves to its DRC (runs/p512_eco_layout.rst). On the first layout,
+without halos, both routers stopped with 21 to 33 markers left.

@@ -3,63 +3,28 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports
 
-# a scratch session from the DEF, since the router cannot hold a net's own
-# wiring: every routed net but the touched ones becomes special, its shapes
-# special wires, so that neither its wires nor the clock trunks move. only
-# the touched nets' routing is taken from here (scripts/splice_routes.py).
+# the touched nets of the metal-only ECO, routed in a scratch session from
+# the held layout (flow/cluster/metal_eco_hold.tcl), in which every other net
+# is special wiring that the router can neither move nor take apart. this
+# session runs in OpenROAD, whose detailed router brings the route down to a
+# few markers where the flow's own router stopped with some 30 left
+# (runs/p512_eco_layout.rst), so it reads and writes DEF and uses only
+# OpenROAD's own commands. flow/cluster/metal_eco_mend.tcl mends the rest.
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
-read_def $::env(ECO_UNROUTED_DEF)
+read_def $build/metal_eco_held.def
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
-set block [ord::get_db_block]
+set_thread_count $::env(THREADS)
 
-set touched {}
-set handle [open $::env(ECO_NETS)]
-foreach line [split [read $handle] "\n"] {
-    if {$line ne ""} {
-        lassign [split $line "\t"] name how
-        dict set touched $name $how
-    }
-}
-close $handle
-
-# held nets
-set held 0
-set shapes 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set swire [odb::dbSWire_create $net ROUTED]
-    set itr [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $itr begin $wire
-    while {[$itr next $shape]} {
-        if {[$shape isVia]} {
-            set box [$shape getBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {[$shape getTechVia] ne "NULL"} {
-                odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
-            } else {
-                odb::dbSBox_create $swire [$shape getVia] $x $y NONE
-            }
-        } else {
-            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-        incr shapes
-    }
-    odb::dbWire_destroy $wire
-    $net setSpecial
-    incr held
-}
-puts "held nets: $held, with $shapes shapes"
-
-# the touched nets
 set_routing_layers -signal $min_routing_layer-$::env(ECO_TOP_LAYER)
 global_route -congestion_report_file $reports/metal_eco_congestion.rpt
-detailed_route -output_drc $reports/metal_eco_drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $::env(ECO_TOP_LAYER) -no_timing
+# the markers stood at 3 from the 7th iteration on; a run toward the
+# default 64 stood at 5 after its 60th, an hour in, so the route stops
+# after the 12th
+detailed_route -output_drc $reports/metal_eco_drc.rpt -droute_end_iter 12
 write_def $build/metal_eco_routed.def
