@@ -1166,6 +1166,29 @@ $(CLUSTER_BUILD)/eco.odb: $(CLUSTER_BUILD)/stamps/eco.hash
 	cp $(P512_ECO_START)/reports/scan_chains.tsv $(CLUSTER_BUILD)/reports/scan_chains.tsv
 	@cat $(CLUSTER_BUILD)/reports/eco_summary.txt
 
+# the layers that the change touched, and the supply nets, cells and ports
+# equal to the base's; once with a cell moved, which must fail
+.PHONY: p512-eco-layers p512-eco-layers-bad
+p512-eco-layers: $(CLUSTER_BUILD)/eco.odb
+	python3 scripts/eco_layers.py $(P512_ECO_START)/eco.def $(CLUSTER_BUILD)/eco.def $(CLUSTER_BUILD)/plan/nets.txt \
+		| tee $(CLUSTER_BUILD)/reports/eco_layers.txt
+
+p512-eco-layers-bad: $(CLUSTER_BUILD)/eco.odb
+	@rm -rf $(CLUSTER_BUILD)/cases/layers && mkdir -p $(CLUSTER_BUILD)/cases/layers
+	sed '/^    - spare_island0_inv_0 /s/( \([0-9]*\) \([0-9]*\) )/( \1 9\2 )/' $(CLUSTER_BUILD)/eco.def > $(CLUSTER_BUILD)/cases/layers/eco.def
+	@! cmp -s $(CLUSTER_BUILD)/eco.def $(CLUSTER_BUILD)/cases/layers/eco.def || { echo "the doctored DEF equals the layout's"; exit 1; }
+	@if python3 scripts/eco_layers.py $(P512_ECO_START)/eco.def $(CLUSTER_BUILD)/cases/layers/eco.def $(CLUSTER_BUILD)/plan/nets.txt \
+		> $(CLUSTER_BUILD)/cases/layers.log 2>&1; then echo "the layer check passed a moved cell"; exit 1; fi
+	$(call planted,$(CLUSTER_BUILD)/cases/layers.log,^FAIL: COMPONENTS differ)
+	@echo "the layer check failed on a moved spare, as it must"
+
+# the spares taken and the touched nets' wires over the spine
+.PHONY: p512-eco-picture
+p512-eco-picture: $(CLUSTER_BUILD)/eco.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(CLUSTER_BUILD)/eco.def SPARES=$(CLUSTER_BUILD)/plan/spares.tsv \
+	NETS=$(CLUSTER_BUILD)/plan/nets.txt PICTURE=doc/images/$(CLUSTER_LEVEL).png MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" \
+	CELL_LEFS="$(CELL_LEFS)" klayout -z -r doc/images/lea_cluster_p512_eco.py > $(CLUSTER_BUILD)/logs/picture.log
+
 # every net that the plan leaves alone keeps its NETS entry of the base, and
 # once with a wire of a held port net (xout_valid) drawn elsewhere
 .PHONY: p512-eco-held p512-eco-held-bad
@@ -1292,7 +1315,8 @@ ifeq ($(GRADE),p512_eco)
 SCAN_CLUSTER_FILES = $(TILE_BUILD)/eco.v $(CLUSTER_BUILD)/final.v tb/common/lea_tb_pkg.sv \
 	$(P512_ECO_SRC)/tb/common/fakeram7_256x256.sv tb/common/fakeram7_256x32.sv tests/scan/lea_scan_checker.sv tests/scan/lea_cluster_scan_tb.sv
 OWN_CHECKS = scan-cluster flat-timing ir-instances slvt-cluster insertion flat-timing-bad ir-instances-bad insertion-bad \
-	handoff-bad verdict-bad p512-files p512-files-bad p512-eco-plan-bad p512-eco-held p512-eco-held-bad xcheck xcheck-bad wrap wrap-bad crossing-slack
+	handoff-bad verdict-bad p512-files p512-files-bad p512-eco-plan-bad p512-eco-held p512-eco-held-bad p512-eco-layers p512-eco-layers-bad \
+	xcheck xcheck-bad wrap wrap-bad crossing-slack
 endif
 
 # the program SRAM's area and the spine's strips and gaps at placement and
