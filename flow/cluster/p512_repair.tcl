@@ -101,16 +101,37 @@ set before [violations]
 set summary [open $reports/eco_summary.txt w]
 puts $summary "routed: $before"
 
+# the spare islands' halos (flow/cluster/p512_spares.tcl) are kept free of
+# logic by placement blockages up to here. they are taken off before the last
+# fill, so that fill closes every row and the islands' wells reach the taps.
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${base}_ASAP7_75t_$flavour
+    }
+}
+proc fill_halos {block fill_cells} {
+    set halos 0
+    foreach blockage [$block getBlockages] {
+        odb::dbBlockage_destroy $blockage
+        incr halos
+    }
+    filler_placement $fill_cells
+    global_connect
+    return $halos
+}
+
+set block [ord::get_db_block]
 if {[clean $before]} {
-    puts "eco: no violations remain on the routed cluster ($before), so final.odb is copied through unchanged"
-    puts $summary "no violations remain, the routed database is copied through unchanged"
+    puts "eco: no violations remain on the routed cluster ($before), so only the halos are filled"
+    puts $summary "no violations remain, the routed database takes only the halos' fill"
+    puts $summary "halo blockages taken off before the fill: [fill_halos $block $fill_cells]"
+    check_placement
+    write_db $build/eco.odb
+    write_def $build/eco.def
+    write_verilog $build/eco.v
     list_spares $block $reports/spares_routed.tsv
     close $summary
-    # make compares dates here, so the copies take the time of copying
-    foreach suffix {odb def v} {
-        file copy -force $build/final.$suffix $build/eco.$suffix
-        file mtime $build/eco.$suffix [clock seconds]
-    }
     exit 0
 }
 
@@ -161,14 +182,7 @@ detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_routi
     -top_routing_layer $max_routing_layer
 
 # fill and checks
-set fill_cells {}
-foreach flavour {R L SL} {
-    foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-        lappend fill_cells ${base}_ASAP7_75t_$flavour
-    }
-}
-filler_placement $fill_cells
-global_connect
+puts $summary "halo blockages taken off before the fill: [fill_halos $block $fill_cells]"
 check_placement
 drt::check_drc -output_file $reports/eco_final_drc.rpt
 
