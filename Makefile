@@ -596,10 +596,13 @@ picture-cluster: $(CLUSTER_BUILD)/eco.odb
 		> $(CLUSTER_BUILD)/logs/picture.log
 
 # the tile's supply sources: where the cluster's M7 straps cross its M6 straps, on corner tile (0, 0)
+# the known break has no placement of its own: its tile takes the landings
+# from the base's, lea_cluster_p512's
+LANDINGS_CLUSTER = $(if $(filter p512_eco,$(GRADE)),$(P512_BUILD)/cluster,$(CLUSTER_BUILD))
 .PHONY: tile-landings
 tile-landings: $(TILE_BUILD)/landings.toml
-$(TILE_BUILD)/landings.toml: $(CLUSTER_BUILD)/placed.def $(TILE_BUILD)/eco.odb scripts/tile_landings.py
-	python3 scripts/tile_landings.py $(CLUSTER_BUILD)/placed.def $(TILE_BUILD)/eco.def 'g_tile\[0\].u_tile' $@.new
+$(TILE_BUILD)/landings.toml: $(LANDINGS_CLUSTER)/placed.def $(TILE_BUILD)/eco.odb scripts/tile_landings.py
+	python3 scripts/tile_landings.py $(LANDINGS_CLUSTER)/placed.def $(TILE_BUILD)/eco.def 'g_tile\[0\].u_tile' $@.new
 	@cmp -s $@.new signoff/lea_tile.landings.toml || \
 		{ echo "signoff/lea_tile.landings.toml differs from $@.new: copy it and commit"; exit 1; }
 	@mv $@.new $@
