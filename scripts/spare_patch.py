@@ -493,22 +493,38 @@ def write_plan(patch, patch_path, base, cells, nets, places, spares, new_path, o
     crowding = {}
     gate_nets = {}
     for name, (kind, inputs) in patch.gates.items():
+        # a signal that several nets of the base carry (a buffered reset, say)
+        # counts once, by its copy nearest to the gate's other connections, as
+        # the connection itself takes that copy; the mean of every copy would
+        # draw the gate toward the middle of the copies' spread
         points = []
+        copies = []
         for signal in inputs:
             value = nets.get(signal, gate_nets.get(signal))
             if value is None and signal in patch.gates:
                 sys.exit(f"gate {name} reads {signal} before it is defined")
             if value is None:
                 sys.exit(f"gate {name}: {signal} is not defined")
-            for net in (value if isinstance(value, list) else [value]):
-                place = net_place(net)
-                if place:
-                    points.append(place)
+            if isinstance(value, list):
+                copies.append([place for place in map(net_place, value) if place])
+                continue
+            place = net_place(value)
+            if place:
+                points.append(place)
         for instance, signal in patch.joins:
             if signal == name:
                 inst = find_instance(netlist, instance) if not instance in [f[0] for f in patch.flops.values()] else None
                 if inst and inst in places:
                     points.append(places[inst])
+        for places_of_copies in copies:
+            if not places_of_copies:
+                continue
+            if points:
+                middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+                points.append(min(places_of_copies, key=lambda place: distance(place, middle)))
+            else:
+                points.append((sum(p[0] for p in places_of_copies) / len(places_of_copies),
+                               sum(p[1] for p in places_of_copies) / len(places_of_copies)))
         if not points:
             sys.exit(f"gate {name} has no placed neighbour")
         point = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
