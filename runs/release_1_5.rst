@@ -155,47 +155,61 @@ two types (design review M1).
 Layout
 ~~~~~~
 
-The layout stage (``make GRADE=p512_eco eco-cluster``) rewires the routed
-base, removes the wiring of the nets whose pins change, routes those nets
-alone in a scratch session read from the DEF with every other routed net
-held as special wiring, and splices their routing back
-(flow/cluster/metal_eco_edit.tcl, metal_eco_route.tcl, metal_eco_finish.tcl,
-scripts/splice_routes.py). It does not close yet:
+On the first layout with spares the route did not close: with every other
+net held as special wiring, 33 markers stayed around islands 13 and 14
+(p512_eco_layout.rst has the trials). Two changes closed it
+(p512_eco_layout.rst, The route closed):
+
+* The base keeps each island's rows and a halo of 1.5 um and two rows
+  round them free of logic (flow/cluster/p512_spares.tcl, commit 5540711),
+  and fills the halos only at its last fill (flow/cluster/p512_repair.tcl,
+  commit 7c21eed), since sign-off's lvs failed on 72 n-wells that the empty
+  halos cut off from the taps.
+* The touched nets are routed in OpenROAD, whose detailed router brought
+  the held route down to 3 markers, and the flow's router and
+  ``finish_route`` mend the rest on its wires
+  (flow/cluster/metal_eco_route.tcl, metal_eco_mend.tcl; tools/README.rst
+  says why OpenROAD stands in there).
+
+In the release clone at commit 7c21eed the stage left no marker but the
+base's 300 on M9, sign-off's routing and lvs checks passed, and the held
+nets are equal to the base's. The touched nets change M2 to M6 and V1 to
+V5, and M7 loses one touched net's 8.5 um; 36 of the 504 spares are taken.
+
+The second layout of the base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base with halos was signed off once with ``--release`` in the release
+clone at commit 5540711 (``make signoff-p512``), before its halos were
+filled: SIGNOFF FAIL on lvs (the wells above) and record, since its setup
+at sign-off, +31.1 ps, lies more than 2% of the period from the first
+layout's recorded +65.4 ps; every other check passed, and so did all 25 own
+checks but the cluster's sign-off step. Its figures beside the first
+layout's:
 
 .. list-table::
    :header-rows: 1
 
-   * - trial
-     - violations left (besides the base's 300 M9 markers between landing bars)
-   * - the first plan, eight flag registers read directly
-     - about 195 (shorts on M2 and M3 around the control islands)
-   * - nets that only gain a pin kept with their wiring
-     - 553; as special wiring of their own net, no pin access at all
-   * - routing obstructions in place of special wiring
-     - over 2,000
-   * - guides from an incremental global route of the original database
-     - no change
-   * - spreading the gates over more islands, or toward sparse ones
-     - worse: the nets then cross the dense centre
-   * - the all-clear net of the flags read instead of the eight registers
-     - 33 (22 shorts on M2, 6 on M3, 4 end-of-line, 1 open)
-   * - the router's own incremental ECO in the original database
-     - 0, but 7,425 other nets moved, 159 of them clock nets: not a metal-only change with held neighbours, not used
+   * - figure
+     - first layout (record at e84ae25)
+     - with halos (release clone, 5540711)
+   * - setup / hold at the level
+     - +65.4 / +15.5 ps
+     - +31.1 / +16.1 ps
+   * - flat setup at SS / hold at FF
+     - +60.9 / +10.9 ps
+     - +24.8 / +13.5 ps
+   * - flat crossing margins: bundle, reset, west, east
+     - see p512_spares.rst
+     - +105.6, +147.6, +127.0, +82.6 ps
+   * - power at the window
+     - 148.45 mW
+     - 148.51 mW
 
-The remaining shorts lie in islands 13 and 14 and on one M3 track between
-them (x 240 to 252 um, y 148 to 158 um), the densest part of the spine,
-where the held wiring leaves the router no track to the pins. Further
-trials (a second routing call, higher effort, nets held to upper layers,
-the shorting nets routed first, gates moved between spares) did not do
-better; p512_eco_layout.rst has them all. Two bases routed again with
-40% and 70% of the global router's M2 to M4 capacity kept free around every
-island (an unkept copy of the route stage, from the same clock tree) gave
-44 and 202 violations: the reserved capacity did not reach the tracks at
-the pins. The held nets of the spliced
-layout are byte-equal to the base's (``make GRADE=p512_eco p512-eco-held``,
-with its failing case), and the new next states have at least 59.3 ps of
-hold at FF on the flow's extraction. The level has no closed layout, and
-its sign-off has not run.
+Setup fell because the placement that clears the halos goes on without
+timing; hold and the flat hold stay above the 10 ps goal. The layout with
+filled halos has not had a whole sign-off yet: ``signoff --only lvs`` passed
+on it in the working checkout, and the fill changes no wire.
 
 Control mutant 103
 ------------------
@@ -217,10 +231,47 @@ mutants took 827 s in the first). The known break's sources, lock, design
 and bench take 127 s of it, and the stage_first proof and its failing case
 72 s.
 
+Release run, so far
+-------------------
+
+A fresh clone of 9d0a2d8 was made under /work with an empty build folder
+(build linked to an empty folder under /var/cache), and targets ran in it
+one after another, beside other work on the machine. Later commits were
+pulled into the same clone before the later targets; none of them changed a
+file that releases 1.0 to 1.3 hash.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command, commit
+     - result
+     - seconds
+   * - ``make signoff-lp SIGNOFF_FLAGS=--release THREADS=8``, 9d0a2d8
+     - release 1.0's tile and cluster built first; lea_tile_lp SIGNOFF PASS (30 checks), lea_cluster_lp SIGNOFF PASS (32 checks, 141.73 mW at the window), 36 of 36 steps
+     - 5,282
+   * - ``make signoff SIGNOFF_FLAGS=--release THREADS=8``, 9d0a2d8
+     - lea_tile SIGNOFF PASS (29 checks), lea_cluster SIGNOFF PASS (31 checks, 151.3 mW), 30 of 30 steps
+     - 3,706
+   * - ``make signoff-p512 SIGNOFF_FLAGS=--release THREADS=8``, 5540711
+     - the base with halos: lea_cluster_p512 SIGNOFF FAIL on lvs and record (above, The second layout of the base); 24 of 25 steps
+     - 3,128
+   * - ``make signoff-p512-eco SIGNOFF_FLAGS=--record THREADS=10``, bcc912a
+     - lea_cluster_p512_eco SIGNOFF FAIL on electrical, 30 checks passed (p512_eco_layout.rst, The first whole sign-off); 23 of 24 steps
+     - 2,669
+
+Every recorded figure of the four levels that passed equals runs/signoff.csv
+at its recorded digits (signoff/reports/release_1_5_run.txt, written by
+scripts/run_summary.py). Two earlier starts of ``make signoff-p512-eco``
+in the clone were stopped: one with ``--release``, which would have failed
+record for want of the level's row, and one that stopped on building a
+floorplan for the level's tile landings, which commit bcc912a mends.
+
 Not done yet
 ------------
 
-* The metal-only route of the known break, its timing, its sign-off with
-  the rerouted-nets ceiling, the record of changed layers and spares, and
-  its picture.
-* The release run in a fresh clone of the release commit.
+* lea_cluster_p512 with filled halos and lea_cluster_p512_eco with the
+  plan of commit a4c027c have no whole sign-off that passed. Each needs a
+  run with ``--record`` (the base's figures moved with the halos), and then
+  the release run with ``--release``.
+* In the release clone: lea_cluster_eco, lea_tile_fast and lea_cluster_fast
+  with ``--release``, and the hand-offs of both p512 layouts.
