@@ -227,7 +227,9 @@ CI
 
 ``.ci/run`` passed in a fresh clone of e84ae25 with an emptied environment:
 1 and 34 steps in 1,350 s, the second lane the longer (the cluster's
-mutants took 827 s in the first). The known break's sources, lock, design
+mutants took 827 s in the first). Once the route closed it passed again in
+a fresh clone of a4c027c, with an emptied environment and a sign-off run
+beside it: 1 and 34 steps in 1,165 s. The known break's sources, lock, design
 and bench take 127 s of it, and the stage_first proof and its failing case
 72 s.
 
