@@ -82,8 +82,11 @@ build/window and runs the power check alone):
      - 9.430 mW
      - 9.465 mW (+0.37%), under its 9.49 mW goal
 
-These three figures came from the same window in configurations written by
-hand before the make target existed; the target itself has not been run.
+These three figures first came from the same window in configurations
+written before the make target existed. ``make tile-window-power
+THREADS=3`` then ran in the working checkout at 9c4289c (26 minutes,
+beside other runs) and gave the same three figures: 10.555, 11.016 and
+9.465 mW.
 
 Spare cells in lea_cluster_p512
 -------------------------------
