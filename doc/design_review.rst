@@ -302,13 +302,13 @@ Release 1.5 is not released, so no finding has been run in a fresh clone.
      - high
      - The change is written as the logic difference (p512_eco/patch.txt): the old logic stays and new terms join existing signals at registered points, on spares that scripts/spare_patch.py chooses and records. The islands' mix follows the spine's netlist, and the control units have at least four islands within 30 um. The patch was counted by type before the base was routed.
      - ``make GRADE=p512_eco p512-eco-plan``: every endpoint of the patched base against the synthesis of the patched RTL, and its failing case; the count by type (36 spares and 3 flops) against the islands near the control units, which hold five of each simple type, so AND2 and OR2 are used up there; sign-off's equivalence and frozen checks on the ECO layout
-     - in part: the plan passes, and on the level's first whole sign-off (release clone, bcc912a) equiv, frozen and the goals of no cell added, removed, moved or resized passed; that run failed electrical, which the plan of a4c027c mends, and the level has no passing whole sign-off yet. AND2 and OR2 stay used up near the control units
+     - in part: the plan passes, and on the level's first whole sign-off (release clone, bcc912a) equiv, frozen and the goals of no cell added, removed, moved or resized passed; that run failed electrical, which the plan of a4c027c mends: with it the level passed a whole sign-off with --record (release clone). AND2 and OR2 stay used up near the control units
    * - M2
      - Release 1.4's layout signs off at +6.6 ps hold at FF, and release 1.2's ECO round, from +9.0 ps, left 22 endpoints below 3 ps and took 22 hold buffers, because the router moves neighbouring nets and the clock trunks. A metal-only ECO has few hold buffers within reach.
      - medium
      - The base keeps at least 10 ps of hold at FF at the level and flat (a goal in its limits), the ECO level at least 8 ps, and the ECO routes only the touched nets with every other net held as special wiring.
      - hold at FF of the base at the level and flat (``--only slack`` and ``make flat-timing``): +15.5 / +10.9 ps; the held route and the ECO level's hold
-     - in part: the base with halos holds +16.1 ps at the level and +13.5 ps flat (release clone, 5540711); the held route closes on it (OpenROAD, then the flow's router), every held net equal to the base's, and the ECO level's first whole sign-off held +16.1 ps at FF; neither level has a passing whole sign-off of its current layout yet
+     - in part: the base with halos holds +16.1 ps at the level and +13.5 ps flat (release clone, 5540711); the held route closes on it (OpenROAD, then the flow's router), every held net equal to the base's, and the ECO level's whole sign-offs held +16.1 ps at FF (PASS with --record at a4c027c); the base with filled halos has no passing whole sign-off yet
    * - M3
      - The changed flag compares each write with the entry's previous content, so a program that reuses a register entry within a step sets STEP_FLAGS[8] in every step although its network is stable, and a break on stable never fires.
      - medium

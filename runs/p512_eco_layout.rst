@@ -302,5 +302,13 @@ connections, which is also the copy that the connection takes
 (scripts/spare_patch.py). irq_known then goes to island 13, the patch stays
 in islands 10 to 14 and touches 73 nets, under the configuration's ceiling
 of 74. With that plan ``signoff run signoff/lea_cluster_p512_eco.toml
---only electrical,slack`` passed in the working checkout; the level's whole
-sign-off with it has not run.
+--only electrical,slack`` passed in the working checkout.
+
+The level's second whole sign-off ran with this plan in the release clone
+at commit a4c027c (``make signoff-p512-eco SIGNOFF_FLAGS=--record
+THREADS=10``, 56 minutes with the layout stage): SIGNOFF PASS with 31 checks
+passed, its figures written to runs/signoff.csv
+(signoff/reports/lea_cluster_p512_eco.txt). Setup +31.1 ps, hold +16.1 ps
+at FF, power at the window 148.52 mW; goals, frozen, equiv, electrical,
+routing, drc and lvs passed. Its ECO layout is equal byte for byte to the
+working checkout's, built at the same pinned thread count.

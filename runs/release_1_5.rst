@@ -263,6 +263,9 @@ file that releases 1.0 to 1.3 hash.
    * - ``make signoff-p512-eco SIGNOFF_FLAGS=--record THREADS=10``, bcc912a
      - lea_cluster_p512_eco SIGNOFF FAIL on electrical, 30 checks passed (p512_eco_layout.rst, The first whole sign-off); 23 of 24 steps
      - 2,669
+   * - ``make signoff-p512-eco SIGNOFF_FLAGS=--record THREADS=10``, a4c027c
+     - the plan with the reset copies' fix: lea_cluster_p512_eco SIGNOFF PASS, 31 checks, record written (signoff/reports/lea_cluster_p512_eco.txt)
+     - 3,360
 
 Every recorded figure of the four levels that passed equals runs/signoff.csv
 at its recorded digits (signoff/reports/release_1_5_run.txt, written by
@@ -274,9 +277,9 @@ floorplan for the level's tile landings, which commit bcc912a mends.
 Not done yet
 ------------
 
-* lea_cluster_p512 with filled halos and lea_cluster_p512_eco with the
-  plan of commit a4c027c have no whole sign-off that passed. Each needs a
-  run with ``--record`` (the base's figures moved with the halos), and then
-  the release run with ``--release``.
+* lea_cluster_p512 with filled halos has no whole sign-off that passed: it
+  needs a run with ``--record`` (its figures moved with the halos), then
+  the release run with ``--release``. lea_cluster_p512_eco passed with
+  ``--record`` in the clone and needs its ``--release`` run.
 * In the release clone: lea_cluster_eco, lea_tile_fast and lea_cluster_fast
   with ``--release``, and the hand-offs of both p512 layouts.
