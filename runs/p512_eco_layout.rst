@@ -306,7 +306,7 @@ of 74. With that plan ``signoff run signoff/lea_cluster_p512_eco.toml
 
 The level's second whole sign-off ran with this plan in the release clone
 at commit a4c027c (``make signoff-p512-eco SIGNOFF_FLAGS=--record
-THREADS=10``, 56 minutes with the layout stage): SIGNOFF PASS with 31 checks
+THREADS=10``, 57 minutes with the layout stage; 24 of 24 steps): SIGNOFF PASS with 31 checks
 passed, its figures written to runs/signoff.csv
 (signoff/reports/lea_cluster_p512_eco.txt). Setup +31.1 ps, hold +16.1 ps
 at FF, power at the window 148.52 mW; goals, frozen, equiv, electrical,

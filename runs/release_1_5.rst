@@ -264,8 +264,8 @@ file that releases 1.0 to 1.3 hash.
      - lea_cluster_p512_eco SIGNOFF FAIL on electrical, 30 checks passed (p512_eco_layout.rst, The first whole sign-off); 23 of 24 steps
      - 2,669
    * - ``make signoff-p512-eco SIGNOFF_FLAGS=--record THREADS=10``, a4c027c
-     - the plan with the reset copies' fix: lea_cluster_p512_eco SIGNOFF PASS, 31 checks, record written (signoff/reports/lea_cluster_p512_eco.txt)
-     - 3,360
+     - the plan with the reset copies' fix: lea_cluster_p512_eco SIGNOFF PASS, 31 checks, record written (signoff/reports/lea_cluster_p512_eco.txt); 24 of 24 steps, every own check with its failing case
+     - 3,449
 
 Every recorded figure of the four levels that passed equals runs/signoff.csv
 at its recorded digits (signoff/reports/release_1_5_run.txt, written by
