@@ -266,6 +266,9 @@ file that releases 1.0 to 1.3 hash.
    * - ``make signoff-p512-eco SIGNOFF_FLAGS=--record THREADS=10``, a4c027c
      - the plan with the reset copies' fix: lea_cluster_p512_eco SIGNOFF PASS, 31 checks, record written (signoff/reports/lea_cluster_p512_eco.txt); 24 of 24 steps, every own check with its failing case
      - 3,449
+   * - ``make handoff-p512-eco``, a4c027c with the read-back fix of the next commit
+     - 11 views of lea_tile_lp and of lea_cluster_p512_eco written and read back at SS, TT and FF, with the failing cases of the read-back. The first call failed: the read-back counted the spares' outputs, which drive no net, as 375 drivers that the SPEF leaves unannotated; scripts/read_handoff.tcl now leaves out a driver with no net, as it did a driver whose net reaches nothing
+     - 24
 
 Every recorded figure of the four levels that passed equals runs/signoff.csv
 at its recorded digits (signoff/reports/release_1_5_run.txt, written by
@@ -280,6 +283,7 @@ Not done yet
 * lea_cluster_p512 with filled halos has no whole sign-off that passed: it
   needs a run with ``--record`` (its figures moved with the halos), then
   the release run with ``--release``. lea_cluster_p512_eco passed with
-  ``--record`` in the clone and needs its ``--release`` run.
+  ``--record`` in the clone and needs its ``--release`` run; its hand-off
+  was written and read back from the ``--record`` run.
 * In the release clone: lea_cluster_eco, lea_tile_fast and lea_cluster_fast
-  with ``--release``, and the hand-offs of both p512 layouts.
+  with ``--release``, and lea_cluster_p512's hand-off.

@@ -22,7 +22,8 @@ set channel [open $out/annotation_$corner.rpt]
 set annotation [read $channel]
 close $channel
 # a driver whose net reaches nothing else, such as an unused input, has no
-# net in the SPEF, so only the others count
+# net in the SPEF, and neither has an output that drives no net at all, such
+# as a spare cell's, so only the others count
 set block [ord::get_db_block]
 set found 0
 set unannotated {}
@@ -41,7 +42,7 @@ foreach line [split $annotation "\n"] {
         set term [$block findITerm $name]
     }
     set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
-    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    if {$term ne "NULL" && ($net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2)} {
         lappend dangling $name
     } else {
         lappend unannotated $name
