@@ -26,7 +26,7 @@ Tile ports
      - in
      - 1
      - south
-     - synchronous reset, active low, from the cluster's synchronizer
+     - synchronous reset, active low, from the cluster's synchronizer, which changes it only just after a rising edge of core_clk. The outputs take their reset values at the first rising edge at which it is 0, the third after the cluster's core_rst_n pin falls
    * - scan_en
      - in
      - 1
@@ -404,14 +404,17 @@ Resets
    * - reset
      - effect at the ports
    * - core_rst_n at 0
-     - xin_ready and xout_valid are 0, and so is irq. Every AHB transfer gets an error response until the core domain has left reset. A run in progress is abandoned. SRAMs keep their contents.
+     - xin_ready and xout_valid are 0 from the third core_clk edge after the fall, and irq from the fourth fabric_clk edge. An AHB transfer still waiting at the third fabric_clk edge after the fall, and every transfer whose address phase ends at that edge or later, gets an error response until the core domain has left reset. A run in progress is abandoned. SRAMs keep their contents.
    * - fabric_rst_n at 0
-     - ahb_hreadyout is 1, ahb_hresp and irq are 0, and transfers are ignored. A transfer in flight is dropped, and the core side of the bridge finishes any access it has begun and returns to idle. The sequencer and the streams run on.
+     - from the third fabric_clk edge after the fall, ahb_hreadyout is 1, ahb_hresp and irq are 0, and transfers are ignored. A transfer in flight is dropped, and the core side of the bridge finishes any access it has begun and returns to idle. The sequencer and the streams run on.
    * - both
      - as each alone
 
 Each reset must be held for the minimum length given in the Matale-LEA
-specification (Resets). The core domain leaves reset two
+specification (Resets), which also counts the edges: each comes one edge
+later where the pin changes inside the first synchronizer stage's setup and
+hold window. Until the third edge after the fall the ports behave as before
+it. The core domain leaves reset two
 core_clk edges after core_rst_n rises, so an xin word offered in the first
 cycle after the rise is not taken (xin_ready is still 0), and an AHB transfer
 in that window gets an error response.

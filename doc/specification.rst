@@ -601,12 +601,19 @@ Resets
 ------
 
 core_rst_n and fabric_rst_n are active low and asynchronous at the pins. Each is
-synchronized in its domain by ``lea_reset_sync``, which asserts at once and
-releases after two edges of its clock, and is used synchronously everywhere
-else, because no ASAP7 scan flop has an asynchronous reset. Each domain also
-receives the other's reset through a second ``lea_reset_sync``, which clears
-its side of the bridge. In test_mode the synchronizers are bypassed from the
-pins.
+synchronized in its domain by ``lea_reset_sync`` and used synchronously
+everywhere else, because no ASAP7 scan flop has an asynchronous reset. The
+synchronizer is two flip-flops without a clear, through which the pin passes
+on both edges, so the synchronized reset changes only just after a rising
+edge of its clock and every register of the domain takes it at the same
+edge. It is 0 from the second rising edge after the pin falls and 1 from the
+second rising edge after the pin rises, counting from the first edge that
+meets the first stage's setup time, so one edge later where the pin changes
+inside that stage's setup and hold window. A register therefore takes its
+reset value at the third rising edge of its clock after the pin falls, and
+the domain leaves reset at the second after the pin rises. Each domain also receives
+the other's reset through a second ``lea_reset_sync``, which clears its side
+of the bridge. In test_mode the synchronizers are bypassed from the pins.
 
 .. list-table::
    :header-rows: 1
@@ -621,8 +628,11 @@ pins.
      - 20 ns
      - AHB slave and the fabric side of the bridge; through synchronization also the core side
 
-20 ns covers the two-edge release of every synchronizer in both domains at
-the 2.5 ns fabric period, with margin for the tester's clocks. SRAM contents
+20 ns covers assertion and release in both domains at the 2.5 ns fabric
+period. The synchronized reset of either domain is then 0 at seven fabric_clk
+edges or more, and the last port to take its reset value, irq after a core
+reset, does so at the fourth fabric_clk edge after the pin falls, within
+12.5 ns, with margin for the tester's clocks. SRAM contents
 survive both resets. The effect of each reset on the ports is given in the
 interface reference.
 

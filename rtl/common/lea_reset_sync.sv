@@ -8,20 +8,19 @@ module lea_reset_sync (
   logic reset_stage1_q;
   logic reset_stage2_q;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      reset_stage1_q <= 1'b0;
-      reset_stage2_q <= 1'b0;
-    end else begin
-      reset_stage1_q <= 1'b1;
-      reset_stage2_q <= reset_stage1_q;
-    end
+  // both edges of the pin pass through the two stages, and neither stage has
+  // an asynchronous clear: the output falls and rises only just after a
+  // rising edge of clk, so every register of the domain that reads it takes
+  // the reset at the same edge. the first stage alone samples the pin; the
+  // output is 0 from the second edge after the fall and 1 from the second
+  // edge after the rise, one edge later where the pin changes inside the
+  // first stage's setup and hold window.
+  always_ff @(posedge clk) begin
+    reset_stage1_q <= rst_n_in;
+    reset_stage2_q <= reset_stage1_q;
   end
 
-  // the pin drives the reset directly in test mode, so scan controls it.
-  // written as an OR rather than a select, because the pin already clears
-  // the stages: with test_mode at 0 the raw reset then reaches the output
-  // only through the stages, with no redundant term for synthesis to keep
-  assign rst_n_out = reset_stage2_q | (test_mode & rst_n_in);
+  // the pin drives the reset directly in test mode, so scan controls it
+  assign rst_n_out = test_mode ? rst_n_in : reset_stage2_q;
 
 endmodule
