@@ -84,9 +84,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
 # asynchronous resets
 set reset_pins [get_ports {core_rst_n fabric_rst_n}]
-# the pins reach only reset synchronizers, whose release is bounded by one core period
+# the pins reach only the first stages of reset synchronizers, and one core period bounds their arrival
 set_max_delay $core_period -ignore_clock_latency -from $reset_pins -to [get_clocks core_clk]
-# the pins reach only reset synchronizers, whose release is bounded by one fabric period
+# the pins reach only the first stages of reset synchronizers, and one fabric period bounds their arrival
 set_max_delay $fabric_period -ignore_clock_latency -from $reset_pins -to [get_clocks fabric_clk]
-# assertion is asynchronous and release waits two synchronizer edges, so no hold relation exists
+# both edges of a pin are asynchronous to the clocks and resolved in the first stage, so no hold relation exists
 set_false_path -hold -from $reset_pins
