@@ -276,16 +276,19 @@ Registers
      - FIFO_LEVEL
      - R
      - 0
-     - [4:0] input FIFO words, [12:8] output FIFO words
+     - [4:0] input FIFO words, [12:8] output FIFO words behind the xout register
    * - 0x24
      - ID
      - R
      - 0x0008_0114 (release 1.0 and 1.1: 0x0008_0014)
      - [7:0] RF_DEPTH, [15:8] revision (release 1.2: 1; release 1.0 and 1.1: 0), [23:16] tiles (8)
 
-Unlisted bits read as 0 and writes to them are ignored.
+Unlisted bits read as 0 and writes to them are ignored. A write to a
+read-only register gets an OKAY response and has no effect.
 
-RUNNING is 1 from a START until the sequencer is stopped. MBIST_BUSY is 1
+RUNNING is 1 from a START until the sequencer is stopped. DONE is set when a
+run ends, by STEPS, STOP or a break, at the end of the first cycle in which
+RUNNING reads 0, so one read can see both at 0. MBIST_BUSY is 1
 from MBIST_START until MBIST ends. DONE, MBIST_DONE, UNDERFLOW, OVERFLOW,
 COUNT_ERROR, COLLISION and BREAK are sticky and cleared by writing 1. An
 event in the cycle of the clearing write wins. MBIST_FAIL is the OR of
@@ -339,6 +342,9 @@ plane SRAMs.
    * - START with MBIST_START
      - any
      - error response
+   * - START or MBIST_START with STOP
+     - stopped, MBIST idle
+     - as START or MBIST_START alone; the STOP has no effect
    * - PROG or STEPS
      - running
      - error response
@@ -360,7 +366,7 @@ Exchange streams
    * - xin_valid and xin_ready both 1
      - xin_data is taken
    * - xin_ready
-     - a register, 0 in reset and while the input FIFO could not hold every word that may still arrive before it updates
+     - a register, 0 in reset and while the input FIFO could not hold every word that may still arrive before it updates. xin_ready is loaded at each edge with 1 when the FIFO, after that edge's write and pops, has room for two words, or for one while xin_ready is 0.
    * - xout_valid and xout_ready both 1
      - the word is taken, and the next FIFO word, if any, is in xout_data in the next cycle
    * - xout_valid 1, xout_ready 0
@@ -369,6 +375,8 @@ Exchange streams
      - row 0 takes the head, row 1 the next word, two pops
    * - both column 3 tiles forward in one cycle
      - row 0's word is pushed ahead of row 1's
+   * - output FIFO depth
+     - The output FIFO holds 16 words behind the xout register, which holds one more. FIFO_LEVEL[12:8] and the OUT_COUNT reservation count the 16.
 
 Outcomes where requests meet in the cluster
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -404,7 +412,7 @@ Resets
    * - reset
      - effect at the ports
    * - core_rst_n at 0
-     - xin_ready and xout_valid are 0 from the third core_clk edge after the fall, and irq from the fourth fabric_clk edge. An AHB transfer still waiting at the third fabric_clk edge after the fall, and every transfer whose address phase ends at that edge or later, gets an error response until the core domain has left reset. A run in progress is abandoned. SRAMs keep their contents.
+     - xin_ready and xout_valid are 0 from the third core_clk edge after the fall, and irq from the fourth fabric_clk edge. An AHB transfer still waiting at the third fabric_clk edge after the fall, and every transfer whose address phase ends at that edge or later, gets an error response until the core domain has left reset. An AHB transfer whose address phase ends at or before the second fabric_clk edge after core_rst_n rises gets an error response. A run in progress is abandoned. SRAMs keep their contents.
    * - fabric_rst_n at 0
      - from the third fabric_clk edge after the fall, ahb_hreadyout is 1, ahb_hresp and irq are 0, and transfers are ignored. A transfer in flight is dropped, and the core side of the bridge finishes any access it has begun and returns to idle. The sequencer and the streams run on.
    * - both
@@ -416,8 +424,9 @@ later where the pin changes inside the first synchronizer stage's setup and
 hold window. Until the third edge after the fall the ports behave as before
 it. The core domain leaves reset two
 core_clk edges after core_rst_n rises, so an xin word offered in the first
-cycle after the rise is not taken (xin_ready is still 0), and an AHB transfer
-in that window gets an error response.
+cycle after the rise is not taken (xin_ready is still 0). An AHB transfer
+whose address phase ends at or before the second fabric_clk edge after
+core_rst_n rises gets an error response.
 
 The fabric side leaves reset at the second fabric_clk edge after fabric_rst_n
 rises. Until then ahb_hreadyout is 1 and ahb_hresp 0, as AHB-Lite asks of a

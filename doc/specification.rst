@@ -528,12 +528,14 @@ reset gives the all-X word.
 Column 0 takes its west neighbour word from the exchange input FIFO. When both
 column 0 tiles select the west neighbour in one cycle, row 0 takes the head
 word and row 1 the next, and the FIFO pops twice. When one tile selects it,
-that tile takes the head and the FIFO pops once. IN_COUNT counts popped words.
+that tile takes the head and the FIFO pops once. IN_COUNT counts every pop,
+also of an empty FIFO, and OUT_COUNT every push, also one that a full FIFO
+drops.
 A pop from an empty FIFO gives the all-X word and sets UNDERFLOW.
 
 Column 3's forwarded exports enter the exchange output FIFO, row 0's ahead of
-row 1's when both arrive in one cycle. OUT_COUNT counts pushed words. A push
-into a full FIFO drops the word and sets OVERFLOW.
+row 1's when both arrive in one cycle. A push into a full FIFO drops the word
+and sets OVERFLOW.
 
 A step whose bundles pop or push a number of words other than IN_COUNT or
 OUT_COUNT sets COUNT_ERROR when it completes.
@@ -545,7 +547,9 @@ Both streams move one 64-bit word in each cycle in which valid and ready are
 both 1. xin_valid, xin_data and xin_ready are registers at the pins, so a word
 accepted in cycle *t* is in the input FIFO in cycle *t* + 2 at the latest. xin_ready
 is 1 only when the FIFO has room for every word that it may accept before the
-next update of xin_ready. xout_valid and xout_data are registers at the pins.
+next update of xin_ready. xin_ready is loaded at each edge with 1 when the
+FIFO, after that edge's write and pops, has room for two words, or for one
+while xin_ready is 0. xout_valid and xout_data are registers at the pins.
 xout_ready drives the output register's load and the FIFO read directly, so
 that a new word follows in the cycle after each transfer and the stream runs
 at one word per cycle.
