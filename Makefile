@@ -473,7 +473,7 @@ eco-design-bad:
 CI_STEPS = signoff-ci-tile signoff-ci-cluster signoff-ci-fast signoff-ci-eco signoff-ci-lp eco-design eco-design-bad place-tile check-placed-tile check-placed-tile-bad \
 	check-floorplan check-floorplan-bad equiv-tile equiv-tile-bad scan-tile scan-tile-bad slvt-tile slvt-tile-bad early-tile \
 	views-tile place-cluster check-placed-cluster check-cluster-floorplan check-cluster-floorplan-bad \
-	early-cluster xcheck xcheck-bad grade-files grade-files-bad signoff-ci-p512 p512-files p512-files-bad \
+	early-cluster xcheck xcheck-bad reset-skew reset-skew-bad grade-files grade-files-bad signoff-ci-p512 p512-files p512-files-bad \
 	signoff-ci-p512-eco formal-stage-first formal-stage-first-bad
 # the cluster's mutants are the longest step (about 20 minutes at 8 threads):
 # they run in a lane of their own beside the rest
@@ -632,6 +632,21 @@ xcheck:
 xcheck-bad:
 	SIM_RUN="$(SIM_RUN)" CLUSTER_FILELIST=$(CLUSTER_FILELIST) $(XCHECK_SRAM) tests/xcheck/run.sh --bad
 
+# reset assertion seen by readers with skew between them, on the reset
+# synchronizer and once on the old one, whose stages the pin cleared at once
+.PHONY: reset-skew reset-skew-bad
+reset-skew:
+	SIM_RUN="$(SIM_RUN)" tests/reset_skew/run.sh
+
+reset-skew-bad:
+	@mkdir -p build/reset_skew
+	@if SIM_RUN="$(SIM_RUN)" tests/reset_skew/run.sh --bad > build/reset_skew/async_clear.log 2>&1; then \
+		tail -5 build/reset_skew/async_clear.log; echo "the reset skew test passed the old synchronizer"; exit 1; fi
+	$(call planted,build/reset_skew/async_clear/reset_skew.log,^RESET SKEW FAIL fabric_reset .*: hang: read of 0x0024 not answered)
+	$(call planted,build/reset_skew/async_clear/reset_skew.log,^RESET SKEW FAIL core_reset .*: \(OKAY read of 0x0024 with data\|malformed response\))
+	$(call planted,build/reset_skew/async_clear/reset_skew.log,^RESET SKEW FAIL store_write .*a mixed word that no bundle produced)
+	@echo "the reset skew test failed on the old synchronizer with a hang, a wrong response and a mixed word, as it must"
+
 # scan shift through every chain of the cluster: chain 4c+i runs through chain i of
 # tiles (0, c) and (1, c) and a spine segment; chain 16 is the fabric chain
 CLUSTER_CHAIN_LENGTHS = $(shell awk -v tile=$$(awk 'NR > 1 && $$1 == 0' $(TILE_BUILD)/reports/scan_chains.tsv | wc -l) \
@@ -757,7 +772,7 @@ OWN_CHECKS = check-floorplan check-placed-tile check-cluster-floorplan check-pla
 	scan-tile scan-cluster xcheck flat-timing ir-instances slvt-tile slvt-cluster \
 	check-floorplan-bad check-placed-tile-bad check-cluster-floorplan-bad equiv-tile-bad scan-tile-bad \
 	xcheck-bad flat-timing-bad ir-instances-bad slvt-tile-bad handoff-bad verdict-bad grade-files grade-files-bad \
-	eco-design eco-design-bad
+	eco-design eco-design-bad reset-skew reset-skew-bad
 # the lower-power build adds its routed utilization and the cluster's clock
 # insertion against release 1.0's
 OWN_CHECKS += $(if $(filter lp,$(GRADE)),check-routed-tile check-routed-tile-bad insertion insertion-bad wrap wrap-bad)
@@ -1308,7 +1323,7 @@ SCAN_CLUSTER_FILES = $(TILE_BUILD)/eco.v $(CLUSTER_BUILD)/eco.v tb/common/lea_tb
 # release 1.3
 OWN_CHECKS = check-placed-cluster scan-cluster flat-timing ir-instances slvt-cluster insertion \
 	flat-timing-bad ir-instances-bad insertion-bad handoff-bad verdict-bad p512-files p512-files-bad p512-tile-stamps p512-tile-stamps-bad \
-	xcheck xcheck-bad wrap wrap-bad check-cluster-floorplan check-cluster-floorplan-bad crossing-slack
+	xcheck xcheck-bad reset-skew reset-skew-bad wrap wrap-bad check-cluster-floorplan check-cluster-floorplan-bad crossing-slack
 endif
 
 # the known break's own checks: the derivative's on the rewired layout, and
@@ -1319,7 +1334,7 @@ SCAN_CLUSTER_FILES = $(TILE_BUILD)/eco.v $(CLUSTER_BUILD)/final.v tb/common/lea_
 	$(P512_ECO_SRC)/tb/common/fakeram7_256x256.sv tb/common/fakeram7_256x32.sv tests/scan/lea_scan_checker.sv tests/scan/lea_cluster_scan_tb.sv
 OWN_CHECKS = scan-cluster flat-timing ir-instances slvt-cluster insertion flat-timing-bad ir-instances-bad insertion-bad \
 	handoff-bad verdict-bad p512-files p512-files-bad p512-eco-plan-bad p512-eco-held p512-eco-held-bad p512-eco-layers p512-eco-layers-bad \
-	xcheck xcheck-bad wrap wrap-bad crossing-slack
+	xcheck xcheck-bad reset-skew reset-skew-bad wrap wrap-bad crossing-slack
 endif
 
 # the program SRAM's area and the spine's strips and gaps at placement and
