@@ -49,8 +49,13 @@ proc violations {} {
     return $found
 }
 
+# a grade may ask for more hold than zero before it is left alone
+if {![info exists hold_floor]} {
+    set hold_floor 0
+}
 proc clean {found} {
-    expr {[dict get $found setup] >= 0 && [dict get $found hold] >= 0
+    global hold_floor
+    expr {[dict get $found setup] >= 0 && [dict get $found hold] >= $hold_floor
         && [dict get $found slew] == 0 && [dict get $found capacitance] == 0}
 }
 
