@@ -1,9 +1,9 @@
 diff -ruN a/tb/cluster/README.rst b/tb/cluster/README.rst
 --- a/tb/cluster/README.rst	2026-12-24 15:13:30.544849660 +0000
 +++ b/tb/cluster/README.rst	2026-12-24 15:13:30.526656575 +0000
-@@ -229,6 +229,108 @@
-        word. Every lane writes every entry and reads it back, in every tile.
-      - Matale-LEA specification (Register file)
+@@ -272,6 +272,108 @@
+ rises, so the last edge of the error window is in the rule but is not
+ exercised.
  
 +Break on unknown (release 1.2)
 +------------------------------
@@ -110,7 +110,7 @@ diff -ruN a/tb/cluster/README.rst b/tb/cluster/README.rst
  Fault injection
  ---------------
  
-@@ -261,8 +363,9 @@
+@@ -304,8 +406,9 @@
  lines (644 of 646) and 99.6% of branches (257 of 258). The lines not covered
  are two of the AHB slave (rtl/cluster/lea_ahb_slave.sv, lines 82 and 83).
  Its mutant check caught 29 of 30 mutants, and the survivor is the one named
@@ -134,7 +134,7 @@ diff -ruN a/tb/cluster/lea_cluster_tb.sv b/tb/cluster/lea_cluster_tb.sv
  
    localparam int RUNNING = 0;
    localparam int MBIST_BUSY = 1;
-@@ -1054,9 +1054,10 @@
+@@ -1131,9 +1131,10 @@
  
        reg_read(STATUS, status);
        check(!status[RUNNING], {what, ": still running"});
@@ -148,7 +148,7 @@ diff -ruN a/tb/cluster/lea_cluster_tb.sv b/tb/cluster/lea_cluster_tb.sv
        expect_reg(STEP_COUNT, model.step_count, {what, ": STEP_COUNT"});
        expect_reg(STEP_FLAGS, model.step_flags, {what, ": STEP_FLAGS"});
        if (check_stores) check_image_stores(what);
-@@ -1119,13 +1120,13 @@
+@@ -1196,13 +1197,13 @@
  
        // register fields
        reg_write(PROG, 32'hF8F3_0010);
@@ -164,7 +164,7 @@ diff -ruN a/tb/cluster/lea_cluster_tb.sv b/tb/cluster/lea_cluster_tb.sv
        reg_write(IRQ_EN, 32'h0);
        reg_write(STATUS, 32'hFFFF_FFFF);
        expect_reg(STATUS, 32'h0, "STATUS after writing ones");
-@@ -2122,6 +2123,575 @@
+@@ -2221,6 +2222,575 @@
  
    cluster_tests tests = new();
  
@@ -740,7 +740,7 @@ diff -ruN a/tb/cluster/lea_cluster_tb.sv b/tb/cluster/lea_cluster_tb.sv
    initial begin
      void'($value$plusargs("test=%s", test_name));
      model = new();
-@@ -2137,6 +2707,13 @@
+@@ -2236,6 +2806,13 @@
        "reset_fabric": tests.test_reset_fabric();
        "reset_both":   tests.test_reset_both();
        "regfile":      tests.test_regfile();

@@ -154,6 +154,72 @@ module lea_cluster_tb;
     $display("NOTE %s: %s", test_name, message);
   endfunction
 
+  // reset edges
+  // edges of each clock that takes a reset pin, counted from the pin's last change: low_edges
+  // since the fall and high_edges since the rise, which is 0 while the pin is low. an edge in the
+  // time step of the change is not counted, because the synchronizer may take the pin there or
+  // at the next edge. the pins are low from time 0, which counts as their fall.
+  localparam int CORE_ON_CORE = 0;
+  localparam int CORE_ON_FABRIC = 1;
+  localparam int FABRIC_ON_FABRIC = 2;
+
+  realtime     pin_changed_ns [3] = '{0.0, 0.0, 0.0};
+  bit          pin_high [3] = '{1'b0, 1'b0, 1'b0};
+  realtime     edge_ns [3] = '{-1.0, -1.0, -1.0};
+  int unsigned low_edges [3] = '{0, 0, 0};
+  int unsigned high_edges [3] = '{0, 0, 0};
+  bit          rise_shared [3] = '{1'b0, 1'b0, 1'b0};
+
+  function automatic void pin_change(int unsigned counter, bit level);
+    pin_changed_ns[counter] = $realtime;
+    pin_high[counter] = level;
+  endfunction
+
+  // a change in the time step of the last edge may have been seen before or after that edge, so it
+  // is taken as later
+  function automatic void clock_edge(int unsigned counter);
+    bit changed = pin_changed_ns[counter] >= edge_ns[counter];
+    bit shared = pin_changed_ns[counter] == edge_ns[counter];
+    edge_ns[counter] = $realtime;
+    if ($realtime == pin_changed_ns[counter]) return;
+    if (pin_high[counter]) begin
+      if (changed) rise_shared[counter] = shared;
+      high_edges[counter] = changed ? 1 : high_edges[counter] + 1;
+    end else begin
+      low_edges[counter] = changed ? 1 : low_edges[counter] + 1;
+      high_edges[counter] = 0;
+    end
+  endfunction
+
+  // the pins' processes wait on both edges: written as @(core_rst_n), a process that only calls a
+  // function was never woken in the bench's RTL simulation
+  always @(posedge core_rst_n or negedge core_rst_n) begin
+    pin_change(CORE_ON_CORE, core_rst_n);
+    pin_change(CORE_ON_FABRIC, core_rst_n);
+  end
+
+  always @(posedge fabric_rst_n or negedge fabric_rst_n) pin_change(FABRIC_ON_FABRIC, fabric_rst_n);
+
+  always @(posedge core_clk) clock_edge(CORE_ON_CORE);
+
+  always @(posedge fabric_clk) begin
+    clock_edge(CORE_ON_FABRIC);
+    clock_edge(FABRIC_ON_FABRIC);
+  end
+
+  // from the given edge after the fall up to the first edge after the rise
+  function automatic bit held(int unsigned counter, int unsigned from_edge);
+    return low_edges[counter] >= from_edge && high_edges[counter] == 0;
+  endfunction
+
+  // the slave refuses a transfer from the third fabric edge after core_rst_n falls to the second
+  // after it rises, while the slave's own side is out of reset. a rise in the time step of an edge
+  // may be taken there, so the window can close one edge sooner.
+  function automatic bit core_refuses();
+    return low_edges[CORE_ON_FABRIC] >= 3 && high_edges[CORE_ON_FABRIC] <= (rise_shared[CORE_ON_FABRIC] ? 1 : 2) &&
+           pin_high[FABRIC_ON_FABRIC] && high_edges[FABRIC_ON_FABRIC] >= 3;
+  endfunction
+
   // ahb-lite master
   typedef struct {
     bit          write;
@@ -195,6 +261,7 @@ module lea_cluster_tb;
     int data_index;
     int unsigned waits;
     bit error_first;
+    bit refuse;
     bit ready;
     bit resp;
     logic [31:0] rdata;
@@ -203,6 +270,7 @@ module lea_cluster_tb;
     data_index = -1;
     waits = 0;
     error_first = 1'b0;
+    refuse = 1'b0;
     @(posedge fabric_clk);
     #SKEW;
     drive_address(ahb_ops[0]);
@@ -226,6 +294,8 @@ module lea_cluster_tb;
           ahb_ops[data_index].waits = waits;
           if (resp && !error_first)
             bench_fail($sformatf("error response to %h without a first cycle", ahb_ops[data_index].addr));
+          if (refuse && !resp)
+            bench_fail($sformatf("transfer to %h not refused in core reset", ahb_ops[data_index].addr));
         end
         if (addr_index >= ahb_ops.size()) break;
         data_index = addr_index;
@@ -235,7 +305,11 @@ module lea_cluster_tb;
         if (addr_index < ahb_ops.size()) drive_address(ahb_ops[addr_index]);
         else drive_idle();
         waits = 0;
+        // address phase ends at this edge
+        refuse = core_refuses();
       end else begin
+        // still waiting at this edge
+        refuse |= core_refuses();
         waits++;
         if (waits > AHB_TIMEOUT) begin
           bench_fail($sformatf("transfer to %h hangs", ahb_ops[data_index].addr));
@@ -249,7 +323,7 @@ module lea_cluster_tb;
     ahb_served = ahb_requested;
   end
 
-  // idle transfers get a zero-wait OKAY; resets put the ports at rest from their first edge
+  // idle transfers get a zero-wait OKAY
   bit idle_phase = 1'b1;
   int unsigned fabric_reset_edges = 0;
   int unsigned core_reset_edges = 0;
@@ -257,17 +331,20 @@ module lea_cluster_tb;
   always @(posedge fabric_clk) fabric_reset_edges <= fabric_rst_n ? 0 : fabric_reset_edges + 1;
   always @(posedge core_clk) core_reset_edges <= core_rst_n ? 0 : core_reset_edges + 1;
 
-  // at power-up the synchronizers see no falling reset, so they act only at the first edge
+  // ports at rest in reset: from the third edge of their own clock after the pin falls, and irq
+  // from the fourth fabric edge after core_rst_n falls
   always @(negedge fabric_clk) begin
-    if (fabric_reset_edges >= 1 && fabric_cycle > 4 && (!ahb_hreadyout || ahb_hresp || irq))
+    if (held(FABRIC_ON_FABRIC, 3) && (!ahb_hreadyout || ahb_hresp || irq))
       bench_fail("ahb_hreadyout, ahb_hresp or irq not at rest in fabric reset");
+    if (held(CORE_ON_FABRIC, 4) && irq)
+      bench_fail("irq set in core reset");
     if (fabric_reset_edges == 0 && fabric_cycle > 4 && idle_phase && (!ahb_hreadyout || ahb_hresp))
       bench_fail("idle cycle answered with a wait or an error");
     if (ahb_hreadyout) idle_phase = !(ahb_hsel && ahb_htrans[1]);
   end
 
   always @(negedge core_clk)
-    if (core_reset_edges >= 1 && core_cycle > 4 && (xin_ready || xout_valid))
+    if (held(CORE_ON_CORE, 3) && (xin_ready || xout_valid))
       bench_fail("xin_ready or xout_valid set in core reset");
 
   // exchange source: words wait in a queue until their release cycle
@@ -1996,6 +2073,15 @@ module lea_cluster_tb;
       expect_reg(IRQ_EN, 32'h0, {what, ": IRQ_EN written in the release window"});
     endtask
 
+    // irq set before a reset pin falls is kept at the first two fabric edges after the fall
+    task automatic irq_kept(string what);
+      repeat (2) begin
+        @(posedge fabric_clk);
+        @(negedge fabric_clk);
+        check(irq, {"irq cleared before the third fabric edge after the fall of ", what});
+      end
+    endtask
+
     task automatic poll_during(real window_ns);
       realtime end_ns = $realtime + window_ns;
       logic [31:0] data;
@@ -2022,6 +2108,16 @@ module lea_cluster_tb;
       check_reset_values("after a core reset in traffic");
       check_kept("after a core reset in traffic");
       fresh_run(12, "after a core reset in traffic");
+
+      // irq from DONE through a core reset
+      reg_write(IRQ_EN, 32'h1);
+      fabric_cycles(6);
+      check(irq, "irq not set by DONE before a core reset");
+      fork
+        reset_core();
+        irq_kept("core_rst_n");
+      join
+      fabric_cycles(4);
 
       core_release_window("core reset");
       xin_queue.delete();
@@ -2064,7 +2160,10 @@ module lea_cluster_tb;
       reg_write(IRQ_EN, 32'h1);
       fabric_cycles(6);
       check(irq, "irq not set by DONE");
-      reset_fabric();
+      fork
+        reset_fabric();
+        irq_kept("fabric_rst_n");
+      join
       fabric_cycles(8);
       check(irq, "irq not set again after a fabric reset");
       reg_write(IRQ_EN, 32'h0);
