@@ -548,12 +548,6 @@ $(CLUSTER_BUILD)/eco.odb: $(CLUSTER_BUILD)/stamps/eco.hash
 	$(CLUSTER_BACKEND_ENV) $(PNR_RUN) -log $(CLUSTER_BUILD)/logs/eco.log flow/cluster/eco.tcl > /dev/null
 	@cat $(CLUSTER_BUILD)/reports/eco_summary.txt
 
-# the ECO's added and re-connected cells over the routed cluster
-.PHONY: picture-eco-changes
-picture-eco-changes: $(CLUSTER_BUILD)/eco.odb
-	QT_QPA_PLATFORM=offscreen DEF=$(CLUSTER_BUILD)/eco.def START_DEF=$(ECO_START_BUILD)/eco.def \
-	PICTURE=doc/images/$(CLUSTER_LEVEL)_changes.png MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" CELL_LEFS="$(CELL_LEFS)" \
-	klayout -z -r doc/images/lea_cluster_eco_changes.py > $(CLUSTER_BUILD)/logs/picture_changes.log
 endif
 
 # layout, with the tile's own GDS; the SRAMs stay black boxes
@@ -990,6 +984,13 @@ $(CLUSTER_BUILD)/eco.odb: $(CLUSTER_BUILD)/stamps/eco.hash
 	ECO_PLAN=$(CLUSTER_BUILD)/plan/plan.tcl $(CLUSTER_BACKEND_ENV) \
 		$(PNR_RUN) -log $(CLUSTER_BUILD)/logs/eco.log flow/cluster/eco_function.tcl > /dev/null
 	@cat $(CLUSTER_BUILD)/reports/eco_summary.txt
+
+# the ECO's added and re-connected cells over the routed cluster
+.PHONY: picture-eco-changes
+picture-eco-changes: $(CLUSTER_BUILD)/eco.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(CLUSTER_BUILD)/eco.def START_DEF=$(ECO_START_BUILD)/eco.def \
+	PICTURE=doc/images/$(CLUSTER_LEVEL)_changes.png MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" CELL_LEFS="$(CELL_LEFS)" \
+	klayout -z -r doc/images/lea_cluster_eco_changes.py > $(CLUSTER_BUILD)/logs/picture_changes.log
 endif
 
 # release 1.3: sources of the lower-power build
