@@ -538,17 +538,17 @@ Release 1.2 ECO on the routed cluster.
 
 The routed picture of release 1.2 cannot be told from release 1.0's, so the
 picture below marks where the change landed. Cells that are new in the ECO's
-DEF are red dots (the 75 cells of the new cones, the four new registers and
-22 hold buffers), and the 31 cells of release 1.0 with a pin moved to another
-net are blue squares.
+DEF are red dots (the 69 cells of the new cones, the four new registers and
+33 repair buffers), and the 44 cells of release 1.0's layout with a pin moved
+to another net are blue squares.
 
 .. figure:: images/lea_cluster_eco_changes.png
    :width: 100%
 
    Cells added and re-connected by the release 1.2 ECO, found by comparing
-   the components and net pins of the routed cluster that was signed off at
-   commit f41a589 (build/eco/cluster/eco.def) with release 1.0's
-   (build/cluster/eco.def). Fill and decap cells are left out, because the
+   the components and net pins of the routed ECO level
+   (build/eco/cluster/eco.def) with lea_cluster's (build/cluster/eco.def),
+   both laid out with the reset synchronizer of commit 23a1365. Fill and decap cells are left out, because the
    ECO replaces all fill. The picture was drawn by
    ``doc/images/lea_cluster_eco_changes.py``.
 
@@ -849,9 +849,13 @@ netlists, checks the whole layout with the router's rules
 (reports/metal_eco_final_drc.rpt, whose count off M9 the summary gives) and
 times every new next state at SS and FF (reports/eco_paths.rpt).
 
-On release 1.5's second layout of the base, whose islands stand in cleared
-halos, the route closes: the OpenROAD session leaves 3 markers, the mend
-none, and the router's check of the spliced layout finds only the base's
-300 M9 markers between the supply landing bars, which sign-off's routing
-check leaves to its DRC (runs/p512_eco_layout.rst). On the first layout,
-without halos, both routers stopped with 21 to 33 markers left.
+On the base laid out with the reset synchronizer of commit 23a1365, whose
+islands stand in cleared halos, the route closes: the OpenROAD session
+leaves 6 markers, the mend none, and the router's check of the spliced
+layout finds only the base's 300 M9 markers between the supply landing
+bars, which sign-off's routing check leaves to its DRC
+(runs/reset_assertion.rst). The held clock nets lose their non-default
+spacing in the routing sessions, so the finish session warns of 9 places
+where a touched net runs at the normal spacing beside a clock wire.
+On release 1.5's first layout, without halos, both routers
+stopped with 21 to 33 markers left (runs/p512_eco_layout.rst).

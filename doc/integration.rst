@@ -117,8 +117,8 @@ Resets
 core_rst_n and fabric_rst_n are asynchronous and active low. Each must be
 held low for at least 20 ns, which covers assertion and release in both
 domains. Each is synchronized inside the cluster on both edges, so the ports
-take their reset values two or three edges of their clock after the pin falls
-(Matale-LEA interface, Resets). The two are independent, and either may be
+take their reset values at the third or fourth edge of their clock after the
+pin falls (Matale-LEA interface, Resets). The two are independent, and either may be
 asserted while the other domain runs (Matale-LEA interface, Resets). A master on fabric_rst_n must hold the AHB bus IDLE for two fabric_clk
 cycles after the reset rises. SRAM contents survive both resets.
 
