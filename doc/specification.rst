@@ -607,10 +607,10 @@ Resets
 core_rst_n and fabric_rst_n are active low and asynchronous at the pins. Each is
 synchronized in its domain by ``lea_reset_sync`` and used synchronously
 everywhere else, because no ASAP7 scan flop has an asynchronous reset. The
-synchronizer is two flip-flops without a clear, through which the pin passes
-on both edges, so the synchronized reset changes only just after a rising
-edge of its clock and every register of the domain takes it at the same
-edge. It is 0 from the second rising edge after the pin falls and 1 from the
+synchronizer is two flip-flops through which the pin passes on both edges,
+so the synchronized reset changes only just after a rising edge of its clock
+and every register of the domain takes it at the same edge. Their clear acts
+only in test_mode. It is 0 from the second rising edge after the pin falls and 1 from the
 second rising edge after the pin rises, counting from the first edge that
 meets the first stage's setup time, so one edge later where the pin changes
 inside that stage's setup and hold window. A register therefore takes its

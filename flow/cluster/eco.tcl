@@ -49,10 +49,6 @@ proc violations {} {
     return $found
 }
 
-# a grade may ask for more hold than zero before it is left alone
-if {![info exists hold_floor]} {
-    set hold_floor 0
-}
 proc clean {found} {
     global hold_floor
     expr {[dict get $found setup] >= 0 && [dict get $found hold] >= $hold_floor

@@ -13,8 +13,3 @@ set sdc_figures {
 set port_regions {
     east {u_xout_fifo.xout_data* u_xout_fifo.xout_valid* u_xout_fifo.read_ptr* u_xout_fifo.count* u_xout_fifo.level*}
 }
-
-# routing
-# the routed grade held 3.1 ps of hold at FF, so the eco stage repairs it to
-# the 8 ps that the other cluster levels keep
-set hold_floor 8

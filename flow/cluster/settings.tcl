@@ -77,6 +77,11 @@ set place_density 0.60
 set place_seed 1
 set port_regions {}
 
+# routing
+# the eco stage leaves a routed cluster alone only from this hold slack up, in
+# ps, the margin that the cluster levels keep at FF
+set hold_floor 8
+
 # speed grade
 # a grade's own settings follow release 1.0's and replace those that differ
 if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
