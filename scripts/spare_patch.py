@@ -39,6 +39,7 @@ GATE_PINS = {
     "XOR2": ["A", "B"],
     "NAND3": ["A", "B", "C"],
     "NOR3": ["A", "B", "C"],
+    "AND3": ["A", "B", "C"],
     "AO21": ["A1", "A2", "B"],
     "OA21": ["A1", "A2", "B"],
     "AOI22": ["A1", "A2", "B1", "B2"],
@@ -52,6 +53,7 @@ EXACT_MAX = 20
 # is taken unless a stand-in lies nearer by more than STAND_IN_PENALTY_UM.
 STAND_INS = {
     "AND2": [("AND2", ["A", "B"], {}), ("AO21", ["A1", "A2"], {"B": 0}), ("AND4", ["A", "B"], {"C": 1, "D": 1})],
+    "AND3": [("AND4", ["A", "B", "C"], {"D": 1})],
     "OR2": [("OR2", ["A", "B"], {}), ("OR4", ["A", "B"], {"C": 0, "D": 0}), ("OA21", ["A1", "A2"], {"B": 1})],
     "NAND2": [("NAND2", ["A", "B"], {}), ("NAND3", ["A", "B"], {"C": 1})],
     "NOR2": [("NOR2", ["A", "B"], {}), ("NOR3", ["A", "B"], {"C": 0})],
