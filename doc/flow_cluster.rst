@@ -538,8 +538,8 @@ Release 1.2 ECO on the routed cluster.
 
 The routed picture of release 1.2 cannot be told from release 1.0's, so the
 picture below marks where the change landed. Cells that are new in the ECO's
-DEF are red dots (the 69 cells of the new cones, the four new registers and
-33 repair buffers), and the 44 cells of release 1.0's layout with a pin moved
+DEF are red dots (the 70 cells of the new cones, the four new registers and
+one repair buffer), and the 10 cells of release 1.0's layout with a pin moved
 to another net are blue squares.
 
 .. figure:: images/lea_cluster_eco_changes.png
