@@ -93,7 +93,8 @@ set standing [net_shapes $block]
 global_route -start_incremental
 set slew_margin 10
 set setup_margin 10
-set hold_margin 10
+# a grade whose hold floor lies above the usual margin repairs up to its floor
+set hold_margin [expr {max(10, $hold_floor)}]
 unset_case_analysis $test_controls
 repair_design -case_ports -slew_margin $slew_margin
 set_case_analysis 0 $test_controls
