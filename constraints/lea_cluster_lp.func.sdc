@@ -85,9 +85,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
 # asynchronous resets
 set reset_pins [get_ports {core_rst_n fabric_rst_n}]
-# the pins arrive at each clock's edge, which gives the bounds below a start
-set_input_delay {*}$core_outside 0 $reset_pins
-set_input_delay {*}$fabric_outside 0 -add_delay $reset_pins
+# the pins arrive at each clock's ideal edge, which gives the bounds below a start
+set_input_delay 0 -clock core_clk $reset_pins
+set_input_delay 0 -clock fabric_clk -add_delay $reset_pins
 # the pins reach only the first stages of reset synchronizers, and one core period bounds their arrival
 set_max_delay $core_period -ignore_clock_latency -from $reset_pins -to [get_clocks core_clk]
 # the pins reach only the first stages of reset synchronizers, and one fabric period bounds their arrival
