@@ -3,19 +3,19 @@ lea_cluster,bench_cycles,768
 lea_cluster,bench_tile_evals_per_cycle,128
 lea_cluster,bench_workload_from_ns,11794
 lea_cluster,bench_workload_to_ns,12518
-lea_cluster,cell_area_um2,2874.81
+lea_cluster,cell_area_um2,3010.16
 lea_cluster,core_area_um2,42691.1
 lea_cluster,die_area_um2,126890
-lea_cluster,excepted_endpoints,1216
+lea_cluster,excepted_endpoints,1224
 lea_cluster,exceptions,15
-lea_cluster,hold_slack_ns,0.009027
+lea_cluster,hold_slack_ns,0.013172
 lea_cluster,max_delays_ns,13.443
 lea_cluster,period_ns,0.943
-lea_cluster,power_mw,151.258
-lea_cluster,setup_slack_ns,0.037292
-lea_cluster,synth_cells,11499
+lea_cluster,power_mw,151.427
+lea_cluster,setup_slack_ns,0.051884
+lea_cluster,synth_cells,11542
 lea_cluster,timed_endpoints,20212
-lea_cluster,wire_length_um,642787
+lea_cluster,wire_length_um,665356
 lea_cluster_eco,bench_cycles,768
 lea_cluster_eco,bench_tile_evals_per_cycle,128
 lea_cluster_eco,bench_workload_from_ns,11794
