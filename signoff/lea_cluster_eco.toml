@@ -19,40 +19,31 @@ gds = "$build/final.gds"
 start = "build/cluster/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "_18084_",
-    "_18085_",
-    "_18086_",
-    "_18087_",
-    "_18088_",
-    "_18118_",
-    "_18119_",
-    "_18120_",
-    "_18121_",
-    "_18122_",
-    "_18123_",
-    "_18126_",
-    "_18127_",
-    "_18130_",
-    "_18131_",
-    "_18193_",
-    "_21193_",
-    "_21194_",
-    "_21195_",
-    "_21196_",
-    "_21197_",
-    "_21198_",
-    "_21270_",
-    "_21271_",
-    "_21273_",
-    "_21274_",
-    "_21275_",
-    "_21372_",
-    "_21373_",
-    "load_slew14181",
-    "rebuffer5269",
-    "rebuffer5325",
-    "rebuffer5326",
-    "rebuffer98",
+    "_18166_",
+    "_18167_",
+    "_18168_",
+    "_18169_",
+    "_18201_",
+    "_18202_",
+    "_18203_",
+    "_18204_",
+    "_18207_",
+    "_18208_",
+    "_18211_",
+    "_18212_",
+    "_18273_",
+    "_21292_",
+    "_21294_",
+    "_21296_",
+    "_21297_",
+    "_21298_",
+    "_21299_",
+    "_21461_",
+    "_21462_",
+    "rebuffer5527",
+    "rebuffer9229",
+    "rebuffer9230",
+    "remap10257",
     "u_regs.break_bit$_DFF_P_",
     "u_regs.break_mode$_DFFE_PP_",
     "u_regs.irq_en[3]$_DFFE_PP_",
