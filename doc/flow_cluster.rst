@@ -849,13 +849,12 @@ netlists, checks the whole layout with the router's rules
 (reports/metal_eco_final_drc.rpt, whose count off M9 the summary gives) and
 times every new next state at SS and FF (reports/eco_paths.rpt).
 
-On the base laid out with the reset synchronizer of commit 23a1365, whose
-islands stand in cleared halos, the route closes: the OpenROAD session
-leaves 6 markers, the mend none, and the router's check of the spliced
-layout finds only the base's 300 M9 markers between the supply landing
-bars, which sign-off's routing check leaves to its DRC
+On the base laid out with the reset synchronizer at commit c3a955e, whose
+islands stand in cleared halos, the route closes, and the router's check of
+the spliced layout finds only the base's 300 M9 markers between the supply
+landing bars, which sign-off's routing check leaves to its DRC
 (runs/reset_assertion.rst). The held clock nets lose their non-default
-spacing in the routing sessions, so the finish session warns of 9 places
-where a touched net runs at the normal spacing beside a clock wire.
-On release 1.5's first layout, without halos, both routers
-stopped with 21 to 33 markers left (runs/p512_eco_layout.rst).
+spacing in the routing sessions, so the finish session warns of 8 places
+where a touched net runs at the normal spacing beside a clock wire. On
+release 1.5's first layout, without halos, both routers stopped with 21 to
+33 markers left (runs/p512_eco_layout.rst).

@@ -36,6 +36,10 @@ Releases
      - every cluster level at the window; lea_cluster_p512 with spares; lea_cluster_p512_eco
      - release_1_5.rst, p512_spares.rst, p512_eco_bench.rst
 
+reset_assertion.rst records the reset synchronizer that asserts at a clock
+edge, its test, and every cluster level laid out and signed off again with
+it at HEAD.
+
 Runs
 ----
 

@@ -53,16 +53,17 @@ the D pins of the four first stages. The reset pins had no input delay, so
 the one-period bounds from them had no start and timed nothing; the old
 stages' clears were no endpoint of that check. Each func SDC now gives both
 pins an input delay of 0 at each clock's ideal edge, so the bounds time the
-pins' wires to the first stages (commit after 6788dfd). A first try took the
+pins' wires to the first stages (c3a955e). A first try (6788dfd) took the
 input delay at each clock's mean tree arrival, as the ports' budgets do: the
 reset wires then had about 345 ps, timing-driven placement pulled on them,
 and the lower-power cluster missed setup by 55.9 ps at global route on a
-program write path, so its detailed route did not start. The stages stay out of the scan chains
-(``*reset_stage*``). The specification (Resets), the interface reference
-(Tile ports, Resets) and the integration notes give the edges, and the
-constraints changed only in their comments (a0cc106). 20 ns still covers
-assertion and release: irq after a core reset is the last port to take its
-value, at the fourth fabric_clk edge.
+program write path, so its detailed route did not start.
+
+The stages stay out of the scan chains (``*reset_stage*``). The
+specification (Resets), the interface reference (Tile ports, Resets) and the
+integration notes give the edges. 20 ns still covers assertion and release:
+irq after a core reset is the last port to take its value, at the fourth
+fabric_clk edge.
 
 Tests
 -----
@@ -113,65 +114,125 @@ Layouts
 The tiles' RTL, constraints and scripts are unchanged, and lea_tile,
 lea_tile_fast and lea_tile_lp passed their whole sign-off again with
 ``--release`` in the working checkout, every recorded figure equal. Each
-cluster level was laid out again from synthesis at 8077116, 4 threads a
-stage. lea_cluster_eco's functional ECO and lea_cluster_p512_eco's
-metal-only ECO were made again on the new layouts by their scripts.
+cluster level was laid out again from synthesis at c3a955e, 4 threads a
+stage, and lea_cluster_eco's functional ECO and lea_cluster_p512_eco's
+metal-only ECO were made again on the new layouts by their scripts. The
+layouts of the intermediate commits above were judged and dropped.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - routed, by the router (setup / hold, ps)
-     - sign-off's slack check (setup / hold, ps)
-     - record before (setup / hold, ps)
+     - after the ECO stage
    * - lea_cluster
-     - +59.9 / +8.2
-     - +61.9 / +9.4
-     - +37.3 / +9.0
+     - +44.3 / -0.0
+     - +44.3 / +13.7, 2,354 nets routed again
    * - lea_cluster_fast
-     - +50.2 / +3.1, after the ECO stage +50.1 / +12.7
-     - +53.6 / +12.1
-     - +50.8 / +7.7
+     - +26.0 / +10.0
+     - unchanged (hold above its floor of 8 ps)
    * - lea_cluster_eco
-     - +49.2 / +11.8 after the functional ECO
-     - +60.9 / +11.1
-     - +36.2 / +11.0
+     - the functional ECO on lea_cluster
+     - +44.3 / +13.7; 83 cells added, 25 removed, 222 nets with new pins
    * - lea_cluster_lp
-     - +38.5 / +10.4
-     - +29.3 / +10.3
-     - +51.4 / +9.3
+     - +15.8 / +9.8
+     - +15.7 / +16.4, 3,108 nets routed again
    * - lea_cluster_p512
-     - +69.2 / +6.9, after the ECO stage +69.1 / +15.6
-     - not run
-     - +65.4 / +15.5 (release 1.5's first layout with spares)
+     - +63.4 / +10.1
+     - +62.7 / +17.9, 4,268 nets routed again
    * - lea_cluster_p512_eco
-     - +52.4 / +15.6 after the metal-only ECO
-     - +77.9 / +15.1
-     - +31.1 / +16.1
+     - the metal-only ECO on lea_cluster_p512
+     - see below
 
-The 1.12 GHz grade routed with 3.1 ps of hold, which the ECO stage left
-alone because it repaired only negative slack. The stage now takes a hold
-floor from the grade's settings, 8 ps for this grade (90aa41b), and
-repaired it with 2,786 nets routed again. The other levels keep a floor of
-0.
+The shared ECO stage used to leave a routed cluster alone unless a slack was
+negative. It now repairs hold whenever it is under the level's floor, 8 ps
+unless a grade sets more, and up to that floor where it lies above the
+usual 10 ps margin. The 1.12 GHz grade's first new layout had routed with
+3.1 ps (sign-off's slack check: 3.6 ps), and a lower-power layout with 10.1
+ps on the router's extraction read 5.4 ps at sign-off, under its 8 ps goal,
+so lea_cluster_lp sets a floor of 15 ps, as lea_cluster_p512's own repair
+does. One intermediate lea_cluster layout failed sign-off's clocks check on
+one leaf (92 ps of clock slew at TT on the xin_ready and count[0] flops, 54
+um from their buffer); the flow has no check of its own for the clock slew
+at TT, and the final layouts pass sign-off's.
 
-lea_cluster_eco's plan on the new base changes 7 endpoints, adds 4
-registers and 69 logic cells and removes 27. The ECO added 106 cells,
-removed 27 and gave 279 nets new pins, within the level's goals of 146, 34
-and 782.
+lea_cluster_eco's plan on the new base changes 7 endpoints; the ECO added 83
+cells and removed 25, within the level's goals of 146 and 34, and sign-off
+counts 327 nets rerouted against 782. The frozen check's exceptions are the
+plan's removed cells and new registers, whose generated names follow the
+base's netlist, so the list now names the new plan's 25 cells and 4
+registers (51ba9f3); with the old list the first run failed frozen.
 
-The known break's plan read four nets that the new base does not have: the
-core reset and its complement (now the synchronizer's select), settled and
-the STATUS write. The plan now takes the select, makes settled from the
-base's idle count term with one spare AND2, clears KNOWN through a NAND2 of
-the active-high STATUS write, and reads IRQ_EN and ID through the base's
-own offset decodes, which kept the touched nets at 73 against a ceiling of
-74. It takes 33 of 504 spares in islands 10 to 14, and no AND2 or AO21 is
-left there. The metal-only route closed on the first attempt with no router
-marker off M9, and its new paths have +126.6 ps of setup at SS and +59.6 ps
-of hold at FF.
+Each new synthesis of lea_cluster_p512 regroups the terms that the known
+break's plan reads by function, so the plan was mapped again on each base.
+On the final base it takes the synchronizer's output as before, settled as
+an AND3 (a spare AND4 with one input tied) of the base's idle2 & idle1 with
+two QN nets, the IRQ_EN read select as an AND3 of the base's offset term, and
+the ID select as a NAND3 with an inverter. It takes 33 of 525 spares and
+touches 76 nets (30 new, 28 that gain a pin, 18 that lose one), two more
+than on release 1.5's base; the level's rerouted-nets ceiling, which is the
+plan's count on its base, is 76. All 13,535 endpoints agree with the
+synthesis of the patched RTL, and the doctored patch still fails. The
+metal-only route closed with no router marker off M9, and every new next
+state has at least +102.2 ps of setup at SS and +63.5 ps of hold at FF
+(reports/eco_paths.rpt); the finish session warns of 8 places where a
+touched net runs inside the spacing of a clock net's non-default rule,
+which the held clocks lose in the routing sessions. Setup and hold of the
+level by the router are +62.6 and +17.9 ps.
 
 Sign-off
 --------
 
-To be filled from the runs below.
+Each level was signed off whole with ``--record`` in the working checkout,
+one run at a time at 14 threads, on the layouts of c3a955e. The record rows
+of each level in runs/signoff.csv are renewed, and the excerpts are in
+signoff/reports/head/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - verdict and steps
+     - figures
+   * - ``make signoff``
+     - lea_tile and lea_cluster SIGNOFF PASS (30 checks); 32 of 32 steps, 1,725 s
+     - setup +51.9, hold +13.2 ps; flat +40.5 / +8.4 ps; 151.4 mW; grid 1.35%, worst tile instance 1.78%; mutants 29 of 30, 20 of 20
+   * - ``make signoff-lp``
+     - lea_tile_lp and lea_cluster_lp SIGNOFF PASS (31 checks); 36 of 38 steps, 1,866 s
+     - setup +24.4, hold +16.0 ps; 142.7 mW (goal 143.1); grid 1.35%, worst tile instance 1.77%; mutants 27 of 30, 20 of 20. Flat timing fails (setup +14.6 ps against 20) and so does the clock insertion (503.4 / 361.8 / 281.6 ps against 459 / 327 / 252 ps within 10)
+   * - ``make signoff-p512``
+     - lea_tile_lp and lea_cluster_p512 SIGNOFF PASS (31 checks); 25 of 27 steps, 1,720 s
+     - setup +65.6, hold +17.1 ps (goal 10); flat +60.8 / +4.2 ps; 148.7 mW; grid 1.29%, worst tile instance 1.81%; mutants 27 of 30, 20 of 20. The clock insertion fails (473.3 ps at SS against 459 within 10), and its failing case, which moves the reference by 20 ps, misses its planted fault
+   * - ``make signoff-eco``
+     - lea_tile and lea_cluster_eco SIGNOFF PASS (31 checks); 32 of 32 steps, 1,581 s
+     - setup +51.9, hold +13.2 ps; flat +40.6 / +8.4 ps; 83 cells added, 25 removed, 0 moved and resized, 327 nets rerouted (at most 146, 34, 0, 0 and 782); 151.4 mW; grid 1.35%, worst tile instance 1.78%; mutants 29 of 30, 20 of 20
+   * - ``make signoff-p512-eco``
+     - not finished at this commit
+     - 
+   * - ``make signoff-fast``
+     - not run
+     - sign-off's slack check on the new layout fails removal in shift mode at FF by 0.26 ps, from fabric_rst_n to the clear of u_fabric_rst_core's first stage::
+
+          fail removal/shift/FF: -0.000257 ns (at least 0), fabric_rst_n to u_ahb_bridge.u_fabric_rst_core.reset_stage1_q$_DFF_PP0_/RESETN; 2 of 8 endpoints miss
+
+The lower-power cluster's tree reaches the tiles' clock pins at 282 ps at SS
+in the layouts of c3a955e, in lea_cluster's as well (insertion 474.8 ps),
+against 244 to 252 ps in the layouts of f13db93; the 1.12 GHz grade and the
+derivative stayed at 244 and 241 ps. The cause was not found.
+
+Not done
+--------
+
+* lea_cluster_fast has no passing layout with the new synchronizer. The
+  stages' clear acts only in test mode, where the pin reaches it with no
+  clock tree, and the shortest such path misses removal at FF; the next
+  layout needs a delay on the stages' clear nets or a repair that sees the
+  miss.
+* lea_cluster_lp's flat setup and clock insertion, and lea_cluster_p512's
+  clock insertion, miss their own checks, and lea_cluster_p512's flat hold
+  (+4.2 ps) is under the 10 ps of release 1.5's review.
+* No level at HEAD has a ``--release`` run in a fresh clone, and no hand-off
+  of the new layouts is written.
+* The reset skew test models skew on each flop's input of a generic netlist,
+  with zero-delay logic and no metastability, and stands in for the register
+  block.
