@@ -207,8 +207,8 @@ signoff/reports/head/.
      - lea_tile and lea_cluster_eco SIGNOFF PASS (31 checks); 32 of 32 steps, 1,581 s
      - setup +51.9, hold +13.2 ps; flat +40.6 / +8.4 ps; 83 cells added, 25 removed, 0 moved and resized, 327 nets rerouted (at most 146, 34, 0, 0 and 782); 151.4 mW; grid 1.35%, worst tile instance 1.78%; mutants 29 of 30, 20 of 20
    * - ``make signoff-p512-eco``
-     - not finished at this commit
-     - 
+     - lea_tile_lp and lea_cluster_p512_eco SIGNOFF PASS (31 checks); 24 of 26 steps, 1,654 s
+     - setup +65.5, hold +17.3 ps (goal 8); flat +59.4 / +4.7 ps; 0 cells added, removed, moved or resized, 76 nets rerouted (at most 76); 148.7 mW; grid 1.29%, worst tile instance 1.81%; mutants 27 of 30, 19 of 20 (control 103). The base's clock insertion fails as at lea_cluster_p512, with its failing case
    * - ``make signoff-fast``
      - not run
      - sign-off's slack check on the new layout fails removal in shift mode at FF by 0.26 ps, from fabric_rst_n to the clear of u_fabric_rst_core's first stage::
@@ -225,12 +225,17 @@ Not done
 
 * lea_cluster_fast has no passing layout with the new synchronizer. The
   stages' clear acts only in test mode, where the pin reaches it with no
-  clock tree, and the shortest such path misses removal at FF; the next
-  layout needs a delay on the stages' clear nets or a repair that sees the
-  miss.
-* lea_cluster_lp's flat setup and clock insertion, and lea_cluster_p512's
-  clock insertion, miss their own checks, and lea_cluster_p512's flat hold
-  (+4.2 ps) is under the 10 ps of release 1.5's review.
+  clock tree, and the shortest such path misses removal at FF. In sign-off's
+  path the pin arrives with the shift constraints' input delay at 237 ps,
+  reaches the clear of u_fabric_rst_core's first stage 68 ps later through a
+  buffer and the clear's OR, and that flop's clock arrives at 275 ps, so
+  removal misses by 0.26 ps; the router's own figures gave the level 10 ps
+  of hold. The next layout needs a delay on the stages' clear nets or a
+  repair that sees the miss.
+* lea_cluster_lp's flat setup and clock insertion, and the clock insertion
+  of lea_cluster_p512 and lea_cluster_p512_eco, miss their own checks, and
+  lea_cluster_p512's flat hold (+4.2 ps) is under the 10 ps of release 1.5's
+  review.
 * No level at HEAD has a ``--release`` run in a fresh clone, and no hand-off
   of the new layouts is written.
 * The reset skew test models skew on each flop's input of a generic netlist,
