@@ -220,6 +220,9 @@ in the layouts of c3a955e, in lea_cluster's as well (insertion 474.8 ps),
 against 244 to 252 ps in the layouts of f13db93; the 1.12 GHz grade and the
 derivative stayed at 244 and 241 ps. The cause was not found.
 
+``.ci/run`` in a fresh clone of bdf9d55 with an emptied environment passed
+1 and 36 steps in 864 s, with reset-skew and reset-skew-bad among them.
+
 Not done
 --------
 
