@@ -42,16 +42,50 @@ extract_parasitics -for_timing
 set test_controls [get_ports {scan_en test_mode}]
 proc violations {} {
     global test_controls
-    set found [list setup [format %.1f [sta::worst_slack -max]] hold [format %.1f [sta::worst_slack -min]]]
+    set found [list setup [format %.1f [sta::worst_slack -max]] hold [format %.1f [sta::worst_slack -min]] \
+        removal [format %.1f [worst_removal]]]
     unset_case_analysis $test_controls
     lappend found slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]
     set_case_analysis 0 $test_controls
     return $found
 }
 
+# removal
+# the synchronizers' stages are cleared only in test mode, where a reset pin
+# reaches the clears with no tree while the stages' clocks come through it,
+# and sign-off takes the pin's input delay at a mean clock arrival of its
+# own: on lea_cluster_fast's layout of c3a955e that lay 16 ps earlier than
+# the router's, and removal held 13.4 ps here and -0.3 ps at sign-off. so the
+# clears keep a floor of their own, and one below it gets a delay buffer
+# ahead of its stages, at most removal_steps in a row. in functional mode
+# the clear is a constant, so the delay costs no timing there.
+set removal_floor 25
+set removal_buffer BUFx2_ASAP7_75t_R
+set removal_steps 3
+proc clear_pins {} {
+    get_pins -hierarchical -filter "name == RESETN || name == SETN" *
+}
+proc worst_removal {} {
+    set worst ""
+    foreach pin [clear_pins] {
+        set slack [get_property $pin slack_min]
+        if {$slack eq "" || ![string is double $slack]} {
+            error "no removal slack at [get_full_name $pin]"
+        }
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        error "no asynchronous clear or set pin found"
+    }
+    return $worst
+}
+
 proc clean {found} {
-    global hold_floor
+    global hold_floor removal_floor
     expr {[dict get $found setup] >= 0 && [dict get $found hold] >= $hold_floor
+        && [dict get $found removal] >= $removal_floor
         && [dict get $found slew] == 0 && [dict get $found capacitance] == 0}
 }
 
@@ -100,6 +134,48 @@ repair_design -case_ports -slew_margin $slew_margin
 set_case_analysis 0 $test_controls
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# each clear below the removal floor gets a buffer ahead of all the pins
+# of its net, placed at their mean, until it holds the floor
+set removal_added 0
+for {set step 0} {$step < $removal_steps} {incr step} {
+    set nets {}
+    foreach pin [clear_pins] {
+        if {[get_property $pin slack_min] >= $removal_floor} continue
+        set iterm [$block findITerm [get_full_name $pin]]
+        dict set nets [[$iterm getNet] getName] 1
+    }
+    if {![dict size $nets]} break
+    foreach name [dict keys $nets] {
+        set net [$block findNet $name]
+        set loads [lmap iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] ni {RESETN SETN}} continue
+            set iterm
+        }]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $removal_buffer] removal_delay_$removal_added]
+        set delayed [odb::dbNet_create $block removal_delay_${removal_added}_net]
+        set xs {}
+        set ys {}
+        foreach load $loads {
+            lassign [$load getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+            $load disconnect
+            $load connect $delayed
+        }
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $delayed
+        $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+            [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+        $inst setPlacementStatus PLACED
+        puts $summary "removal: removal_delay_$removal_added ahead of [llength $loads] clear pins of $name"
+        incr removal_added
+    }
+    # the new nets have no wire yet, so their delay is read as pins alone
+    # until the route; the buffers sit beside the pins they drive
+    detailed_placement
+}
 detailed_placement
 
 # every net whose pins were added, moved or resized loses its wires, so
