@@ -37,19 +37,19 @@ lea_cluster_fast,bench_cycles,768
 lea_cluster_fast,bench_tile_evals_per_cycle,128
 lea_cluster_fast,bench_workload_from_ns,11731
 lea_cluster_fast,bench_workload_to_ns,12417
-lea_cluster_fast,cell_area_um2,2884.1
+lea_cluster_fast,cell_area_um2,3162.64
 lea_cluster_fast,core_area_um2,42691.1
 lea_cluster_fast,die_area_um2,126890
-lea_cluster_fast,excepted_endpoints,1216
+lea_cluster_fast,excepted_endpoints,1224
 lea_cluster_fast,exceptions,15
-lea_cluster_fast,hold_slack_ns,0.007713
+lea_cluster_fast,hold_slack_ns,0.009552
 lea_cluster_fast,max_delays_ns,13.393
 lea_cluster_fast,period_ns,0.893
-lea_cluster_fast,power_mw,157.564
-lea_cluster_fast,setup_slack_ns,0.050776
-lea_cluster_fast,synth_cells,11476
+lea_cluster_fast,power_mw,158.38
+lea_cluster_fast,setup_slack_ns,0.037706
+lea_cluster_fast,synth_cells,11477
 lea_cluster_fast,timed_endpoints,20212
-lea_cluster_fast,wire_length_um,591255
+lea_cluster_fast,wire_length_um,626599
 lea_cluster_lp,bench_cycles,768
 lea_cluster_lp,bench_tile_evals_per_cycle,128
 lea_cluster_lp,bench_workload_from_ns,11794
