@@ -101,7 +101,10 @@ foreach inst [$block getInsts] {
 # clock trees
 set cts_buffers {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set cts_root_buffer BUFx12_ASAP7_75t_R
-set cts_max_skew 30
+# a grade may set its own skew limit (settings.tcl and the grade's file)
+if {![info exists cts_max_skew]} {
+    set cts_max_skew 30
+}
 set cts_max_slew 50
 set cts_leaf_size 40
 estimate_parasitics -placement
@@ -218,7 +221,13 @@ foreach load $register_loads {
     $load disconnect
     $load connect $port_buffer_net
 }
-set tile_root_net [place_clock_buffer $block $tile_branch_buffer clkbuf_tile_root $port_buffer_net $centre_x $centre_y]
+# a grade whose tile has a deeper tree of its own may feed the branch's root
+# from the port's net, ahead of the port buffer (tile_branch_from_port)
+if {![info exists tile_branch_from_port]} {
+    set tile_branch_from_port 0
+}
+set tile_feed_net [expr {$tile_branch_from_port ? $port_net : $port_buffer_net}]
+set tile_root_net [place_clock_buffer $block $tile_branch_buffer clkbuf_tile_root $tile_feed_net $centre_x $centre_y]
 
 set columns {}
 foreach pin $tile_clock_pins {
@@ -357,6 +366,7 @@ proc undo_delay {inst} {
 }
 
 set port_buffer_net [[[$block findInst clkbuf_port] findITerm Y] getNet]
+set tile_feed_net [[[$block findInst clkbuf_tile_root] findITerm A] getNet]
 set tile_head [[$block findInst clkbuf_tile_root] findITerm A]
 proc balance_error {} {
     expr {max(abs([branch_offset slow]), abs([branch_offset fast]))}
@@ -369,7 +379,7 @@ set error [balance_error]
 puts $balance_log [format "start: spine - tile %.1f ps slow, %.1f ps fast" $offset [branch_offset fast]]
 for {set step 0} {$step < $balance_steps} {incr step} {
     if {$offset > 0} {
-        set inst [delay_ahead $block $port_buffer_net [list $tile_head] clkbuf_tile_delay_$step]
+        set inst [delay_ahead $block $tile_feed_net [list $tile_head] clkbuf_tile_delay_$step]
         set tile_head [$inst findITerm A]
     } else {
         set loads [lmap iterm [$port_buffer_net getITerms] {

@@ -84,3 +84,10 @@ set spare_halo_slack 0.5
 # the routed cluster is repaired whenever hold at FF on the flow's own
 # extraction is under eco_hold_margin, and the repair aims at it
 set eco_hold_margin 15.0
+
+# clock tree
+# as lea_cluster_lp (flow/cluster/lp.tcl), on whose lea_tile_lp it is built:
+# the clock insertion stays within 10 ps of release 1.0's, and the spine's
+# registers are balanced to the tiles'
+set cts_max_skew 60
+set tile_branch_from_port 1
