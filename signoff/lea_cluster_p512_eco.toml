@@ -127,5 +127,5 @@ figure = "cells_resized"   # no cell changes its master
 max = 0
 
 [[goal]]
-figure = "nets_rerouted"   # the plan's 76 touched nets on the base laid out with the reset synchronizer of commit f13db93: 30 new, 28 that gain a pin and 18 that lose one, each routed whole; every other net is held
-max = 76
+figure = "nets_rerouted"   # the plan's 75 touched nets on the base laid out with the clock tree of commit c09bbb4: 30 new, 27 that gain a pin and 18 that lose one, each routed whole; every other net is held
+max = 75
