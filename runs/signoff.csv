@@ -54,19 +54,19 @@ lea_cluster_lp,bench_cycles,768
 lea_cluster_lp,bench_tile_evals_per_cycle,128
 lea_cluster_lp,bench_workload_from_ns,11794
 lea_cluster_lp,bench_workload_to_ns,12518
-lea_cluster_lp,cell_area_um2,3106.4
+lea_cluster_lp,cell_area_um2,2932.48
 lea_cluster_lp,core_area_um2,42691.1
 lea_cluster_lp,die_area_um2,126890
 lea_cluster_lp,excepted_endpoints,1232
 lea_cluster_lp,exceptions,15
-lea_cluster_lp,hold_slack_ns,0.015983
+lea_cluster_lp,hold_slack_ns,0.017588
 lea_cluster_lp,max_delays_ns,13.443
 lea_cluster_lp,period_ns,0.943
-lea_cluster_lp,power_mw,142.709
-lea_cluster_lp,setup_slack_ns,0.024392
+lea_cluster_lp,power_mw,142.067
+lea_cluster_lp,setup_slack_ns,0.038059
 lea_cluster_lp,synth_cells,11517
 lea_cluster_lp,timed_endpoints,20228
-lea_cluster_lp,wire_length_um,667739
+lea_cluster_lp,wire_length_um,659571
 lea_cluster_p512,bench_cycles,2048
 lea_cluster_p512,bench_tile_evals_per_cycle,128
 lea_cluster_p512,bench_workload_from_ns,683199
