@@ -71,19 +71,19 @@ lea_cluster_p512,bench_cycles,2048
 lea_cluster_p512,bench_tile_evals_per_cycle,128
 lea_cluster_p512,bench_workload_from_ns,683199
 lea_cluster_p512,bench_workload_to_ns,685130
-lea_cluster_p512,cell_area_um2,3927.71
+lea_cluster_p512,cell_area_um2,3961.75
 lea_cluster_p512,core_area_um2,42691.1
 lea_cluster_p512,die_area_um2,126890
 lea_cluster_p512,excepted_endpoints,1368
 lea_cluster_p512,exceptions,15
-lea_cluster_p512,hold_slack_ns,0.017136
+lea_cluster_p512,hold_slack_ns,0.016994
 lea_cluster_p512,max_delays_ns,13.443
 lea_cluster_p512,period_ns,0.943
-lea_cluster_p512,power_mw,148.655
-lea_cluster_p512,setup_slack_ns,0.06562
+lea_cluster_p512,power_mw,148.631
+lea_cluster_p512,setup_slack_ns,0.060015
 lea_cluster_p512,synth_cells,17204
 lea_cluster_p512,timed_endpoints,27032
-lea_cluster_p512,wire_length_um,514143
+lea_cluster_p512,wire_length_um,515562
 lea_cluster_p512_eco,bench_cycles,2048
 lea_cluster_p512_eco,bench_tile_evals_per_cycle,128
 lea_cluster_p512_eco,bench_workload_from_ns,683199
