@@ -88,19 +88,19 @@ lea_cluster_p512_eco,bench_cycles,2048
 lea_cluster_p512_eco,bench_tile_evals_per_cycle,128
 lea_cluster_p512_eco,bench_workload_from_ns,683199
 lea_cluster_p512_eco,bench_workload_to_ns,685130
-lea_cluster_p512_eco,cell_area_um2,3927.71
+lea_cluster_p512_eco,cell_area_um2,3961.75
 lea_cluster_p512_eco,core_area_um2,42691.1
 lea_cluster_p512_eco,die_area_um2,126890
 lea_cluster_p512_eco,excepted_endpoints,1374
 lea_cluster_p512_eco,exceptions,15
-lea_cluster_p512_eco,hold_slack_ns,0.017338
+lea_cluster_p512_eco,hold_slack_ns,0.016994
 lea_cluster_p512_eco,max_delays_ns,13.443
 lea_cluster_p512_eco,period_ns,0.943
-lea_cluster_p512_eco,power_mw,148.657
-lea_cluster_p512_eco,setup_slack_ns,0.065491
+lea_cluster_p512_eco,power_mw,148.633
+lea_cluster_p512_eco,setup_slack_ns,0.059882
 lea_cluster_p512_eco,synth_cells,17211
 lea_cluster_p512_eco,timed_endpoints,27038
-lea_cluster_p512_eco,wire_length_um,514892
+lea_cluster_p512_eco,wire_length_um,516323
 lea_tile,bench_cycles,3026
 lea_tile,bench_port_latency_cycles,6
 lea_tile,bench_reuse_distance_cycles,3
