@@ -40,10 +40,11 @@ except = [
     "_21299_",
     "_21461_",
     "_21462_",
+    "hold14714",
     "rebuffer5527",
-    "rebuffer9229",
-    "rebuffer9230",
-    "remap10257",
+    "rebuffer9206",
+    "rebuffer9207",
+    "remap10375",
     "u_regs.break_bit$_DFF_P_",
     "u_regs.break_mode$_DFFE_PP_",
     "u_regs.irq_en[3]$_DFFE_PP_",

@@ -101,9 +101,11 @@ foreach inst [$block getInsts] {
 # clock trees
 set cts_buffers {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set cts_root_buffer BUFx12_ASAP7_75t_R
-# a grade may set its own skew limit (settings.tcl and the grade's file)
+# at a limit of 30 ps the builder kept back 55 ps for legalizing and routing
+# and built the register tree 80 to 120 ps deeper for 7 to 16 ps less skew; a
+# grade may set its own limit
 if {![info exists cts_max_skew]} {
-    set cts_max_skew 30
+    set cts_max_skew 60
 }
 set cts_max_slew 50
 set cts_leaf_size 40

@@ -13,3 +13,8 @@ set sdc_figures {
 set port_regions {
     east {u_xout_fifo.xout_data* u_xout_fifo.xout_valid* u_xout_fifo.read_ptr* u_xout_fifo.count* u_xout_fifo.level*}
 }
+
+# clock tree
+# the grade was laid out and signed off with the builder's earlier skew
+# limit, and its insertion has no target beyond its own record
+set cts_max_skew 30
