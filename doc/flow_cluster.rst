@@ -457,8 +457,14 @@ tree is built. Left on it, the tiles went onto the builder's macro tree five
 buffers deep (308 ps at SS), and the spine's registers then waited a tile's
 insertion delay of about 208 ps behind them, so the tree was about 500 ps
 deep. The builder now makes the register tree alone, with BUFx8, BUFx12 and
-BUFx16f, a BUFx12 root, at most 30 ps of skew, a slew aim of 50 ps and leaves
-of up to 40 registers.
+BUFx16f, a BUFx12 root, a skew limit of 60 ps, a slew aim of 50 ps and leaves
+of up to 40 registers. At a limit of 30 ps it kept back 53 to 55 ps for
+legalizing and routing, more than the limit, and built the register tree 80
+to 120 ps deeper for 7 to 16 ps less skew (lea_cluster: 476 to 504 ps deep
+with 28 ps of skew, against 393 to 437 ps with 44 ps); the branch balance
+below then put the spine's registers behind the tiles' and the insertion
+moved 14 to 44 ps past release 1.0's. lea_cluster_fast, laid out and signed
+off before, keeps 30 ps (``cts_max_skew`` in its grade file).
 
 A BUFx16f at the spine's top edge, under the channel from the port, then
 drives the register tree and a branch to the tiles. The branch has a root at
@@ -471,6 +477,12 @@ spine's mean register arrival and the tiles' (pin arrival plus the view's
 clock tree path) shrinks. reports/cts_balance.rpt lists each step, and
 reports/cts_insertion.rpt the arrivals. The trials that led to this tree are
 recorded in the cluster clock trunk run record.
+
+``lea_cluster_lp`` and ``lea_cluster_p512`` carry lea_tile_lp, whose own tree
+is about 35 ps deeper at SS than lea_tile's, while their insertion stays
+within 10 ps of release 1.0's. Their tile branch's root is fed from the
+port's net, ahead of the port buffer (``tile_branch_from_port``), which
+brings the tiles' pins 7 ps earlier.
 
 Each SRAM clock pin then gets a buffer of its own beside it, a copy of the
 register tree's leaf buffer that passes nearest, fed from that buffer's
@@ -504,10 +516,20 @@ ECO, layout and views
 ---------------------
 
 The ECO stage counts setup, hold, slew and load on the extracted routed
-cluster, with the test controls free for the last two. With nothing
+cluster, with the test controls free for the last two, and the removal
+slack at every asynchronous clear. Hold counts as clean from the level's
+floor (8 ps, 15 ps for lea_cluster_lp) and removal from 25 ps. With nothing
 violated it copies the routed database through unchanged, as in runs 10,
 12, 15 and 17 of the back end. Otherwise it repairs, reroutes the nets whose
 pins changed, fills and checks.
+
+The synchronizers' stages are cleared only in test mode, where a reset pin
+reaches the clears with no tree while the stages' clocks come through it.
+Sign-off takes the pin's input delay at a mean clock arrival of its own,
+which on lea_cluster_fast's layout lay 16 ps earlier than the router's:
+removal held 13.4 ps here and -0.3 ps at sign-off. A clear net below the
+floor therefore gets a BUFx2 ahead of its pins, at most three in a row; in
+functional mode the clear is a constant, so the delay costs nothing there.
 
 The GDS is streamed from the ECO DEF in KLayout and merged with the tile's
 GDS. The tile's copies of the kit cells go back to the kit's cells of the
@@ -791,10 +813,13 @@ hold with 10 ps of margin on estimated wires, and release 1.4's routed
 cluster came out at +6.2 ps on the flow's extraction and +6.6 ps at
 sign-off, its worst path a scan hop in the output stream buffer. Under
 ``GRADE=p512`` the ECO stage is ``flow/cluster/p512_repair.tcl``, the shared
-``eco.tcl`` with one difference: hold counts as clean only from
-``eco_hold_margin`` (15 ps) up, and the repair aims at that margin on
-extracted wires. The 5 ps above the goal cover the rerouting of the repaired
-nets and flat timing, which reads hold at the output ports against a tile's
+``eco.tcl`` as it stood before the removal floor, with one difference:
+hold counts as clean only from ``eco_hold_margin`` (15 ps) up, and the
+repair aims at that margin on extracted wires. On the level's layout at
+c09bbb4 the clears hold 26.6 ps of removal or more by the router's
+extraction, above that floor, and sign-off's removal check judges them.
+The 5 ps above the goal cover the rerouting of the repaired nets and flat
+timing, which reads hold at the output ports against a tile's
 register clock and came out 4.6 ps below the level's figure. The
 stage also writes ``reports/spares_routed.tsv``, and ``make GRADE=p512
 scan-cluster`` shifts through the ECO stage's netlist, which holds this

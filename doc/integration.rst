@@ -105,7 +105,9 @@ Clocks
 
 The insertion delay is the mean arrival from the pin at the cluster's own
 registers, as the cluster's sign-off measures it. The tiles' registers are
-balanced to it when the tree is built, to within 3 ps at SS and FF. The two clocks are asynchronous and
+balanced to them when the tree is built, in steps of one buffer (about 30 ps
+at SS and 16 ps at FF), and end within 15 ps of them at SS and FF by the
+clock tree stage's estimate. The two clocks are asynchronous and
 need not be balanced against each other. The chip's tree must deliver each
 clock to its pin at the latency that the chip's timing of these budgets
 assumes. Corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
