@@ -109,6 +109,8 @@ define input_hash
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
+comma := ,
+
 # a failing case passes only when its check failed for the reason planted:
 # the check's output must hold the expected failure, so that a check that
 # could not run (a missing tool or file, a crash) does not count as caught.
@@ -474,7 +476,7 @@ CI_STEPS = signoff-ci-tile signoff-ci-cluster signoff-ci-fast signoff-ci-eco sig
 	check-floorplan check-floorplan-bad equiv-tile equiv-tile-bad scan-tile scan-tile-bad slvt-tile slvt-tile-bad early-tile \
 	views-tile place-cluster check-placed-cluster check-cluster-floorplan check-cluster-floorplan-bad \
 	early-cluster xcheck xcheck-bad reset-skew reset-skew-bad grade-files grade-files-bad signoff-ci-p512 p512-files p512-files-bad \
-	signoff-ci-p512-eco formal-stage-first formal-stage-first-bad
+	signoff-ci-p512-eco formal-stage-first formal-stage-first-bad formal-stage-first-base formal-stage-first-base-bad
 # the cluster's mutants are the longest step (about 20 minutes at 8 threads):
 # they run in a lane of their own beside the rest
 CI_LANE1 = signoff-ci-cluster
@@ -1059,7 +1061,19 @@ formal-stage-first-bad: $(LP_SRC)/applied
 	@mkdir -p $(LP_BUILD)/formal
 	@if tests/formal/stage_first/run.sh --bad > $(LP_BUILD)/formal/stage_first_bad.log 2>&1; then \
 		echo "the proof passed a marker that takes bundle_last"; exit 1; fi
-	$(call planted,$(LP_BUILD)/formal/stage_first_bad.log,^FAIL stage_first --bad: counterexample, [a-z_]* differs in step [0-9]*)
+	$(call planted,$(LP_BUILD)/formal/stage_first_bad.log,^FAIL stage_first --bad: counterexample$(comma) [a-z_]* differs in step [0-9]*)
+	@echo "the proof failed on a marker that takes bundle_last, as it must"
+
+# the same two on release 1.0's sources in rtl/cluster
+.PHONY: formal-stage-first-base formal-stage-first-base-bad
+formal-stage-first-base:
+	tests/formal/stage_first/run.sh --level base
+
+formal-stage-first-base-bad:
+	@mkdir -p build/formal
+	@if tests/formal/stage_first/run.sh --level base --bad > build/formal/stage_first_base_bad.log 2>&1; then \
+		echo "the proof passed a marker that takes bundle_last"; exit 1; fi
+	$(call planted,build/formal/stage_first_base_bad.log,^FAIL stage_first --level base --bad: counterexample$(comma) [a-z_]* differs in step [0-9]*)
 	@echo "the proof failed on a marker that takes bundle_last, as it must"
 
 # release 1.2: release 1.0's tile and routed cluster first, then the ECO

@@ -9,7 +9,9 @@ module stage_first_miter #(
   input  logic [3:0]   in_count,
   input  logic [3:0]   out_count,
   input  logic [15:0]  steps,
+`ifdef STEP_BREAK
   input  logic         break_mode,
+`endif
   input  logic [4:0]   in_level,
   input  logic         in_arriving,
   input  logic [4:0]   out_level,
@@ -33,7 +35,9 @@ module stage_first_miter #(
     logic         collision;
     logic [15:0]  step_count;
     logic [15:0]  step_flags;
+`ifdef STEP_BREAK
     logic         step_break;
+`endif
     logic         imem_ce;
     logic [7:0]   imem_addr;
     logic         bundle_valid;
@@ -49,28 +53,34 @@ module stage_first_miter #(
 
   original_sequencer u_original (
     .clk (clk), .rst_n (rst_n), .start (start), .stop (stop), .prog_len (prog_len),
-    .in_count (in_count), .out_count (out_count), .steps (steps), .break_mode (break_mode),
+    .in_count (in_count), .out_count (out_count), .steps (steps),
+`ifdef STEP_BREAK
+    .break_mode (break_mode), .step_break (original.step_break),
+`endif
     .in_level (in_level), .in_arriving (in_arriving), .out_level (out_level),
     .take_row0 (take_row0), .take_row1 (take_row1), .push_row0 (push_row0), .push_row1 (push_row1),
     .vs_field (vs_field), .exp_write (exp_write), .exp_addr (exp_addr), .exp_word (exp_word),
     .flag_unknown (flag_unknown), .flag_changed (flag_changed),
     .running (original.running), .run_done (original.run_done), .count_error (original.count_error),
     .collision (original.collision), .step_count (original.step_count), .step_flags (original.step_flags),
-    .step_break (original.step_break), .imem_ce (original.imem_ce), .imem_addr (original.imem_addr),
+    .imem_ce (original.imem_ce), .imem_addr (original.imem_addr),
     .bundle_valid (original.bundle_valid), .vs_ce (original.vs_ce), .vs_we (original.vs_we),
     .vs_addr (original.vs_addr), .vs_wdata (original.vs_wdata), .vs_hit (original.vs_hit)
   );
 
   mutant_sequencer u_mutant (
     .clk (clk), .rst_n (rst_n), .start (start), .stop (stop), .prog_len (prog_len),
-    .in_count (in_count), .out_count (out_count), .steps (steps), .break_mode (break_mode),
+    .in_count (in_count), .out_count (out_count), .steps (steps),
+`ifdef STEP_BREAK
+    .break_mode (break_mode), .step_break (mutant.step_break),
+`endif
     .in_level (in_level), .in_arriving (in_arriving), .out_level (out_level),
     .take_row0 (take_row0), .take_row1 (take_row1), .push_row0 (push_row0), .push_row1 (push_row1),
     .vs_field (vs_field), .exp_write (exp_write), .exp_addr (exp_addr), .exp_word (exp_word),
     .flag_unknown (flag_unknown), .flag_changed (flag_changed),
     .running (mutant.running), .run_done (mutant.run_done), .count_error (mutant.count_error),
     .collision (mutant.collision), .step_count (mutant.step_count), .step_flags (mutant.step_flags),
-    .step_break (mutant.step_break), .imem_ce (mutant.imem_ce), .imem_addr (mutant.imem_addr),
+    .imem_ce (mutant.imem_ce), .imem_addr (mutant.imem_addr),
     .bundle_valid (mutant.bundle_valid), .vs_ce (mutant.vs_ce), .vs_we (mutant.vs_we),
     .vs_addr (mutant.vs_addr), .vs_wdata (mutant.vs_wdata), .vs_hit (mutant.vs_hit)
   );
@@ -108,7 +118,9 @@ module stage_first_miter #(
       collision_equal: assert (original.collision == mutant.collision);
       step_count_equal: assert (original.step_count == mutant.step_count);
       step_flags_equal: assert (original.step_flags == mutant.step_flags);
+`ifdef STEP_BREAK
       step_break_equal: assert (original.step_break == mutant.step_break);
+`endif
       imem_ce_equal: assert (original.imem_ce == mutant.imem_ce);
       imem_addr_equal: assert (original.imem_addr == mutant.imem_addr);
       bundle_valid_equal: assert (original.bundle_valid == mutant.bundle_valid);

@@ -1,21 +1,27 @@
 #!/bin/bash
-# control mutant 103 of lea_cluster_lp, stage_first's reset held off, proved to
-# change no output of lea_sequencer on the lower-power sources (build/lp/src).
+# control mutant 103 of lea_cluster_lp and the same fault in lea_cluster,
+# stage_first's reset held off, proved to change no output of lea_sequencer on
+# the lower-power sources (build/lp/src) or, with --level base, on release
+# 1.0's (rtl/cluster).
 # --bad runs the same proof on a mutant whose marker takes bundle_last, which
 # must end in a counterexample.
 set -u
 cd "$(dirname "$0")/../../.."
 
 bad=0
-if [ "${1:-}" = "--bad" ]; then
-  bad=1
-fi
+level=lp
+usage=""
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --bad) bad=1 ;;
+    --level) level=${2:-}; shift ;;
+    *) usage="unknown option '$1'" ;;
+  esac
+  shift
+done
 
-name=stage_first$([ $bad -eq 1 ] && echo " --bad")
+name=stage_first$([ "$level" != lp ] && echo " --level $level")$([ $bad -eq 1 ] && echo " --bad")
 here=tests/formal/stage_first
-src=build/lp/src/rtl/cluster
-work=build/lp/formal/stage_first$([ $bad -eq 1 ] && echo _bad)
-design=designs/lea_cluster_lp.json
 limit=${FORMAL_TIMEOUT:-600}
 
 fail() {
@@ -23,10 +29,36 @@ fail() {
   exit 1
 }
 
+test -z "$usage" || fail "$usage"
+
+# sources per level
+# break_mode and step_break are the lower-power sequencer's alone, so the
+# miter carries them under STEP_BREAK
+case $level in
+  lp)
+    src=build/lp/src/rtl/cluster
+    work=build/lp/formal/stage_first$([ $bad -eq 1 ] && echo _bad)
+    design=designs/lea_cluster_lp.json
+    defines="-D STEP_BREAK"
+    ;;
+  base)
+    src=rtl/cluster
+    work=build/formal/stage_first_base$([ $bad -eq 1 ] && echo _bad)
+    design=design.json
+    defines=""
+    ;;
+  *)
+    fail "unknown level '$level', lp or base"
+    ;;
+esac
+
 for tool in sby yosys yosys-abc timeout; do
   command -v $tool > /dev/null || fail "$tool is not on PATH"
 done
-test -f build/lp/src/applied || fail "build/lp/src is missing: make lp-sources"
+if [ "$level" = lp ]; then
+  test -f build/lp/src/applied || fail "build/lp/src is missing: make lp-sources"
+fi
+test -f $design || fail "$design is missing"
 
 # shortest core reset in whole cycles (Matale-LEA specification, Resets: 20 ns)
 period=$(python3 -c "import json, sys; print(next(c['period_ns'] for c in json.load(open(sys.argv[1]))['clocks'] if c['port'] == 'core_clk'))" $design) \
@@ -53,7 +85,7 @@ changed=$(diff $src/lea_step_status.sv $work/mutant/lea_step_status.sv | grep -c
 test $changed -eq $expected || fail "the mutant changes $changed lines of lea_step_status.sv, not $expected"
 
 cp $here/miter.sv $work/
-sed "s/@reset_cycles@/$reset_cycles/" $here/stage_first.sby > $work/stage_first.sby
+sed -e "s/@reset_cycles@/$reset_cycles/" -e "s/@defines@/$defines/" $here/stage_first.sby > $work/stage_first.sby
 
 log=$work/sby.log
 begin=$SECONDS
