@@ -180,8 +180,8 @@ touched net runs inside the spacing of a clock net's non-default rule,
 which the held clocks lose in the routing sessions. Setup and hold of the
 level by the router are +62.6 and +17.9 ps.
 
-Sign-off
---------
+First sign-off
+--------------
 
 Each level was signed off whole with ``--record`` in the working checkout,
 one run at a time at 14 threads, on the layouts of c3a955e. The record rows
@@ -215,32 +215,181 @@ signoff/reports/head/.
 
           fail removal/shift/FF: -0.000257 ns (at least 0), fabric_rst_n to u_ahb_bridge.u_fabric_rst_core.reset_stage1_q$_DFF_PP0_/RESETN; 2 of 8 endpoints miss
 
-The lower-power cluster's tree reaches the tiles' clock pins at 282 ps at SS
-in the layouts of c3a955e, in lea_cluster's as well (insertion 474.8 ps),
-against 244 to 252 ps in the layouts of f13db93; the 1.12 GHz grade and the
-derivative stayed at 244 and 241 ps. The cause was not found.
+The lower-power cluster's tree reached the tiles' clock pins at 282 ps at
+SS in the layouts of c3a955e, in lea_cluster's as well (insertion 474.8
+ps), against 244 to 252 ps in the layouts of f13db93; the 1.12 GHz grade and
+the derivative stayed at 244 and 241 ps. The second round below finds the
+cause.
 
 ``.ci/run`` in a fresh clone of bdf9d55 with an emptied environment passed
 1 and 36 steps in 864 s, with reset-skew and reset-skew-bad among them.
 
+Second round: removal floor and clock tree
+------------------------------------------
+
+Removal. The first sign-off of lea_cluster_fast missed removal by 0.26 ps
+at the clear of u_fabric_rst_core's first stage, where the routed layout had
+13.4 ps on the router's extraction. In the shift constraints the pin's input delay is
+the mean clock arrival, which sign-off takes at a reference register of its
+own, 16 ps earlier than the router's. The shared ECO stage now reads removal
+at every asynchronous clear and set pin, counts a routed cluster clean only
+from 25 ps up, and puts a BUFx2 ahead of the pins of a clear net below that
+(commit 7695029). On lea_cluster_fast it added one buffer ahead of four
+clear pins (13.4 to 25.6 ps, and 1,560 nets rerouted by the repair that the
+stage then made); lea_cluster and lea_cluster_lp came out byte for byte as
+before, their hold repair having already left 40.0 and 43.4 ps.
+
+Clock insertion. The cause is the tree builder's skew limit of 30 ps. Its log
+on each cluster says that it kept back 53 to 55 ps for legalizing and
+routing, more than the limit, and it built the register tree 476
+to 504 ps deep on lea_cluster and 497 to 519 ps deep on lea_cluster_lp, with
+28 and 22 ps of skew. The spine's registers then lay 17.5 and 23.0 ps behind
+the tiles' at SS, and the branch balance put a 31 ps step ahead of the
+tiles, so that the insertion, which the spine's port registers set, stayed
+where the tree had put it. Clock tree trials from the same placement, one
+setting at a time, read at the clock tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lea_cluster_lp, clock tree stage
+     - register tree, as the builder reports it
+     - balance steps
+     - tile pins, mean at SS
+     - spine and tile registers, mean at SS
+   * - skew limit 30 ps (as laid out at c3a955e)
+     - 496.8 to 518.8 ps, skew 22.0 ps
+     - one ahead of the tiles
+     - 282.5 ps
+     - 517.8 / 525.8 ps
+   * - sink clusters of 60 (``-sink_clustering_size``)
+     - unchanged: the leaves stay bounded by the slew aim
+     - as above
+     - 282.5 ps
+     - 517.8 / 525.8 ps
+   * - skew limit 60 ps
+     - 374.7 to 404.2 ps, skew 29.4 ps
+     - three ahead of the spine's registers
+     - 248.6 ps
+     - 487.8 / 491.9 ps
+   * - skew limit 60 ps, no root buffer on the tile branch
+     - as above
+     - one ahead of the spine's registers
+     - 237.3 ps
+     - 471.6 / 480.6 ps
+   * - skew limit 60 ps, tile branch's root fed from the port's net
+     - as above
+     - two ahead of the spine's registers
+     - 241.8 ps
+     - 477.7 / 485.1 ps
+
+Dropping the branch's root buffer left the root's wire on the port buffer
+and gave 11 ps at SS but nothing at FF; feeding the root from the port's net
+gave 7 ps at both. The estimate of the clock tree stage does not foretell the
+routed insertion closely: the mean clock arrival of the 145 registers at the
+core ports by the router's extraction lay 10 to 29 ps under the stage's
+estimate in these layouts, so each candidate was routed and read there
+(``find_timing_paths`` from and to the core ports, a one-off probe, not
+kept). Routed, lea_cluster_p512 with the skew limit alone came out at 445.1
+ps at SS, and with the root fed from the port's net at 452.3 ps; lea_cluster_lp
+with both at 458.8 ps (SS) and 250.0 ps (FF).
+
+The skew limit is now 60 ps for every cluster level but lea_cluster_fast,
+which keeps 30 ps, and the lower-power tile's levels feed the tile branch's
+root from the port's net (commits c09bbb4 and efc2ba7). lea_cluster_fast's
+clock tree and ECO databases, and those of lea_cluster_lp and
+lea_cluster_p512 after the default changed, came out byte for byte as
+before. The known break's plan resolved unchanged on the new
+lea_cluster_p512 and touches 75 nets (30 new, 27 that gain a pin, 18 that
+lose one); the ceiling was set to 75 before its layout (8b7a5f6). The
+metal-only route closed with no router marker off M9, with 6 places where a
+touched net runs inside a clock net's non-default spacing. lea_cluster_eco's
+plan on the new lea_cluster removes 26 cells and adds 79 with 4 registers,
+and the frozen exceptions follow it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ECO stage, by the router (setup / hold / removal, ps)
+     - port registers' mean clock arrival by the router, SS / FF
+   * - lea_cluster
+     - +35.6 / +12.2 / +31.7, 1,888 nets routed again
+     - 456.7 / 248.1 ps (512.6 at SS by the stage's estimate)
+   * - lea_cluster_fast
+     - +27.8 / +12.3 / +25.6, 1,560 nets routed again
+     - not read
+   * - lea_cluster_lp
+     - +26.9 / +18.0 / +26.3, 3,650 nets routed again
+     - 458.8 / 250.0 ps (505.8 / 281.6 before)
+   * - lea_cluster_p512
+     - +47.4 / +17.4 (its own repair), 4,410 nets routed again
+     - 452.3 ps at SS (467.9 before)
+
+Second sign-off
+---------------
+
+Each level was signed off whole with ``--record`` in the working checkout,
+one run at a time at 10 threads. The record rows in runs/signoff.csv are
+renewed, and the excerpts are in signoff/reports/head/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target, layout
+     - verdict and steps
+     - figures
+   * - ``make signoff-fast``, c3a955e with the ECO of 7695029
+     - lea_tile_fast and lea_cluster_fast SIGNOFF PASS (30 checks); 32 of 32 steps, 1,698 s
+     - setup +37.7, hold +9.6 ps; removal in shift mode at FF +11.2 ps; flat +5.8 / +8.2 ps; 158.4 mW; grid 1.42%, worst tile instance 1.86%; mutants 29 of 30, 20 of 20
+   * - ``make signoff-lp``, c09bbb4
+     - lea_tile_lp and lea_cluster_lp SIGNOFF PASS (31 checks); 38 of 38 steps, 2,406 s
+     - setup +38.1, hold +17.6 ps (goals 20 and 8); flat +27.1 / +13.5 ps (goals 20 and 8); insertion 458.3 / 326.5 / 252.1 ps; 142.07 mW (goal 143.1); grid 1.30%, worst tile instance 1.76%; mutants 27 of 30, 20 of 20
+   * - ``make signoff-p512``, c09bbb4
+     - lea_tile_lp and lea_cluster_p512 SIGNOFF PASS (31 checks); 27 of 27 steps, 2,538 s
+     - setup +60.0, hold +17.0 ps (goal 10); flat +51.8 / +0.9 ps; insertion 457.1 / 325.7 / 253.2 ps, and its failing case fails on its planted fault; 148.63 mW; grid 1.44%, worst tile instance 1.81%; mutants 27 of 30, 20 of 20
+   * - ``make signoff-p512-eco``, the plan on c09bbb4's base
+     - lea_tile_lp and lea_cluster_p512_eco SIGNOFF PASS (31 checks); 26 of 26 steps, 2,347 s
+     - setup +59.9, hold +17.0 ps (goal 8); flat +50.0 / +1.6 ps; insertion 457.3 / 325.8 / 253.3 ps; 0 cells added, removed, moved or resized, 75 nets rerouted (at most 75); 148.63 mW; grid 1.44%, worst tile instance 1.81%; mutants 27 of 30, 19 of 20 (control 103)
+   * - ``make signoff``, efc2ba7
+     - lea_tile and lea_cluster SIGNOFF PASS (30 checks); 32 of 32 steps, 2,309 s for the cluster's run
+     - setup +40.7, hold +12.1 ps; flat +38.5 / +8.4 ps; port registers' mean clock arrival 465.5 / 332.0 / 256.1 ps; 151.69 mW; grid 1.36%, worst tile instance 1.78%; mutants 29 of 30, 19 of 20 (control 98)
+   * - ``make signoff-eco``, its plan on efc2ba7's lea_cluster
+     - lea_tile and lea_cluster_eco SIGNOFF PASS (31 checks); 32 of 32 steps, 3,047 s for the cluster's run
+     - setup +40.2, hold +12.1 ps; flat +36.7 / +8.4 ps; 79 cells added and 26 removed (at most 146 and 34), 0 moved or resized, 324 nets rerouted (at most 782); frozen, with the exceptions of the plan; 151.71 mW; grid 1.36%, worst tile instance 1.78%; mutants 29 of 30, 20 of 20
+
+lea_cluster and lea_cluster_eco were signed off at e9d3930 on a build made
+from an empty build folder: the tiles and every cluster level were laid out
+anew at 4 threads, and lea_cluster's ECO database came out byte for byte as
+laid out at efc2ba7. The flow had left control mutant 98 of lea_cluster
+alive, the reset of stage_first held off, as at release 1.3's lower-power
+level; ``make formal-stage-first-base`` proves that it changes no output of
+the sequencer on release 1.0's sources (57 s). ``make handoff`` and ``make
+handoff-eco`` then wrote and read back both levels' views. The tile's
+read-back equals release 1.0's, and the cluster's comes within 1.6 ps of
+sign-off in setup and hold at each corner. Its outputs read 15 to 39 ps
+below sign-off's, as for the earlier releases (runs/handoff_views.rst).
+
+lea_cluster_p512's flat hold at FF is +0.9 ps: the xout_data output ports,
+whose register is clocked at 237.4 ps, against the port's 0 ps hold budget,
+which the flat run takes at the clock of a tile register (281.4 ps), the
+reference nearest the mean over all registers. At the level the reference
+is a spine register and the ports hold +17 ps.
+
 Not done
 --------
 
-* lea_cluster_fast has no passing layout with the new synchronizer. The
-  stages' clear acts only in test mode, where the pin reaches it with no
-  clock tree, and the shortest such path misses removal at FF. In sign-off's
-  path the pin arrives with the shift constraints' input delay at 237 ps,
-  reaches the clear of u_fabric_rst_core's first stage 68 ps later through a
-  buffer and the clear's OR, and that flop's clock arrives at 275 ps, so
-  removal misses by 0.26 ps; the router's own figures gave the level 10 ps
-  of hold. The next layout needs a delay on the stages' clear nets or a
-  repair that sees the miss.
-* lea_cluster_lp's flat setup and clock insertion, and the clock insertion
-  of lea_cluster_p512 and lea_cluster_p512_eco, miss their own checks, and
-  lea_cluster_p512's flat hold (+4.2 ps) is under the 10 ps of release 1.5's
-  review.
-* No level at HEAD has a ``--release`` run in a fresh clone, and no hand-off
-  of the new layouts is written.
+* lea_cluster_p512's flat hold at FF is +0.9 ps, and lea_cluster_p512_eco's
+  +1.6 ps, under the 10 ps of release 1.5's review (Design review, M2); the
+  levels' own hold is +17.0 ps. The worst paths are the xout_data output
+  ports read against a tile register's clock, as above.
+* lea_cluster_fast's flat setup at SS is +5.8 ps (release 1.1: +35.6 ps);
+  the grade has no flat floor, and the path was not read.
+* The clock tree stage's estimate of the port registers' arrival lay 10 to
+  29 ps over the routed one, so the flow balances the spine against the
+  tiles and does not aim at the insertion; the insertion check on the
+  signed-off run is what holds it.
+* No level at HEAD has a ``--release`` run in a fresh clone.
 * The reset skew test models skew on each flop's input of a generic netlist,
   with zero-delay logic and no metastability, and stands in for the register
   block.

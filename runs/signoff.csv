@@ -3,36 +3,36 @@ lea_cluster,bench_cycles,768
 lea_cluster,bench_tile_evals_per_cycle,128
 lea_cluster,bench_workload_from_ns,11794
 lea_cluster,bench_workload_to_ns,12518
-lea_cluster,cell_area_um2,3010.16
+lea_cluster,cell_area_um2,3052.29
 lea_cluster,core_area_um2,42691.1
 lea_cluster,die_area_um2,126890
 lea_cluster,excepted_endpoints,1224
 lea_cluster,exceptions,15
-lea_cluster,hold_slack_ns,0.013172
+lea_cluster,hold_slack_ns,0.012106
 lea_cluster,max_delays_ns,13.443
 lea_cluster,period_ns,0.943
-lea_cluster,power_mw,151.427
-lea_cluster,setup_slack_ns,0.051884
+lea_cluster,power_mw,151.693
+lea_cluster,setup_slack_ns,0.040707
 lea_cluster,synth_cells,11542
 lea_cluster,timed_endpoints,20212
-lea_cluster,wire_length_um,665356
+lea_cluster,wire_length_um,665352
 lea_cluster_eco,bench_cycles,768
 lea_cluster_eco,bench_tile_evals_per_cycle,128
 lea_cluster_eco,bench_workload_from_ns,11794
 lea_cluster_eco,bench_workload_to_ns,12518
-lea_cluster_eco,cell_area_um2,3016.34
+lea_cluster_eco,cell_area_um2,3057.99
 lea_cluster_eco,core_area_um2,42691.1
 lea_cluster_eco,die_area_um2,126890
 lea_cluster_eco,excepted_endpoints,1232
 lea_cluster_eco,exceptions,15
-lea_cluster_eco,hold_slack_ns,0.013172
+lea_cluster_eco,hold_slack_ns,0.012114
 lea_cluster_eco,max_delays_ns,13.443
 lea_cluster_eco,period_ns,0.943
-lea_cluster_eco,power_mw,151.438
-lea_cluster_eco,setup_slack_ns,0.051879
+lea_cluster_eco,power_mw,151.705
+lea_cluster_eco,setup_slack_ns,0.040241
 lea_cluster_eco,synth_cells,11558
 lea_cluster_eco,timed_endpoints,20228
-lea_cluster_eco,wire_length_um,666037
+lea_cluster_eco,wire_length_um,665802
 lea_cluster_fast,bench_cycles,768
 lea_cluster_fast,bench_tile_evals_per_cycle,128
 lea_cluster_fast,bench_workload_from_ns,11731
