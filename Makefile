@@ -477,9 +477,10 @@ CI_STEPS = signoff-ci-tile signoff-ci-cluster signoff-ci-fast signoff-ci-eco sig
 	views-tile place-cluster check-placed-cluster check-cluster-floorplan check-cluster-floorplan-bad \
 	early-cluster xcheck xcheck-bad reset-skew reset-skew-bad grade-files grade-files-bad signoff-ci-p512 p512-files p512-files-bad \
 	signoff-ci-p512-eco formal-stage-first formal-stage-first-bad formal-stage-first-base formal-stage-first-base-bad
-# the cluster's mutants are the longest step (about 20 minutes at 8 threads):
-# they run in a lane of their own beside the rest
-CI_LANE1 = signoff-ci-cluster
+# the cluster's mutants are the longest step (about 15 minutes at 10 threads):
+# they run in a lane of their own, with a few steps that share no stage with
+# the second lane, beside the rest
+CI_LANE1 = signoff-ci-cluster signoff-ci-eco reset-skew reset-skew-bad formal-stage-first-base formal-stage-first-base-bad
 CI_LANE2 = $(filter-out $(CI_LANE1),$(CI_STEPS))
 ci:
 	scripts/ci_lanes.sh "$(CI_LANE1)" "$(CI_LANE2)"
