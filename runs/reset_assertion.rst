@@ -370,6 +370,23 @@ read-back equals release 1.0's, and the cluster's comes within 1.6 ps of
 sign-off in setup and hold at each corner. Its outputs read 15 to 39 ps
 below sign-off's, as for the earlier releases (runs/handoff_views.rst).
 
+``.ci/run`` in a fresh clone of dda6739 with an emptied environment passed
+1 and 38 steps, but in 1,791 s: the second lane ran all but the cluster's
+checks, which ended at 866 s. Its longest steps were the tile's early
+sign-off (386 s) and the ECO level's bench (347 s). Six steps that share no
+stage with the second lane moved to the first (096263a), and a fresh clone
+of 096263a passed 6 and 33 steps in 1,394 s, with the first lane at 1,324 s.
+
+At 096263a, on the same fresh build, ``make signoff-fast`` ran again with
+``--record`` at 14 threads (1,133 s for lea_tile_fast, 2,133 s for
+lea_cluster_fast) and passed 32 of 32 steps with every figure of both
+levels equal to its record, so runs/signoff.csv did not change. ``make
+handoff-fast`` then wrote and read back both levels' views. The tile reads
+within 0.6 ps of sign-off in setup and hold at each corner, and the cluster
+in hold. The cluster's setup from the views is 12 to 34 ps under sign-off's,
+because its worst path there is the xin_ready output, which sign-off counts
+among the output budgets.
+
 lea_cluster_p512's flat hold at FF is +0.9 ps: the xout_data output ports,
 whose register is clocked at 237.4 ps, against the port's 0 ps hold budget,
 which the flat run takes at the clock of a tile register (281.4 ps), the
@@ -383,8 +400,11 @@ Not done
   +1.6 ps, under the 10 ps of release 1.5's review (Design review, M2); the
   levels' own hold is +17.0 ps. The worst paths are the xout_data output
   ports read against a tile register's clock, as above.
-* lea_cluster_fast's flat setup at SS is +5.8 ps (release 1.1: +35.6 ps);
-  the grade has no flat floor, and the path was not read.
+* lea_cluster_fast's flat setup at SS is +5.8 ps (release 1.1: +35.6 ps),
+  on the xin_ready output, and its flat hold in shift mode at SS +1.3 ps,
+  from core_rst_n into u_core_reset's first stage. Both registers are
+  clocked 87 ps after the tile register at which the flat run takes the
+  port budgets. The grade has no flat floor.
 * The clock tree stage's estimate of the port registers' arrival lay 10 to
   29 ps over the routed one, so the flow balances the spine against the
   tiles and does not aim at the insertion; the insertion check on the
