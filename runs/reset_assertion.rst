@@ -387,6 +387,15 @@ in hold. The cluster's setup from the views is 12 to 34 ps under sign-off's,
 because its worst path there is the xin_ready output, which sign-off counts
 among the output budgets.
 
+``make signoff-lp`` followed in the same way (1,093 s for lea_tile_lp,
+2,725 s for lea_cluster_lp) and passed 38 of 38 steps, again with every
+figure equal to its record. ``make handoff-lp`` read both levels back within
+0.8 ps of sign-off in setup and hold at each corner, but for the tile's
+setup at SS (26.9 ps from the views, 24.0 ps signed off). lea_cluster_p512
+and lea_cluster_p512_eco were laid out on the fresh build (the known
+break's metal-only route again with no router marker off M9) but not
+signed off there, so their hand-off views are not written.
+
 lea_cluster_p512's flat hold at FF is +0.9 ps: the xout_data output ports,
 whose register is clocked at 237.4 ps, against the port's 0 ps hold budget,
 which the flat run takes at the clock of a tile register (281.4 ps), the
@@ -409,7 +418,8 @@ Not done
   29 ps over the routed one, so the flow balances the spine against the
   tiles and does not aim at the insertion; the insertion check on the
   signed-off run is what holds it.
-* No level at HEAD has a ``--release`` run in a fresh clone.
+* No level at HEAD has a ``--release`` run in a fresh clone, and
+  lea_cluster_p512 and lea_cluster_p512_eco have no hand-off views at HEAD.
 * The reset skew test models skew on each flop's input of a generic netlist,
   with zero-delay logic and no metastability, and stands in for the register
   block.
