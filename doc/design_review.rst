@@ -307,8 +307,8 @@ Release 1.5 is not released, so no finding has been run in a fresh clone.
      - Release 1.4's layout signs off at +6.6 ps hold at FF, and release 1.2's ECO round, from +9.0 ps, left 22 endpoints below 3 ps and took 22 hold buffers, because the router moves neighbouring nets and the clock trunks. A metal-only ECO has few hold buffers within reach.
      - medium
      - The base keeps at least 10 ps of hold at FF at the level and flat (a goal in its limits), the ECO level at least 8 ps, and the ECO routes only the touched nets with every other net held as special wiring.
-     - hold at FF of the base at the level and flat (``--only slack`` and ``make flat-timing``): +15.5 / +10.9 ps; the held route and the ECO level's hold
-     - in part: the base with halos holds +16.1 ps at the level and +13.5 ps flat (release clone, 5540711); the held route closes on it (OpenROAD, then the flow's router), every held net equal to the base's, and the ECO level's whole sign-offs held +16.1 ps at FF (PASS with --record at a4c027c); the base with filled halos has no passing whole sign-off yet
+     - hold at FF of the base at the level and flat (``--only slack`` and ``make flat-timing``); the held route and the ECO level's hold
+     - in part: the base with filled halos holds +17.0 ps at the level and +0.9 ps flat (lea_cluster_p512, SIGNOFF PASS with --record at f2aea1e), so the flat goal of 10 ps is missed; the held route closes on it (OpenROAD, then the flow's router), every held net equal to the base's, and the ECO level holds +17.0 ps at FF at the level and +1.6 ps flat (lea_cluster_p512_eco, SIGNOFF PASS with --record at 232aee7)
    * - M3
      - The changed flag compares each write with the entry's previous content, so a program that reuses a register entry within a step sets STEP_FLAGS[8] in every step although its network is stable, and a break on stable never fires.
      - medium

@@ -190,7 +190,8 @@ all 1. IDLE and BUSY transfers get a zero-wait OKAY response. Every accepted
 transfer is completed with wait states while the bridge carries it to the core
 domain and back, then with an OKAY or an error response. An error response is
 two cycles with ahb_hresp at 1, ahb_hreadyout at 0 in the first and 1 in the
-second. A transfer that gets an error has no effect.
+second. A transfer that gets an error has no effect, except that a write cut
+by a core reset may have landed.
 
 A transfer gets an error response when any of these holds:
 
@@ -412,7 +413,7 @@ Resets
    * - reset
      - effect at the ports
    * - core_rst_n at 0
-     - xin_ready and xout_valid are 0 from the third core_clk edge after the fall, and irq from the fourth fabric_clk edge. An AHB transfer still waiting at the third fabric_clk edge after the fall, and every transfer whose address phase ends at that edge or later, gets an error response until the core domain has left reset. An AHB transfer whose address phase ends at or before the second fabric_clk edge after core_rst_n rises gets an error response. A run in progress is abandoned. SRAMs keep their contents.
+     - xin_ready and xout_valid are 0 from the third core_clk edge after the fall, and irq from the fourth fabric_clk edge. An AHB transfer still waiting at the third fabric_clk edge after the fall, and every transfer whose address phase ends at that edge or later, gets an error response until the core domain has left reset. A write among them may have landed. An AHB transfer whose address phase ends at or before the second fabric_clk edge after core_rst_n rises gets an error response. A run in progress is abandoned. SRAMs keep their contents.
    * - fabric_rst_n at 0
      - from the third fabric_clk edge after the fall, ahb_hreadyout is 1, ahb_hresp and irq are 0, and transfers are ignored. A transfer in flight is dropped, and the core side of the bridge finishes any access it has begun and returns to idle. The sequencer and the streams run on.
    * - both
