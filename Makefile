@@ -476,7 +476,8 @@ CI_STEPS = signoff-ci-tile signoff-ci-cluster signoff-ci-fast signoff-ci-eco sig
 	check-floorplan check-floorplan-bad equiv-tile equiv-tile-bad scan-tile scan-tile-bad slvt-tile slvt-tile-bad early-tile \
 	views-tile place-cluster check-placed-cluster check-cluster-floorplan check-cluster-floorplan-bad \
 	early-cluster xcheck xcheck-bad reset-skew reset-skew-bad grade-files grade-files-bad signoff-ci-p512 p512-files p512-files-bad \
-	signoff-ci-p512-eco formal-stage-first formal-stage-first-bad formal-stage-first-base formal-stage-first-base-bad
+	signoff-ci-p512-eco formal-stage-first formal-stage-first-bad formal-stage-first-base formal-stage-first-base-bad \
+	formal-stage-first-p512 formal-stage-first-p512-bad formal-stage-first-p512-eco formal-stage-first-p512-eco-bad
 # the cluster's mutants are the longest step (about 15 minutes at 10 threads):
 # they run in a lane of their own, with a few steps that share no stage with
 # the second lane, beside the rest
@@ -1075,6 +1076,34 @@ formal-stage-first-base-bad:
 	@if tests/formal/stage_first/run.sh --level base --bad > build/formal/stage_first_base_bad.log 2>&1; then \
 		echo "the proof passed a marker that takes bundle_last"; exit 1; fi
 	$(call planted,build/formal/stage_first_base_bad.log,^FAIL stage_first --level base --bad: counterexample$(comma) [a-z_]* differs in step [0-9]*)
+	@echo "the proof failed on a marker that takes bundle_last, as it must"
+
+# the same two on each derivative's sources. the stamps are tested, not made,
+# to avoid rebuilding sources that a layout run may be reading.
+.PHONY: formal-stage-first-p512 formal-stage-first-p512-bad
+formal-stage-first-p512:
+	@test -f $(P512_SRC)/applied || { echo "$(P512_SRC) is missing: make p512-sources"; exit 1; }
+	tests/formal/stage_first/run.sh --level p512
+
+formal-stage-first-p512-bad:
+	@test -f $(P512_SRC)/applied || { echo "$(P512_SRC) is missing: make p512-sources"; exit 1; }
+	@mkdir -p $(P512_BUILD)/formal
+	@if tests/formal/stage_first/run.sh --level p512 --bad > $(P512_BUILD)/formal/stage_first_bad.log 2>&1; then \
+		echo "the proof passed a marker that takes bundle_last"; exit 1; fi
+	$(call planted,$(P512_BUILD)/formal/stage_first_bad.log,^FAIL stage_first --level p512 --bad: counterexample$(comma) [a-z_]* differs in step [0-9]* (trace $(P512_BUILD)/formal/stage_first_bad/stage_first/engine_0/trace.vcd)$$)
+	@echo "the proof failed on a marker that takes bundle_last, as it must"
+
+.PHONY: formal-stage-first-p512-eco formal-stage-first-p512-eco-bad
+formal-stage-first-p512-eco:
+	@test -f $(P512_ECO_SRC)/applied || { echo "$(P512_ECO_SRC) is missing: make p512-eco-sources"; exit 1; }
+	tests/formal/stage_first/run.sh --level p512_eco
+
+formal-stage-first-p512-eco-bad:
+	@test -f $(P512_ECO_SRC)/applied || { echo "$(P512_ECO_SRC) is missing: make p512-eco-sources"; exit 1; }
+	@mkdir -p $(P512_ECO_BUILD)/formal
+	@if tests/formal/stage_first/run.sh --level p512_eco --bad > $(P512_ECO_BUILD)/formal/stage_first_bad.log 2>&1; then \
+		echo "the proof passed a marker that takes bundle_last"; exit 1; fi
+	$(call planted,$(P512_ECO_BUILD)/formal/stage_first_bad.log,^FAIL stage_first --level p512_eco --bad: counterexample$(comma) [a-z_]* differs in step [0-9]* (trace $(P512_ECO_BUILD)/formal/stage_first_bad/stage_first/engine_0/trace.vcd)$$)
 	@echo "the proof failed on a marker that takes bundle_last, as it must"
 
 # release 1.2: release 1.0's tile and routed cluster first, then the ECO

@@ -5,12 +5,19 @@ module stage_first_miter #(
   input  logic         rst_n,
   input  logic         start,
   input  logic         stop,
+`ifdef DEEP_PROGRAM
+  input  logic [9:0]   prog_len,
+`else
   input  logic [8:0]   prog_len,
+`endif
   input  logic [3:0]   in_count,
   input  logic [3:0]   out_count,
   input  logic [15:0]  steps,
 `ifdef STEP_BREAK
   input  logic         break_mode,
+`endif
+`ifdef KNOWN_BREAK
+  input  logic         known_break,
 `endif
   input  logic [4:0]   in_level,
   input  logic         in_arriving,
@@ -38,8 +45,14 @@ module stage_first_miter #(
 `ifdef STEP_BREAK
     logic         step_break;
 `endif
+`ifdef KNOWN_BREAK
+    logic         step_known_break;
+`endif
     logic         imem_ce;
     logic [7:0]   imem_addr;
+`ifdef DEEP_PROGRAM
+    logic         imem_half_next;
+`endif
     logic         bundle_valid;
     logic [3:0]   vs_ce;
     logic [3:0]   vs_we;
@@ -57,6 +70,9 @@ module stage_first_miter #(
 `ifdef STEP_BREAK
     .break_mode (break_mode), .step_break (original.step_break),
 `endif
+`ifdef KNOWN_BREAK
+    .known_break (known_break), .step_known_break (original.step_known_break),
+`endif
     .in_level (in_level), .in_arriving (in_arriving), .out_level (out_level),
     .take_row0 (take_row0), .take_row1 (take_row1), .push_row0 (push_row0), .push_row1 (push_row1),
     .vs_field (vs_field), .exp_write (exp_write), .exp_addr (exp_addr), .exp_word (exp_word),
@@ -64,6 +80,9 @@ module stage_first_miter #(
     .running (original.running), .run_done (original.run_done), .count_error (original.count_error),
     .collision (original.collision), .step_count (original.step_count), .step_flags (original.step_flags),
     .imem_ce (original.imem_ce), .imem_addr (original.imem_addr),
+`ifdef DEEP_PROGRAM
+    .imem_half_next (original.imem_half_next),
+`endif
     .bundle_valid (original.bundle_valid), .vs_ce (original.vs_ce), .vs_we (original.vs_we),
     .vs_addr (original.vs_addr), .vs_wdata (original.vs_wdata), .vs_hit (original.vs_hit)
   );
@@ -74,6 +93,9 @@ module stage_first_miter #(
 `ifdef STEP_BREAK
     .break_mode (break_mode), .step_break (mutant.step_break),
 `endif
+`ifdef KNOWN_BREAK
+    .known_break (known_break), .step_known_break (mutant.step_known_break),
+`endif
     .in_level (in_level), .in_arriving (in_arriving), .out_level (out_level),
     .take_row0 (take_row0), .take_row1 (take_row1), .push_row0 (push_row0), .push_row1 (push_row1),
     .vs_field (vs_field), .exp_write (exp_write), .exp_addr (exp_addr), .exp_word (exp_word),
@@ -81,6 +103,9 @@ module stage_first_miter #(
     .running (mutant.running), .run_done (mutant.run_done), .count_error (mutant.count_error),
     .collision (mutant.collision), .step_count (mutant.step_count), .step_flags (mutant.step_flags),
     .imem_ce (mutant.imem_ce), .imem_addr (mutant.imem_addr),
+`ifdef DEEP_PROGRAM
+    .imem_half_next (mutant.imem_half_next),
+`endif
     .bundle_valid (mutant.bundle_valid), .vs_ce (mutant.vs_ce), .vs_we (mutant.vs_we),
     .vs_addr (mutant.vs_addr), .vs_wdata (mutant.vs_wdata), .vs_hit (mutant.vs_hit)
   );
@@ -121,8 +146,14 @@ module stage_first_miter #(
 `ifdef STEP_BREAK
       step_break_equal: assert (original.step_break == mutant.step_break);
 `endif
+`ifdef KNOWN_BREAK
+      step_known_break_equal: assert (original.step_known_break == mutant.step_known_break);
+`endif
       imem_ce_equal: assert (original.imem_ce == mutant.imem_ce);
       imem_addr_equal: assert (original.imem_addr == mutant.imem_addr);
+`ifdef DEEP_PROGRAM
+      imem_half_next_equal: assert (original.imem_half_next == mutant.imem_half_next);
+`endif
       bundle_valid_equal: assert (original.bundle_valid == mutant.bundle_valid);
       vs_ce_equal: assert (original.vs_ce == mutant.vs_ce);
       vs_we_equal: assert (original.vs_we == mutant.vs_we);

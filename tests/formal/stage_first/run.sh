@@ -1,8 +1,8 @@
 #!/bin/bash
-# control mutant 103 of lea_cluster_lp and the same fault in lea_cluster,
+# control mutant 103 of lea_cluster_lp and the same fault in the other levels,
 # stage_first's reset held off, proved to change no output of lea_sequencer on
-# the lower-power sources (build/lp/src) or, with --level base, on release
-# 1.0's (rtl/cluster).
+# the lower-power sources (build/lp/src), or with --level on release 1.0's
+# (base, rtl/cluster) or a derivative's (p512 or p512_eco, build/<level>/src).
 # --bad runs the same proof on a mutant whose marker takes bundle_last, which
 # must end in a counterexample.
 set -u
@@ -32,8 +32,10 @@ fail() {
 test -z "$usage" || fail "$usage"
 
 # sources per level
-# break_mode and step_break are the lower-power sequencer's alone, so the
-# miter carries them under STEP_BREAK
+# the miter carries each level's extra ports under its own define: break_mode
+# and step_break from the lower-power build on (STEP_BREAK), the wider prog_len
+# and imem_half_next of the derivatives (DEEP_PROGRAM), and p512_eco's
+# known_break and step_known_break (KNOWN_BREAK)
 case $level in
   lp)
     src=build/lp/src/rtl/cluster
@@ -47,16 +49,28 @@ case $level in
     design=design.json
     defines=""
     ;;
+  p512)
+    src=build/p512/src/rtl/cluster
+    work=build/p512/formal/stage_first$([ $bad -eq 1 ] && echo _bad)
+    design=designs/lea_cluster_p512.json
+    defines="-D STEP_BREAK -D DEEP_PROGRAM"
+    ;;
+  p512_eco)
+    src=build/p512_eco/src/rtl/cluster
+    work=build/p512_eco/formal/stage_first$([ $bad -eq 1 ] && echo _bad)
+    design=designs/lea_cluster_p512_eco.json
+    defines="-D STEP_BREAK -D DEEP_PROGRAM -D KNOWN_BREAK"
+    ;;
   *)
-    fail "unknown level '$level', lp or base"
+    fail "unknown level '$level', lp, base, p512 or p512_eco"
     ;;
 esac
 
 for tool in sby yosys yosys-abc timeout; do
   command -v $tool > /dev/null || fail "$tool is not on PATH"
 done
-if [ "$level" = lp ]; then
-  test -f build/lp/src/applied || fail "build/lp/src is missing: make lp-sources"
+if [ "$level" != base ]; then
+  test -f build/$level/src/applied || fail "build/$level/src is missing: make $(echo $level | tr _ -)-sources"
 fi
 test -f $design || fail "$design is missing"
 
@@ -95,6 +109,15 @@ seconds=$((SECONDS - begin))
 test $status -ne 124 || fail "no verdict after $limit s, see $log"
 
 if [ $status -eq 0 ] && grep -q "DONE (PASS, rc=0)" $log; then
+  # an output left open in the miter drops out without a warning, so every
+  # output in the sequencer's header must have its own assertion in the model
+  outputs=$(sed -n '/^module lea_sequencer/,/);/p' $src/lea_sequencer.sv | grep -o "^ *output logic *\(\[[^]]*\]\)\? *[a-z0-9_]*" | awk '{print $NF}')
+  test -n "$outputs" || fail "no outputs found in $src/lea_sequencer.sv"
+  for output in $outputs; do
+    grep -q "cell \$assert .${output}_equal$" $work/stage_first/model/design_prep.il \
+      || fail "the miter does not compare $output, an output of $src/lea_sequencer.sv"
+  done
+
   echo "PASS $name: every output of lea_sequencer equal with and without stage_first's reset, reset pulses of $reset_cycles or more cycles, proved by PDR ($seconds s)"
   exit 0
 fi
