@@ -132,14 +132,30 @@ module stage_first_miter #(
       assume (low_cycles == 8'(RESET_CYCLES));
   end
 
+  // status outputs
+  // with STATUS_OUT_OF_RESET running and count_error are compared only while
+  // rst_n is high. lea_regs alone reads them, and every register there that
+  // they reach is cleared by the same reset as the sequencer, except
+  // core_resp_rdata, which is loaded at every edge and taken by the bridge
+  // only with core_resp_valid.
+  logic status_compared;
+
+`ifdef STATUS_OUT_OF_RESET
+  assign status_compared = rst_n;
+`else
+  assign status_compared = 1'b1;
+`endif
+
   // outputs, in every cycle after the first
   // the copies start from unrelated states, so they may differ before the
   // first edge. the SRAMs are never reset, so the cycles in reset count too.
   always_comb begin
     if (started) begin
-      running_equal: assert (original.running == mutant.running);
+      if (status_compared)
+        running_equal: assert (original.running == mutant.running);
       run_done_equal: assert (original.run_done == mutant.run_done);
-      count_error_equal: assert (original.count_error == mutant.count_error);
+      if (status_compared)
+        count_error_equal: assert (original.count_error == mutant.count_error);
       collision_equal: assert (original.collision == mutant.collision);
       step_count_equal: assert (original.step_count == mutant.step_count);
       step_flags_equal: assert (original.step_flags == mutant.step_flags);

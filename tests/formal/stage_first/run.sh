@@ -3,24 +3,32 @@
 # stage_first's reset held off, proved to change no output of lea_sequencer on
 # the lower-power sources (build/lp/src), or with --level on release 1.0's
 # (base, rtl/cluster) or a derivative's (p512 or p512_eco, build/<level>/src).
-# --bad runs the same proof on a mutant whose marker takes bundle_last, which
-# must end in a counterexample.
+# --fault marker holds off the reset of the whole step marker (stage_valid,
+# stage_first and stage_last) instead. --status-out-of-reset compares the
+# status outputs read by lea_regs only while rst_n is high, and every other
+# output in every cycle. --bad runs the same proof on a mutant whose marker
+# takes bundle_last, which must end in a counterexample.
 set -u
 cd "$(dirname "$0")/../../.."
 
 bad=0
 level=lp
+fault=first
+out_of_reset=0
 usage=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --bad) bad=1 ;;
     --level) level=${2:-}; shift ;;
+    --fault) fault=${2:-}; shift ;;
+    --status-out-of-reset) out_of_reset=1 ;;
     *) usage="unknown option '$1'" ;;
   esac
   shift
 done
 
-name=stage_first$([ "$level" != lp ] && echo " --level $level")$([ $bad -eq 1 ] && echo " --bad")
+name=stage_first$([ "$level" != lp ] && echo " --level $level")$([ "$fault" != first ] && echo " --fault $fault")$([ $out_of_reset -eq 1 ] && echo " --status-out-of-reset")$([ $bad -eq 1 ] && echo " --bad")
+suffix=$([ $out_of_reset -eq 1 ] && echo _out_of_reset)$([ $bad -eq 1 ] && echo _bad)
 here=tests/formal/stage_first
 limit=${FORMAL_TIMEOUT:-600}
 
@@ -30,6 +38,11 @@ fail() {
 }
 
 test -z "$usage" || fail "$usage"
+case $fault in
+  first) held="stage_first's reset" ;;
+  marker) held="the marker's reset" ;;
+  *) fail "unknown fault '$fault', first or marker" ;;
+esac
 
 # sources per level
 # the miter carries each level's extra ports under its own define: break_mode
@@ -39,25 +52,25 @@ test -z "$usage" || fail "$usage"
 case $level in
   lp)
     src=build/lp/src/rtl/cluster
-    work=build/lp/formal/stage_first$([ $bad -eq 1 ] && echo _bad)
+    work=build/lp/formal/stage_$fault$suffix
     design=designs/lea_cluster_lp.json
     defines="-D STEP_BREAK"
     ;;
   base)
     src=rtl/cluster
-    work=build/formal/stage_first_base$([ $bad -eq 1 ] && echo _bad)
+    work=build/formal/stage_${fault}_base$suffix
     design=design.json
     defines=""
     ;;
   p512)
     src=build/p512/src/rtl/cluster
-    work=build/p512/formal/stage_first$([ $bad -eq 1 ] && echo _bad)
+    work=build/p512/formal/stage_$fault$suffix
     design=designs/lea_cluster_p512.json
     defines="-D STEP_BREAK -D DEEP_PROGRAM"
     ;;
   p512_eco)
     src=build/p512_eco/src/rtl/cluster
-    work=build/p512_eco/formal/stage_first$([ $bad -eq 1 ] && echo _bad)
+    work=build/p512_eco/formal/stage_$fault$suffix
     design=designs/lea_cluster_p512_eco.json
     defines="-D STEP_BREAK -D DEEP_PROGRAM -D KNOWN_BREAK"
     ;;
@@ -86,10 +99,17 @@ for module in lea_issue lea_step_words lea_step_status lea_vs_access lea_sequenc
   cp $src/$module.sv $work/original/ || fail "$src/$module.sv is missing"
 done
 
-# the mutant: stage_first shifts in reset as it does out of it
-shift=$(grep -o "stage_first <= {.*};" $src/lea_step_status.sv)
-test $(echo "$shift" | grep -c .) -eq 1 || fail "no single shift of stage_first in $src/lea_step_status.sv"
-sed "s/stage_first <= '0;/$shift/" $src/lea_step_status.sv > $work/mutant/lea_step_status.sv
+# the mutant: stage_first, or the whole marker, shifts in reset as it does
+# out of it
+if [ "$fault" = first ]; then
+  shift=$(grep -o "stage_first <= {.*};" $src/lea_step_status.sv)
+  test $(echo "$shift" | grep -c .) -eq 1 || fail "no single shift of stage_first in $src/lea_step_status.sv"
+  sed "s/stage_first <= '0;/$shift/" $src/lea_step_status.sv > $work/mutant/lea_step_status.sv
+else
+  sed "/if (!rst_n) begin/{N;s/if (!rst_n) begin\(\n *stage_valid <= '0;\)/if (1'b0) begin\1/}" $src/lea_step_status.sv > $work/mutant/lea_step_status.sv
+  grep -A1 "if (1'b0) begin" $work/mutant/lea_step_status.sv | grep -q "stage_valid <= '0;" \
+    || fail "no reset branch of the marker in $src/lea_step_status.sv"
+fi
 expected=1
 if [ $bad -eq 1 ]; then
   sed -i 's/\(stage_first <= {.*\)bundle_first}/\1bundle_last}/' $work/mutant/lea_step_status.sv
@@ -99,6 +119,7 @@ changed=$(diff $src/lea_step_status.sv $work/mutant/lea_step_status.sv | grep -c
 test $changed -eq $expected || fail "the mutant changes $changed lines of lea_step_status.sv, not $expected"
 
 cp $here/miter.sv $work/
+test $out_of_reset -eq 0 || defines="$defines -D STATUS_OUT_OF_RESET"
 sed -e "s/@reset_cycles@/$reset_cycles/" -e "s/@defines@/$defines/" $here/stage_first.sby > $work/stage_first.sby
 
 log=$work/sby.log
@@ -118,7 +139,13 @@ if [ $status -eq 0 ] && grep -q "DONE (PASS, rc=0)" $log; then
       || fail "the miter does not compare $output, an output of $src/lea_sequencer.sv"
   done
 
-  echo "PASS $name: every output of lea_sequencer equal with and without stage_first's reset, reset pulses of $reset_cycles or more cycles, proved by PDR ($seconds s)"
+  compared=""
+  if [ $out_of_reset -eq 1 ]; then
+    relaxed=$(grep -A1 "if (status_compared)$" $work/miter.sv | grep -o "[a-z_]*_equal" | sed 's/_equal$//')
+    test -n "$relaxed" || fail "no status outputs found in $work/miter.sv"
+    compared=", $(echo $relaxed | sed 's/ / and /') only out of reset"
+  fi
+  echo "PASS $name: every output of lea_sequencer equal with and without $held$compared, reset pulses of $reset_cycles or more cycles, proved by PDR ($seconds s)"
   exit 0
 fi
 
