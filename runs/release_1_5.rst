@@ -225,6 +225,42 @@ pulses of 21 cycles or more, and proves them equal by PDR in about a
 minute. Its failing case (``make formal-stage-first-bad``) gives a
 counterexample.
 
+The same proof now runs on each derivative's own sequencer, whose ports
+differ: a 10-bit prog_len and imem_half_next in both, and the known break's
+known_break and step_known_break in lea_cluster_p512_eco. It covers
+lea_cluster_p512_eco's control survivor 103, the same fault on its sources.
+A second fault holds off the reset of the whole marker, as the earlier draw's
+control survivor 102 of lea_cluster_p512 did. Compared in every cycle, that
+fault fails in reset: running and count_error differ from the first edge of
+a reset pulse, because the marker keeps its bits there. No output differs
+out of reset, and none of the SRAM ports differs in any cycle. Both outputs
+go only to lea_regs, and every register there that they reach is cleared by
+the same reset, except core_resp_rdata, which is reloaded at every edge and
+taken by the bridge only with core_resp_valid. That reading of lea_regs is
+not proved, and the proof stops at the sequencer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - fault, sources
+     - result
+   * - ``make formal-stage-first-p512``
+     - stage_first's reset, lea_cluster_p512
+     - proved in 64 s
+   * - ``make formal-stage-first-p512-eco``
+     - stage_first's reset, lea_cluster_p512_eco
+     - proved in 107 s
+   * - ``make formal-stage-marker-p512``
+     - the whole marker's reset, lea_cluster_p512, running and count_error
+       compared out of reset only
+     - proved in 74 s; every output in every cycle: counterexample in reset
+
+Each has a failing case (the same target with ``-bad``), in which the marker
+takes bundle_last and the proof ends in a counterexample. Reset pulses are
+21 cycles or more in each. CI runs the lea_cluster_p512_eco proof and the
+marker proof with their failing cases.
+
 CI
 --
 

@@ -391,10 +391,18 @@ among the output budgets.
 2,725 s for lea_cluster_lp) and passed 38 of 38 steps, again with every
 figure equal to its record. ``make handoff-lp`` read both levels back within
 0.8 ps of sign-off in setup and hold at each corner, but for the tile's
-setup at SS (26.9 ps from the views, 24.0 ps signed off). lea_cluster_p512
-and lea_cluster_p512_eco were laid out on the fresh build (the known
-break's metal-only route again with no router marker off M9) but not
-signed off there, so their hand-off views are not written.
+setup at SS (26.9 ps from the views, 24.0 ps signed off).
+
+lea_cluster_p512 and lea_cluster_p512_eco were laid out on the fresh build
+as well, the known break's metal-only route again with no router marker off
+M9. ``make GRADE=p512 signoff`` at f99af40 and ``make GRADE=p512_eco
+signoff`` at f161e20, each with ``--record`` at 14 threads after the other
+steps of its make target, passed 27 of 27 and 26 of 26 steps (2,765 s and
+2,299 s for the cluster's run). Every figure equals its record, and so do
+the flat figures and the drop per tile instance. ``make handoff-p512`` and
+``make handoff-p512-eco`` read each cluster back within 1.2 ps of sign-off
+in setup and hold at each corner, with outputs 14 to 43 ps below, as for
+the other levels.
 
 lea_cluster_p512's flat hold at FF is +0.9 ps: the xout_data output ports,
 whose register is clocked at 237.4 ps, against the port's 0 ps hold budget,
@@ -418,8 +426,7 @@ Not done
   29 ps over the routed one, so the flow balances the spine against the
   tiles and does not aim at the insertion; the insertion check on the
   signed-off run is what holds it.
-* No level at HEAD has a ``--release`` run in a fresh clone, and
-  lea_cluster_p512 and lea_cluster_p512_eco have no hand-off views at HEAD.
+* No level at HEAD has a ``--release`` run in a fresh clone.
 * The reset skew test models skew on each flop's input of a generic netlist,
   with zero-delay logic and no metastability, and stands in for the register
   block.
