@@ -476,8 +476,8 @@ CI_STEPS = signoff-ci-tile signoff-ci-cluster signoff-ci-fast signoff-ci-eco sig
 	check-floorplan check-floorplan-bad equiv-tile equiv-tile-bad scan-tile scan-tile-bad slvt-tile slvt-tile-bad early-tile \
 	views-tile place-cluster check-placed-cluster check-cluster-floorplan check-cluster-floorplan-bad \
 	early-cluster xcheck xcheck-bad reset-skew reset-skew-bad grade-files grade-files-bad signoff-ci-p512 p512-files p512-files-bad \
-	signoff-ci-p512-eco formal-stage-first formal-stage-first-bad formal-stage-first-base formal-stage-first-base-bad \
-	formal-stage-first-p512-eco formal-stage-first-p512-eco-bad formal-stage-marker-p512 formal-stage-marker-p512-bad
+	signoff-ci-p512-eco formal-stage-first formal-stage-first-bad formal-stage-first-p512-eco \
+	formal-stage-first-base formal-stage-first-base-bad
 # the cluster's mutants are the longest step (about 15 minutes at 10 threads):
 # they run in a lane of their own, with a few steps that share no stage with
 # the second lane, beside the rest

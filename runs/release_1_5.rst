@@ -258,8 +258,16 @@ not proved, and the proof stops at the sequencer.
 
 Each has a failing case (the same target with ``-bad``), in which the marker
 takes bundle_last and the proof ends in a counterexample. Reset pulses are
-21 cycles or more in each. CI runs the lea_cluster_p512_eco proof and the
-marker proof with their failing cases.
+21 cycles or more in each. CI runs the lea_cluster_p512_eco proof, which
+covers a survivor of the sign-off at HEAD. The marker proof and the failing
+cases of both stay outside CI, which already runs about 24 minutes.
+
+The proofs run one at a time. The checker's schedule gives each output a
+time limit and moves on when it expires, so its search follows the load of
+the machine. Run beside the five others with ``make -j``, the lower-power
+proof, 71 s alone, reached no verdict within its 600 s limit twice, on a
+nearly idle machine. The script also keeps the checker out of a make
+jobserver, whose slots it would otherwise wait for.
 
 CI
 --

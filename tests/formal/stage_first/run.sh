@@ -124,7 +124,9 @@ sed -e "s/@reset_cycles@/$reset_cycles/" -e "s/@defines@/$defines/" $here/stage_
 
 log=$work/sby.log
 begin=$SECONDS
-(cd $work && timeout --kill-after=10 $limit sby -f -j 1 stage_first.sby > sby.log 2>&1)
+# sby takes job slots from a make jobserver that it finds in MAKEFLAGS, and
+# under make -j it then waits for slots that the other proofs hold
+(cd $work && MAKEFLAGS= timeout --kill-after=10 $limit sby -f -j 1 stage_first.sby > sby.log 2>&1)
 status=$?
 seconds=$((SECONDS - begin))
 test $status -ne 124 || fail "no verdict after $limit s, see $log"
