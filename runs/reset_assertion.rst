@@ -404,6 +404,14 @@ the flat figures and the drop per tile instance. ``make handoff-p512`` and
 in setup and hold at each corner, with outputs 14 to 43 ps below, as for
 the other levels.
 
+Release run. A fresh clone of c066674 with an empty build folder laid out
+lea_tile and lea_cluster at 4 threads, and both ECO databases came out byte
+for byte as in the working checkout. ``make signoff`` with ``--release`` at
+14 threads then passed both levels (1,329 s for lea_tile, 2,124 s for
+lea_cluster) and all 32 steps, with every recorded figure equal to
+runs/signoff.csv, and ``make handoff`` wrote and read back both levels'
+views (signoff/reports/head/release_run.txt).
+
 lea_cluster_p512's flat hold at FF is +0.9 ps: the xout_data output ports,
 whose register is clocked at 237.4 ps, against the port's 0 ps hold budget,
 which the flat run takes at the clock of a tile register (281.4 ps), the
@@ -426,7 +434,8 @@ Not done
   29 ps over the routed one, so the flow balances the spine against the
   tiles and does not aim at the insertion; the insertion check on the
   signed-off run is what holds it.
-* No level at HEAD has a ``--release`` run in a fresh clone.
+* Only lea_tile and lea_cluster have a ``--release`` run in a fresh clone
+  at HEAD.
 * The reset skew test models skew on each flop's input of a generic netlist,
   with zero-delay logic and no metastability, and stands in for the register
   block.
