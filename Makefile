@@ -480,8 +480,9 @@ CI_STEPS = signoff-ci-tile signoff-ci-cluster signoff-ci-fast signoff-ci-eco sig
 	formal-stage-first-base formal-stage-first-base-bad
 # the cluster's mutants are the longest step (about 15 minutes at 10 threads):
 # they run in a lane of their own, with a few steps that share no stage with
-# the second lane, beside the rest
-CI_LANE1 = signoff-ci-cluster signoff-ci-eco reset-skew reset-skew-bad formal-stage-first-base formal-stage-first-base-bad
+# the second lane, beside the rest. the sequencer proofs close the second lane
+# one at a time, because two side by side can each run out of time.
+CI_LANE1 = signoff-ci-tile signoff-ci-cluster signoff-ci-eco signoff-ci-fast reset-skew reset-skew-bad
 CI_LANE2 = $(filter-out $(CI_LANE1),$(CI_STEPS))
 ci:
 	scripts/ci_lanes.sh "$(CI_LANE1)" "$(CI_LANE2)"
