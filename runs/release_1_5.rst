@@ -260,13 +260,16 @@ Each has a failing case (the same target with ``-bad``), in which the marker
 takes bundle_last and the proof ends in a counterexample. Reset pulses are
 21 cycles or more in each. CI runs the lea_cluster_p512_eco proof, which
 covers a survivor of the sign-off at HEAD. The marker proof and the failing
-cases of both stay outside CI, which already runs about 24 minutes.
+cases of both stay outside CI, to keep its time near the goal.
 
-The proofs run one at a time. The checker's schedule gives each output a
-time limit and moves on when it expires, so its search follows the load of
-the machine. Run beside the five others with ``make -j``, the lower-power
-proof, 71 s alone, reached no verdict within its 600 s limit twice, on a
-nearly idle machine. The script also keeps the checker out of a make
+The proofs must run one at a time. The checker's schedule gives each output
+a time limit and moves on when it expires, so its search follows the load
+of the machine. Run beside the five others with ``make -j``, the
+lower-power proof, 71 s alone, reached no verdict within its 600 s limit
+twice. In CI at d6141ec the base proof ran out of time in the first lane
+while the second lane ran its own proofs, and the lea_cluster_p512_eco proof
+took 444 s there. Since 88afc50 every proof step closes the second lane,
+one after another. The script also keeps the checker out of a make
 jobserver, whose slots it would otherwise wait for.
 
 CI

@@ -376,6 +376,9 @@ checks, which ended at 866 s. Its longest steps were the tile's early
 sign-off (386 s) and the ECO level's bench (347 s). Six steps that share no
 stage with the second lane moved to the first (096263a), and a fresh clone
 of 096263a passed 6 and 33 steps in 1,394 s, with the first lane at 1,324 s.
+With the derivatives' proofs added, all proof steps close the second lane
+one at a time (88afc50), and a fresh clone of 88afc50 with an emptied
+environment passed 6 and 34 steps in 1,363 s.
 
 At 096263a, on the same fresh build, ``make signoff-fast`` ran again with
 ``--record`` at 14 threads (1,133 s for lea_tile_fast, 2,133 s for
@@ -410,7 +413,10 @@ for byte as in the working checkout. ``make signoff`` with ``--release`` at
 14 threads then passed both levels (1,329 s for lea_tile, 2,124 s for
 lea_cluster) and all 32 steps, with every recorded figure equal to
 runs/signoff.csv, and ``make handoff`` wrote and read back both levels'
-views (signoff/reports/head/release_run.txt).
+views (signoff/reports/head/release_run.txt). The same clone then laid out
+lea_tile_lp and lea_cluster_lp, again byte for byte as in the working
+checkout. Their ``--release`` run was stopped after two minutes, before any
+verdict, to leave the machine to CI.
 
 lea_cluster_p512's flat hold at FF is +0.9 ps: the xout_data output ports,
 whose register is clocked at 237.4 ps, against the port's 0 ps hold budget,
